@@ -1,0 +1,220 @@
+harlequin-BFW interface
+=======================
+
+``bfw_engine`` receives SRS channel estimates on one AXI4-Stream, sends one
+Type-II report per UE on another, and is configured over APB. This document
+gives everything that is seen at its ports and registers. The arithmetic that
+turns the estimates into the report is in the specification.
+
+Ports
+-----
+
+=================  =====  ======  ====================================================
+port               dir    width   use
+=================  =====  ======  ====================================================
+``clk``            in     1       core clock, 1.125 GHz
+``rst_n``          in     1       core reset, active low, asynchronous at the pin
+``pclk``           in     1       APB clock, 200 MHz, asynchronous to ``clk``
+``presetn``        in     1       APB reset, active low, asynchronous at the pin
+``srs_tvalid``     in     1       SRS stream, on ``clk``
+``srs_tready``     out    1
+``srs_tdata``      in     128
+``srs_tlast``      in     1       last beat of a UE
+``rpt_tvalid``     out    1       report stream, on ``clk``
+``rpt_tready``     in     1
+``rpt_tdata``      out    64
+``rpt_tlast``      out    1       last beat of a report
+``apb_psel``       in     1       APB slave, on ``pclk``
+``apb_penable``    in     1
+``apb_pwrite``     in     1
+``apb_paddr``      in     12
+``apb_pwdata``     in     32
+``apb_prdata``     out    32
+``apb_pready``     out    1
+``apb_pslverr``    out    1
+``scan_en``        in     1       scan shift enable, 0 in functional use
+``scan_mode``      in     1       scan test mode, 0 in functional use
+``scan_in``        in     8       scan chain inputs (chain 7 on ``pclk``)
+``scan_out``       out    8       scan chain outputs
+=================  =====  ======  ====================================================
+
+Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``
+with valid and ready both high, and a valid beat is held unchanged until it
+transfers. ``srs_tready``, ``rpt_tvalid`` and ``apb_pready`` come from
+flip-flops that the synchronized reset clears.
+
+SRS stream
+----------
+
+A UE is a frame of beats closed by ``srs_tlast``. A well-formed UE has exactly
+8·G beats, G being the group count in force for that UE. Beat 8·g + j carries
+ports 4j to 4j+3 of group g, j in 0..7. Port 4j + f sits in bits
+[32f+31:32f], with I in the low 16 bits and Q in the high 16 bits, both two's
+complement Q1.15.
+
+- A UE takes the configuration (G, L, alphabet) in force in the core when its
+  first beat is accepted, and keeps it whatever is written later.
+- ``srs_tready`` is high only when the core's configuration copy is valid, a
+  channel buffer is free and, for the first beat of a UE, ENABLE is 1. Once a
+  UE has started, its remaining beats are accepted whatever ENABLE becomes.
+- A UE whose beat count is not 8·G is dropped. Beats after the 256th are
+  accepted and discarded. A dropped UE keeps its place in the report order: it
+  produces a one-beat error report, and sets ERROR.FRAME.
+- Two channel buffers hold UEs. While one UE is processed, the next one loads.
+  A third waits at ``srs_tready`` low until the first UE's re-projection has
+  ended.
+
+Report stream
+-------------
+
+Reports leave in the order in which their UEs were closed by ``srs_tlast``,
+dropped UEs included. A report has 2 + ceil(S/2) beats, with S = ceil(G/2)
+subbands, so 3 to 10 beats. An error report has one beat. ``rpt_tlast`` is high
+on the last beat. Bit 63 of a beat is 1 in a report's first beat and 0 in every
+other. A receiver that sees bit 63 set while it holds an unfinished report
+discards the unfinished one. This is how a report cut by a core reset is
+recognized (see resets below).
+
+Beat 0, the header:
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+63         first beat, always 1
+62         error: the UE was dropped, and this is its only beat
+61:54      UE number, counting every UE closed since the core reset
+           (mod 256), dropped ones too
+53:49      G - 1
+48:47      L - 1
+46         alphabet: 0 QPSK, 1 8-PSK
+45:44      q1 of the selected orthogonal group
+43:42      q2 of the selected orthogonal group
+41:39      k*, the strongest pair
+38:32      0
+31:0       beam index b = 8·b1 + b2 of selected beam l in bits
+           [8l+7:8l], 0 for l ≥ L
+=========  ==========================================================
+
+In an error report, bits 45:0 are 0, and G, L and the alphabet are those the
+UE took at its first beat.
+
+Beat 1: bits [3k+2:3k] hold the wideband amplitude a[k] of pair k, for
+k = 0..7, and are 0 for k ≥ 2L. Bits 63:24 are 0.
+
+Beat 2 + t, for t = 0..ceil(S/2)-1: subband 2t in bits 31:0 and subband 2t+1
+in bits 63:32. Within a subband's 32 bits, pair k uses bits [4k+3:4k], with
+the subband amplitude bit at 4k+3 and the phase index at [4k+2:4k] (0 to 3 for
+QPSK, 0 to 7 for 8-PSK). Fields of pairs k ≥ 2L and of subbands s ≥ S are 0.
+
+Registers
+---------
+
+The APB slave decodes ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` are ignored.
+Every access takes exactly one wait state: ``apb_pready`` is low in the first
+cycle of the access phase and high in the second. ``apb_pready`` also stays low
+while the APB side is in reset, so an access whose setup phase falls in reset
+waits and completes after it.
+
+==========  ========  ======  =================================================
+address     name      access  fields
+==========  ========  ======  =================================================
+0x000       CONFIG    RW      [0] ENABLE, [1] PSK8, [6:4] L, [13:8] G
+0x004       STATUS    RO      [0] SYNCED
+0x008       ERROR     RW1C    [0] FRAME
+0x00C       ID        RO      0x4246_5701
+==========  ========  ======  =================================================
+
+- CONFIG resets to ENABLE = 0, PSK8 = 1, L = 4 and G = 32. A write whose L is
+  not 2, 3 or 4, or whose G is not 1 to 32, leaves CONFIG unchanged and ends
+  with ``apb_pslverr`` high.
+- STATUS.SYNCED is 1 when the core holds the value that CONFIG reads. It falls
+  on the write's completion edge and rises once the transfer to the core has
+  been acknowledged.
+- ERROR.FRAME is set when the core drops a UE and stays set until software
+  writes 1 to it. A set and a clear that meet in one cycle leave it set.
+- A read of an unmapped address returns 0 with ``apb_pslverr`` high. A write to
+  an unmapped address, to STATUS or to ID changes nothing and ends with
+  ``apb_pslverr`` high. Bits not listed read as 0 and ignore writes.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side sends CONFIG to the core after every write that changes it, after
+every APB reset (with its reset value, so ENABLE = 0) and whenever the core
+asks for it. The core asks whenever its copy is invalid, which it is after a
+core reset. Sends that meet an ongoing transfer are merged, and the core always
+ends with the last value written. The core copy of the configuration takes
+effect at a UE boundary only, as stated above.
+
+Resets
+------
+
+Each reset pin is synchronized into its own domain by two flip-flops. The
+domain is in reset from the third rising edge of its clock after the pin falls
+(the fourth where the fall meets the first flip-flop's setup window), and
+leaves reset at the same count after the pin rises. All rules below count from
+those edges. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
+``presetn`` for at least 4 ``pclk`` cycles. A shorter pulse may be missed.
+
+In ``scan_mode`` the synchronizers are bypassed, so the pins act directly as
+synchronous resets.
+
+Core reset alone (``rst_n``):
+
+- Clears both channel buffers' ownership, the sequencer, the lanes, search,
+  coefficients and the report stage. The partial UE, including beats accepted
+  between the pin and the reset edge, is discarded.
+- A report in progress stops with ``rpt_tvalid`` low and no ``rpt_tlast``. The
+  next report starts with bit 63 set, so the receiver discards the remains.
+- The configuration copy becomes invalid and ``srs_tready`` stays low until it
+  has been fetched again from the APB side, with the values that CONFIG reads.
+- The UE number restarts at 0. The APB registers are not touched.
+
+APB reset alone (``presetn``):
+
+- CONFIG and ERROR return to their reset values and the APB half of each
+  transfer returns to idle. The APB side then sends its reset word, so the core
+  takes ENABLE = 0 and starts no new UE until software writes ENABLE = 1. A UE
+  already started keeps its configuration and completes with its report.
+- A frame error raised in the core during the APB reset is kept by the core
+  until the APB side acknowledges it, so ERROR.FRAME is set afterwards.
+- The core recovers from a transfer cut by the APB reset without losing or
+  doubling a UE.
+
+Both resets together clear everything. The APB side sends its reset word and
+the core, whose copy is invalid, waits for it.
+
+Where requests meet
+-------------------
+
+========================================  =====================================================
+case                                      outcome
+========================================  =====================================================
+CONFIG write while a UE loads             the loading UE keeps its configuration, the next UE
+                                          takes the new one if it has reached the core by its
+                                          first beat, else the old one
+two CONFIG writes within one transfer     the core ends with the second value
+core asks and software writes at once     one transfer, carrying the written value
+ERROR set and W1C in one ``pclk`` cycle   ERROR.FRAME stays 1
+two UEs dropped close together            ERROR.FRAME is set once, and each gets its error
+                                          report
+energy word read and written by the       cannot occur: a pass touches each word once, and
+same pass                                 the write ends before the next pass reads it
+two lanes completing an energy word       cannot occur by the schedule, and asserted in the
+in one cycle                              testbench
+two coefficient writes in one cycle       cannot occur by the schedule, and asserted in the
+                                          testbench
+normalization ready while the previous    normalization waits until the report buffer is empty
+report is still being sent
+next UE's re-projection while             re-projection waits until normalization has ended
+normalization still runs
+========================================  =====================================================
+
+Throughput
+----------
+
+A UE takes at most 74,000/LANES cycles, 18,500 at four lanes, with the worst
+configuration (G = 32, L = 4, 8-PSK). The figure ``ue_cycles`` is measured at
+the ports, with SRS beats offered back to back and the report always accepted,
+as the larger of two intervals: from the first UE's last SRS beat to its last
+report beat, and between the last report beats of successive UEs.

@@ -1,0 +1,426 @@
+harlequin-BFW specification
+===========================
+
+harlequin-BFW is the uplink Type-II beamforming-weight engine of the 32T32R
+O-RAN radio unit. For one UE it takes the SRS channel estimates of 32 antenna
+ports over up to 32 frequency groups of 8 PRBs, projects them onto the 4x
+oversampled 2D DFT beam grid, selects the best orthogonal beam group and its L
+strongest beams, and returns the quantized Type-II coefficients on a report
+stream. The radio unit carries two copies, one per 100 MHz carrier.
+
+The block is hardened flat as ``bfw_engine`` in ASAP7 at 1.125 GHz (0.889 ns),
+with four SRAM macros. The port-level behaviour is in the interface
+specification (doc/interface.rst). This document gives the arithmetic, the
+schedule, the units, the clocking and the floorplan. The reference model in
+model/ follows it bit for bit.
+
+Arithmetic
+----------
+
+Antenna ports and samples
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 ports of a UE are numbered p = 16·pol + 8·n2 + n1, with n1 in 0..7
+(horizontal), n2 in 0..1 (vertical) and pol in 0..1. A sample h is a complex
+value with 16-bit two's complement I and Q (Q1.15). A UE has G frequency
+groups, G from 1 to 32, numbered g = 0..G-1.
+
+Beams
+~~~~~
+
+Beams lie on the 4x oversampled grid: b1 in 0..31 and b2 in 0..7, beam
+b = 8·b1 + b2. The projection is separable. W(k) is the twiddle for
+exp(-j·2πk/32), k taken mod 32.
+
+- Stage one: X[b1][n2] = Σ over n1 of h[n1][n2] · W(b1·n1), for each group and
+  polarization.
+- Stage two: y[b1][b2] = Σ over n2 of X[b1][n2] · W(4·b2·n2).
+
+Products are complex and kept at full width: 16 x 12 bits in stage one and
+18 x 12 bits in stage two. They add into 40-bit accumulators, which cannot
+overflow (stage one stays below 2^30).
+
+Each stage ends with a rounding shift and a symmetric saturation, on I and Q
+separately:
+
+- stage one: X = sat18(floor((acc + 2^12) / 2^13))
+- stage two: y = sat18(floor((acc + 2^11) / 2^12))
+
+sat18 clips to ±131071, so a clipped beam is not ranked by its sign. The shifts
+are chosen so that no legal input clips. A port sample has a magnitude of at
+most 32767·√2 = 46341, and a twiddle at most 2048, so stage one's accumulator
+stays below 8 · 46341 · 2048 = 7.59·10^8 in magnitude and X below 92,682.
+Stage two adds two such terms, so y also stays below 92,682 in magnitude, well
+inside the 18-bit range. With a shift of 11 in both stages, as first planned,
+a single strong path of 16250 on every port gave y = 259,700 and clipped.
+
+Twiddles
+~~~~~~~~
+
+W(k) holds round(2048·cos(2πk/32)) and round(-2048·sin(2πk/32)), rounded to
+nearest, as 12-bit two's complement with 11 fraction bits. The value +2048
+does not fit and is stored as 2047. The gain error on those entries is
+accepted because the model uses the same table. The table is:
+
+==  =====  =====    ==  =====  =====
+k   I      Q        k   I      Q
+==  =====  =====    ==  =====  =====
+0   2047   0        16  -2048  0
+1   2009   -400     17  -2009  400
+2   1892   -784     18  -1892  784
+3   1703   -1138    19  -1703  1138
+4   1448   -1448    20  -1448  1448
+5   1138   -1703    21  -1138  1703
+6   784    -1892    22  -784   1892
+7   400    -2009    23  -400   2009
+8   0      -2048    24  0      2047
+9   -400   -2009    25  400    2009
+10  -784   -1892    26  784    1892
+11  -1138  -1703    27  1138   1703
+12  -1448  -1448    28  1448   1448
+13  -1703  -1138    29  1703   1138
+14  -1892  -784     30  1892   784
+15  -2009  -400     31  2009   400
+==  =====  =====    ==  =====  =====
+
+Energy
+~~~~~~
+
+Each projection y contributes e = floor((I² + Q²) / 2^10), the upper 26 bits of
+the 36-bit squared magnitude. The energy of beam b is
+E[b] = Σ over g and pol of e, kept in 32 bits.
+
+The requirement asks for a saturating 32-bit sum. Saturation can never act: by
+the bound above each term is below 92,682² / 2^10 < 2^23, so 64 terms stay
+below 2^29. The adder is therefore a plain 32-bit unsigned add, which gives the
+same result as a saturating one for every legal input. Even with y clipped at
+±131071 a term stays below 2^25 and 64 terms below 2^31.
+
+Orthogonal groups and search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write b1 = 4·i1 + q1 and b2 = 4·i2 + q2, with i1 in 0..7, i2 in 0..1 and q1, q2
+in 0..3. The 16 beams that share (q1, q2) are mutually orthogonal and form
+orthogonal group q = 4·q1 + q2.
+
+- In each group the L strongest beams are selected greedily: the beam with the
+  largest E first, then the largest of the rest, and so on. Among equal
+  energies the lower beam index b is taken first.
+- The group sum is the sum of its L selected energies, 34 bits wide.
+- The selected group is the one with the largest sum. Among equal sums the
+  lower q is taken.
+
+The selected beams are numbered l = 0..L-1 in the order they were chosen, so
+beam 0 is the strongest.
+
+Coefficients
+~~~~~~~~~~~~
+
+A pair k = 2·l + pol names a selected beam and a polarization, k in 0..2L-1.
+Subband s covers groups 2s and 2s+1, s in 0..S-1 with S = ceil(G/2). When G is
+odd the last subband holds group G-1 alone.
+
+- The coefficient c[s][k] is the sum of the stage-two values y of beam l and
+  polarization pol over the groups of subband s. It is 19 bits wide in I and Q
+  and equals the sum of the projection's own y values exactly.
+- The subband power is Q[s][k] = cI² + cQ², and the wideband power
+  P[k] = Σ over s of Q[s][k], 42 bits.
+- The strongest pair k* has the largest P. Among equal powers the lower k is
+  taken.
+
+Wideband amplitude. Each pair gets a 3-bit index a[k]. Index 7 stands for
+power ratio 1, index 7-n for 2^-n (n = 1..6) and index 0 for zero. The
+decision thresholds lie halfway between adjacent levels in power, and P* is
+the power of k*. The first rule that holds gives the index:
+
+=====  ==========================
+a[k]   rule
+=====  ==========================
+7      4·P[k] ≥ 3·P*
+6      8·P[k] ≥ 3·P*
+5      16·P[k] ≥ 3·P*
+4      32·P[k] ≥ 3·P*
+3      64·P[k] ≥ 3·P*
+2      128·P[k] ≥ 3·P*
+1      128·P[k] ≥ P*
+0      otherwise
+=====  ==========================
+
+Subband amplitude. One bit per subband and pair, 1 for amplitude 1 and 0 for
+amplitude √0.5. The bit is 1 when 4·S·Q[s][k] ≥ 3·P[k], that is when the
+subband power is at least three quarters of the pair's mean.
+
+Phase. The phase of c[s][k] is taken relative to the strongest pair in the same
+subband through z = c[s][k] · conj(c[s][k*]):
+
+- zr = cI[k]·cI[k*] + cQ[k]·cQ[k*]
+- zi = cQ[k]·cI[k*] - cI[k]·cQ[k*]
+
+The phase index is the constellation point with the largest projection of z.
+With 1/√2 taken as 181/256, the eight scaled projections are:
+
+===  ==================
+i    d[i]
+===  ==================
+0    256·zr
+1    181·(zr + zi)
+2    256·zi
+3    181·(zi - zr)
+4    -256·zr
+5    -181·(zr + zi)
+6    -256·zi
+7    181·(zr - zi)
+===  ==================
+
+For 8-PSK the index is the i with the largest d[i]. For QPSK only the even i
+compete and the reported index is i/2. Among equal projections the lower i is
+taken, so z = 0 gives index 0. The strongest pair always gets index 0.
+
+All decisions are comparisons of exact integers. The widest is the phase
+projection, 50 bits signed.
+
+Schedule
+--------
+
+Lane count
+~~~~~~~~~~
+
+``bfw_pkg::LANES`` sets the number of projection lanes, 2, 4 or 8. We build 4,
+the count whose synthesized size came nearest the planned 50,000 cells (see
+runs/). Lane k owns the b1 values k, k + LANES, k + 2·LANES and so on.
+
+Projection
+~~~~~~~~~~
+
+Projection visits the (group, polarization) passes in the order g = 0..G-1,
+and within each g pol = 0 then 1. Every lane works in 32-cycle periods: 16
+cycles of stage one for one of its b1 values (8 samples for n2 = 0, then 8 for
+n2 = 1), then 16 cycles of stage two (8 beams of 2 MACs each) for the b1 of the
+period before. Stage one writes one of two sets of X registers while stage two
+reads the other. The last X of a b1 is rounded two to three cycles after its
+last product, so stage two must not read it in the same period. The deferral
+costs one period per UE, not per pass, because passes follow each other
+without a gap.
+
+The sample stream of the current pass lists h[n1][n2] with n2 = 0 first and n1
+ascending, 16 samples, and repeats every 16 cycles for the whole pass. The
+lanes form two halves, lanes 0..LANES/2-1 and LANES/2..LANES-1. Within a half
+the stream and its control are registered once per lane, so lane j of a half
+runs j cycles behind the first lane of that half. The upper half runs 16 cycles
+behind the lower half. Because the stream repeats every 16 cycles, a single
+stream serves both halves.
+
+Energy words pair beams 2m and 2m+1 (b2 even and odd), so a lane completes one
+word every 4 cycles of stage two. Lane j of the lower half and lane j of the
+upper half complete words in the same cycle of the 4-cycle pattern, but their
+stage-two windows never overlap, and lanes of one half sit in different
+cycles of that pattern. At most one energy word is written per cycle at every
+legal LANES, which the testbench asserts. A pass touches each energy word once,
+so a read never meets a write of the same word in flight. The first pass of a
+UE (g = 0, pol = 0) writes without reading, which clears the previous UE and
+the random contents after power-up.
+
+Search
+~~~~~~
+
+Search reads one energy word a cycle. Eight passes of 16 words cover the 16
+groups: pass t takes q1 = t/2 and the groups q2 = 2·(t mod 2) and
+2·(t mod 2) + 1. The two beams of a word belong to those two groups, so two
+top-L trackers run side by side, each taking one beam a cycle. Within a pass
+the words are read with i1 ascending and then i2 ascending, which is ascending
+beam index, so a strict comparison gives the lower beam on a tie.
+
+Re-projection
+~~~~~~~~~~~~~
+
+Re-projection runs the same lane arithmetic for the selected beams. Lane j in
+round r takes beam l = j + LANES·r, for ceil(L/LANES) rounds. A job is one
+group and polarization of that beam: 16 cycles of stage one for b1 of the beam
+and 2 cycles of stage two for its b2, 18 cycles in all. Stage two of a job runs
+in the two cycles after stage one of the next job, so the X deferral holds here
+too. The jobs of a round run with pol = 0 for g = 0..G-1 and then pol = 1.
+
+In re-projection the two halves form one chain, so lane j runs j cycles behind
+lane 0. A lane completes a coefficient every two jobs (one at the end of an odd
+G), and lanes complete in distinct cycles, so the single-port coefficient
+store takes at most one write a cycle. The testbench asserts this.
+
+Normalization
+~~~~~~~~~~~~~
+
+The wideband powers are summed as the coefficients are written, so the
+strongest pair and the wideband amplitudes are known when re-projection ends.
+Normalization then reads, for each subband, the strongest pair's coefficient
+and the 2L coefficients of that subband, and decides the subband amplitudes and
+phases. It writes the report into a buffer of ten 64-bit words, which the
+report unit sends. Normalization of a UE starts only when the previous report
+has left the buffer.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The worst case is G = 32, L = 4 and 8-PSK. The bound is 74,000/LANES cycles per
+UE, measured at the ports as the interface specification defines.
+
+===============================================  ======  ======  ======
+phase                                            2       4       8
+===============================================  ======  ======  ======
+projection periods (64·32/LANES + 1) x 32        32,800  16,416  8,224
+upper-half offset, lane offsets, pipeline         31      32      35
+search                                           140     140     140
+re-projection (rounds x 64 x 18, + 18 + fill)    2,340   1,185   1,185
+normalization and report                         180     180     180
+total                                            35,491  17,953  9,764
+bound                                            37,000  18,500  9,250
+===============================================  ======  ======  ======
+
+The build meets the bound at 2 and 4 lanes. At 8 lanes re-projection would need
+a second sample stream for the second polarization, and normalization would
+have to overlap the next UE's projection; neither is built, so an 8-lane build
+would miss the bound by about 6%. LANES = 8 is still supported functionally and
+tested bit-exact.
+
+The next UE loads into the other channel buffer throughout. Its projection
+starts as soon as re-projection of the current UE has ended, so normalization
+and the report of one UE overlap the projection of the next.
+
+Units
+-----
+
+=================  =================  =====================================================
+unit               module             job
+=================  =================  =====================================================
+ingress            ``bfw_ingress``    AXI4-Stream slave behind a registered skid buffer,
+                                      framing, beat count check, buffer writes
+channel buffer     ``bfw_chbuf``      two ``fakeram_256x128``, ping-pong ownership and the
+                                      per-buffer UE descriptors
+sequencer          ``bfw_sequencer``  UE order, projection and re-projection control, sample
+                                      stream, clock gate enables
+lanes              ``bfw_lane``       one complex MAC a cycle, two X sets, full twiddle table
+energy             ``bfw_energy``     squared magnitudes and the read-modify-write of
+                                      ``fakeregfile_128x64``, search read port
+search             ``bfw_search``     two top-L trackers and the group comparison
+coefficients       ``bfw_coeff``      subband sums into ``fakeram7_128x64``, wideband powers,
+                                      normalization and quantization
+report             ``bfw_report``     report buffer and AXI4-Stream master with a registered
+                                      output stage
+registers          ``bfw_apb_regs``   APB slave on ``pclk`` and its half of the crossings
+configuration      ``bfw_cfg_core``   core copy of the configuration and the core half of the
+                                      crossings
+=================  =================  =====================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``bfw_sram_chbuf``,
+``bfw_sram_energy``, ``bfw_sram_coeff``, ``bfw_clock_gate``, ``bfw_sync``,
+``bfw_reset_sync``). The platform's models of the 128x64 macros are empty or
+have the wrong ports, so rtl/models holds our own, written from the LEF pins.
+
+Memories
+~~~~~~~~
+
+=============================  ======================  ============  =================================
+instance                       macro                   size (um)     contents
+=============================  ======================  ============  =================================
+``u_chbuf/u_ram0``, ``u_ram1`` ``fakeram_256x128``     16.72 x 84.0  one UE each, word 8g + j
+``u_energy/u_ram``             ``fakeregfile_128x64``  8.36 x 33.6   energies E[2m] (low) and E[2m+1]
+``u_coeff/u_ram``              ``fakeram7_128x64``     16.72 x 21.6  coefficient of (s, k) at 8s + k
+=============================  ======================  ============  =================================
+
+The macros have typical timing views only, so every figure that rests on them
+is an estimate and carries a 10% derate. Read data appears 218 ps after the
+clock in those views, so every macro output is registered before use.
+
+Clocks and resets
+-----------------
+
+``clk`` (0.889 ns) drives all data path logic and the four SRAMs. ``pclk``
+(5 ns, asynchronous) drives only ``bfw_apb_regs``. Each reset pin is
+synchronized into its own domain by two flip-flops, and every other flip-flop
+uses a synchronous reset from that synchronizer. The synchronized core reset
+is ORed into every clock gate enable, so a gated unit sees the reset edge
+whatever state it starts in.
+
+The configuration crosses from ``pclk`` to ``clk`` as a held word qualified by
+a four-phase request and acknowledge, each through a two-flop synchronizer.
+The frame error crosses back the same way. The rules that follow from the
+resets are in the interface specification.
+
+Clock gates (the kit's ICG, test enable on ``scan_en``) cover each lane, the
+search unit and the coefficient unit. The sequencer enables a lane's gate from
+one cycle before its first control word until its pipeline has drained, and
+the other gates likewise.
+
+Test
+----
+
+Full scan with muxed-D scan flip-flops, swapped in after the floorplan and
+stitched by location after global placement. Each clock domain has its own
+chains: seven on ``clk`` and one on ``pclk``, so ``scan_in`` and ``scan_out``
+are 8 bits wide. No chain needs a lockup latch, and the stitch script keeps the
+stages of each synchronizer together so that no chain ends on a first stage.
+
+=======  ===========================================================
+mode     conditions
+=======  ===========================================================
+func     functional and capture: ``scan_mode`` = 0, ``scan_en`` = 0
+shift    both clocks at 10 ns, ``scan_mode`` = 1 (reset synchronizers
+         bypassed), ``scan_en`` free, so shift and slow capture are timed
+=======  ===========================================================
+
+The flow's own constraints leave ``scan_en`` free as well, because an ICG whose
+test enable is held at 1 passes no edge in the timer, and its registers would
+get no hold repair.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider west to east, sized at 54% utilization from
+the synthesized area with scan flip-flops and fixed at RTL freeze. Data flows
+west to east.
+
+- West: SRS pins on M6. ``u_chbuf/u_ram0`` (mirrored) sits flush with the west
+  core edge and ``u_chbuf/u_ram1`` (unmirrored) east of it, their pin edges
+  facing a shared channel that holds the ingress registers, the write data
+  fan-out, the read mux and the sample stream register.
+- Middle: the lane row, lane 0 in the west. Each lane's accumulator, product
+  and X registers stand in bit-ordered columns placed by the slice script.
+- East: ``u_energy/u_ram`` with its pins facing the lanes, then search, then
+  ``u_coeff/u_ram`` flush with the south core edge, and the report stage at the
+  east edge with the report pins on M6.
+- North: ``clk``, ``pclk``, resets and APB pins, with ``bfw_apb_regs`` and the
+  synchronizers below them.
+- South: scan ports.
+
+Macros stay in R0 or mirrored orientations, on the placement grid, with halos
+and soft blockages at the channel mouths.
+
+Power and routing
+~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. M8 and M9 belong to the top, so the block's grid stops
+at M7, where its supply pins are. Rails run on M1 and M2, straps on M5 and M6,
+and a vertical M7 mesh receives the top's M8 straps. The static drop stays
+under 3% per rail with each ``fakeram_256x128`` at 6 mW and each 128x64 macro
+at 3 mW. Sign-off feeds the grid at points on the M7 straps every 20 um in y,
+standing for the top's M8 straps, and the integration notes require that pitch
+of the top.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All timing is at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+Uncertainty is 27 ps for setup and 10 ps for hold. Port delays count from the
+mean clock arrival at the registers.
+
+=============  ==============  ==================================================
+interface      budget          internal time at the slow corner
+=============  ==============  ==================================================
+SRS            356 ps          889 - 356 - 27 = 506 ps less setup, so the first
+                               flip-flop sits in the channel next to the pins
+report         445 ps          889 - 445 - 27 = 417 ps, so ``rpt_*`` outputs come
+                               straight from flip-flops
+APB            2.5 ns on pclk  ample
+=============  ==============  ==================================================
+
+Insertion delay stays at or under 350 ps to every flip-flop and SRAM clock pin.
+The tree root sits at the die's centre line, clock wiring is on M5 and M6, and
+the SRAM clock pins hang on the register tree.
