@@ -68,8 +68,8 @@ Report stream
 -------------
 
 Reports leave in the order in which their UEs were closed by ``srs_tlast``,
-dropped UEs included. A report has 2 + ceil(S/2) beats, with S = ceil(G/2)
-subbands, so 3 to 10 beats. An error report has one beat. ``rpt_tlast`` is high
+dropped UEs included. A report has 2 + S beats, with S = ceil(G/2) subbands,
+so 3 to 18 beats. An error report has one beat. ``rpt_tlast`` is high
 on the last beat. Bit 63 of a beat is 1 in a report's first beat and 0 in every
 other. A receiver that sees bit 63 set while it holds an unfinished report
 discards the unfinished one. This is how a report cut by a core reset is
@@ -101,10 +101,11 @@ UE took at its first beat.
 Beat 1: bits [3k+2:3k] hold the wideband amplitude a[k] of pair k, for
 k = 0..7, and are 0 for k ≥ 2L. Bits 63:24 are 0.
 
-Beat 2 + t, for t = 0..ceil(S/2)-1: subband 2t in bits 31:0 and subband 2t+1
-in bits 63:32. Within a subband's 32 bits, pair k uses bits [4k+3:4k], with
-the subband amplitude bit at 4k+3 and the phase index at [4k+2:4k] (0 to 3 for
-QPSK, 0 to 7 for 8-PSK). Fields of pairs k ≥ 2L and of subbands s ≥ S are 0.
+Beat 2 + s, for s = 0..S-1, holds subband s in bits 31:0, and bits 63:32 are
+0. Within those 32 bits pair k uses bits [4k+3:4k], with the subband amplitude
+bit at 4k+3 and the phase index at [4k+2:4k] (0 to 3 for QPSK, 0 to 7 for
+8-PSK). Fields of pairs k ≥ 2L are 0. One subband a beat keeps bit 63 free in
+every beat but the first.
 
 Registers
 ---------

@@ -48,10 +48,10 @@ separately:
 
 sat18 clips to ±131071, so a clipped beam is not ranked by its sign. The shifts
 are chosen so that no legal input clips. A port sample has a magnitude of at
-most 32767·√2 = 46341, and a twiddle at most 2048, so stage one's accumulator
-stays below 8 · 46341 · 2048 = 7.59·10^8 in magnitude and X below 92,682.
-Stage two adds two such terms, so y also stays below 92,682 in magnitude, well
-inside the 18-bit range. With a shift of 11 in both stages, as first planned,
+most 32768·√2 = 46341, and a twiddle at most 2048.4 (entry 1), so stage one's
+accumulator stays below 8 · 46341 · 2048.4 = 7.60·10^8 in magnitude and X
+below 92,701. Stage two adds two such terms, so y stays below 92,720 in
+magnitude, well inside the 18-bit range. With a shift of 11 in both stages, as first planned,
 a single strong path of 16250 on every port gave y = 259,700 and clipped.
 
 Twiddles
@@ -91,8 +91,8 @@ the 36-bit squared magnitude. The energy of beam b is
 E[b] = Σ over g and pol of e, kept in 32 bits.
 
 The requirement asks for a saturating 32-bit sum. Saturation can never act: by
-the bound above each term is below 92,682² / 2^10 < 2^23, so 64 terms stay
-below 2^29. The adder is therefore a plain 32-bit unsigned add, which gives the
+the bound above each term is below 92,720² / 2^10 < 2^24, so 64 terms stay
+below 2^30. The adder is therefore a plain 32-bit unsigned add, which gives the
 same result as a saturating one for every legal input. Even with y clipped at
 ±131071 a term stays below 2^25 and 64 terms below 2^31.
 
@@ -252,8 +252,9 @@ The wideband powers are summed as the coefficients are written, so the
 strongest pair and the wideband amplitudes are known when re-projection ends.
 Normalization then reads, for each subband, the strongest pair's coefficient
 and the 2L coefficients of that subband, and decides the subband amplitudes and
-phases. It writes the report into a buffer of ten 64-bit words, which the
-report unit sends. Normalization of a UE starts only when the previous report
+phases. It writes the report into the report buffer (a header word, the
+wideband amplitudes and one 32-bit word per subband), which the report unit
+sends. Normalization of a UE starts only when the previous report
 has left the buffer.
 
 Cycle budget

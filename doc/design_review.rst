@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan added cases S1 to S4. Every case below held for the plan
+as written, and the plan or the specification was changed. The last column
+names the testbench run (``+test=NAME``) or flow run that covers it.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - Stage two read X of the last n2 before it was rounded, two or three
+       cycles after its last product, so every beam with b2 = 0 was wrong.
+       Stalling instead broke the cycle bound at eight lanes.
+     - Two X register sets per lane; stage two of a b1 runs in the next
+       period, in projection and re-projection. One period per UE.
+     - Bit-exact comparison with the model in every run at LANES = 4, and
+       at LANES = 2 and 8 by ``make bench-lanes``; ``ue_cycles`` of the
+       workload run.
+   * - R2
+     - A unit whose clock gate was closed at the reset edge kept its random
+       start state and gave a wrong first report.
+     - The synchronized reset is ORed into every clock gate enable, and the
+       minimum reset length counts the gate's latch.
+     - Gate-level runs of sign-off from three random starts and all ones;
+       ``min_resets`` from a state left by random traffic.
+   * - R3
+     - A core reset alone returned the core's configuration to defaults
+       while the APB registers still read the programmed values.
+     - The core copy has a valid bit that resets to 0, the core requests the
+       word again, and ``srs_tready`` stays low until it is valid.
+     - ``core_reset``: reset in mid-UE, a beat offered in the first cycle
+       after the reset ends, the next UE checked against its G and L.
+   * - R4
+     - With no rule for ``srs_tlast`` against 8·G, a UE cut by a reset
+       shifted every later UE, and a late ``srs_tlast`` wrapped the buffer
+       address.
+     - Frames end at ``srs_tlast``; writes stop at 256 words; a UE whose
+       beat count is not 8·G is dropped, reported and flagged.
+     - ``framing`` (early, late and very late ``srs_tlast``, one-beat UE,
+       G change between UEs); ``core_reset`` in mid-UE and mid-report.
+   * - R5
+     - The reset synchronizers delay each reset by two or three cycles,
+       so ``srs_tready`` stayed high after the pin fell and an APB access
+       just after ``presetn`` rose was never answered.
+     - The interface specification states the latency of each reset and
+       counts every rule from the internal edge; ``apb_pready`` is low
+       while the APB side is in reset, so the access waits.
+     - ``apb_reset`` and ``core_reset`` with an access in the first cycle
+       after each reset ends; ``min_resets`` at the minimum length.
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - R6
+     - Lanes that finished a subband together sent two coefficients to the
+       single-port store in one cycle.
+     - In re-projection the lane row forms one chain, so lane j runs j
+       cycles behind lane 0 and completes in its own cycle.
+     - Assertion of at most one store access per cycle in the coefficient
+       unit, active in every run.
+   * - R7
+     - The energy store was never cleared, so the second UE added to the
+       first one's sums and the first UE after power-up to random contents.
+     - The first pass of each UE writes without reading.
+     - Back-to-back UEs in ``random1``, ``random2`` and ``workload``;
+       gate-level runs with random memory contents.
+   * - R8
+     - The per-UE bound had no stated measure, and from the first accepted
+       beat a waiting UE took twice the bound.
+     - ``ue_cycles`` is defined at the ports, from the first UE's last SRS
+       beat to its last report beat and between successive last report
+       beats.
+     - ``workload``, which prints ``FIGURE ue_cycles`` and ``FIGURE lanes``.
+   * - R9
+     - Lanes that held only their own twiddles could not re-project a beam
+       outside their b1 set, and at four lanes all selected beams share q1.
+     - Every lane holds the whole 32-entry table.
+     - Selected groups with q1 = 0 to 3 in ``random1``, ``random2`` and
+       ``ties``.
+   * - R10
+     - A free ``scan_mode`` in ``func`` failed the reset crossing, a
+       ``scan_en`` held at 1 hid gated registers from hold repair, and
+       location stitching could end a chain on a synchronizer's first stage.
+     - ``func`` holds both at 0, ``shift`` holds ``scan_mode`` at 1 and
+       leaves ``scan_en`` free, the flow leaves ``scan_en`` free, and the
+       stitch script keeps synchronizer stages together.
+     - Sign-off in both modes; the scan shift simulation of every chain.
+   * - R11
+     - The 32-bit energy saturation can never act, so its branch was
+       unreachable and its mutants uncatchable.
+     - The specification derives the bound and the adder is a plain
+       unsigned add.
+     - ``fullscale``: a coherent full-scale UE at G = 32 that reaches the
+       largest energy.
+   * - R12
+     - Asymmetric 18-bit saturation ranked a beam clipped at
+       (-131072, -131072) above one clipped at (131071, 131071).
+     - Symmetric saturation to ±131071. With the scaling of S1 no legal
+       input clips, so the saturation is a guard only.
+     - ``fullscale``: extreme inputs in each quadrant.
+   * - R13
+     - The outline assumed the smallest cell areas; with scan flip-flops
+       the core is larger.
+     - The outline is sized from the synthesized area with scan
+       flip-flops.
+     - Utilization of the first placement, held by the floorplan check.
+   * - R14
+     - M5 and M7 are vertical and M4 is blocked by the macro, so SRS wires
+       on those layers could not cross the west channel buffer.
+     - SRS and report pins on M6.
+     - Floorplan check of pin sides and layers; global route overflow.
+   * - S1
+     - One strong path of 16250 on every port gave y = 259,700, which
+       clipped to 131,071, so a weaker unclipped beam was reported as the
+       strongest. Every bit-exact test still passed.
+     - Shifts of 13 after stage one and 12 after stage two. Full-scale
+       input then stays below 92,682, so nothing clips.
+     - ``fullscale``, whose coherent UE would clip with the old shifts.
+   * - S2
+     - A dropped UE gave no report, so the weight generator, which matches
+       reports to UEs by order, gave every later UE its successor's weights.
+     - A dropped UE keeps its place and sends a one-beat report with the
+       error bit and ``rpt_tlast``; the header carries the UE number.
+     - ``framing``.
+   * - S3
+     - After a core reset cut a report, the next report's first beat was
+       taken as the next beat of the cut one, joining two UEs.
+     - Bit 63 of every beat marks a report's first beat; the receiver
+       discards an unfinished report when it sees it.
+     - ``core_reset`` in mid-report, and the bench's check of bit 63.
+   * - S4
+     - The plan did not say which configuration the core uses after an APB
+       reset alone, so register, core and testbench could each choose
+       differently.
+     - After every APB reset the APB side sends its reset word with
+       ENABLE = 0; the core starts no new UE until it is reprogrammed, and
+       a started UE keeps its configuration.
+     - ``apb_reset``.
