@@ -1,0 +1,187 @@
+// Row of projection lanes with their clock gates and the sample and control chain.
+module bfw_lanes
+  import bfw_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  logic                          lane_gate_en [LANES],
+
+  // CHAIN HEADS (0 lower half, 1 upper half)
+  input  logic [31:0]                   head_sample,
+  input  logic                          head_stage_one [2],
+  input  logic                          head_stage_two [2],
+  input  logic [2:0]                    head_n1 [2],
+  input  logic                          head_n2 [2],
+  input  logic                          head_x_set [2],
+  input  logic [4:0]                    head_b1 [2],
+  input  logic [2:0]                    head_b2 [2],
+  input  logic                          head_word [2],
+  input  logic [6:0]                    head_word_base [2],
+  input  logic                          head_first [2],
+  input  logic                          head_reproject,
+  input  logic                          head_load,
+  input  logic                          head_rp,
+  input  logic [4:0]                    head_group,
+  input  logic                          head_pol,
+  input  logic                          head_last,
+
+  // BEAMS OF THE CURRENT ROUND
+  input  logic [7:0]                    round_beam [LANES],
+  input  logic [1:0]                    round_rank [LANES],
+  input  logic                          round_active [LANES],
+
+  // ENERGY WORDS
+  output logic                          word_valid [LANES],
+  output logic [6:0]                    word_addr [LANES],
+  output logic                          word_first [LANES],
+  output logic signed [VALUE_WIDTH-1:0] word_even_i [LANES],
+  output logic signed [VALUE_WIDTH-1:0] word_even_q [LANES],
+  output logic signed [VALUE_WIDTH-1:0] word_odd_i [LANES],
+  output logic signed [VALUE_WIDTH-1:0] word_odd_q [LANES],
+
+  // RE-PROJECTION RESULTS
+  output logic                          rp_valid [LANES],
+  output logic signed [VALUE_WIDTH-1:0] rp_y_i [LANES],
+  output logic signed [VALUE_WIDTH-1:0] rp_y_q [LANES],
+  output logic [2:0]                    rp_pair [LANES],
+  output logic [4:0]                    rp_group [LANES],
+  output logic                          rp_last [LANES]
+);
+
+  localparam int HALF = LANES / 2;
+
+  typedef struct packed {
+    logic signed [SAMPLE_WIDTH-1:0] sample_i;
+    logic signed [SAMPLE_WIDTH-1:0] sample_q;
+    logic                           stage_one;
+    logic                           stage_two;
+    logic [2:0]                     n1;
+    logic                           n2;
+    logic                           x_set;
+    logic [4:0]                     b1;
+    logic [2:0]                     b2;
+    logic                           reproject;
+    logic                           load;
+    logic                           word;
+    logic [6:0]                     word_base;
+    logic                           first;
+    logic                           rp;
+    logic [4:0]                     group;
+    logic                           pol;
+    logic                           last;
+  } link_t;
+
+  // HEADS
+  // Re-projection runs on the lower head only and reaches the upper half through the chain.
+  link_t head [2];
+
+  for (genvar h = 0; h < 2; h++) begin : heads
+    assign head[h].sample_i = head_sample[15:0];
+    assign head[h].sample_q = head_sample[31:16];
+    assign head[h].stage_one = head_stage_one[h];
+    assign head[h].stage_two = head_stage_two[h];
+    assign head[h].n1 = head_n1[h];
+    assign head[h].n2 = head_n2[h];
+    assign head[h].x_set = head_x_set[h];
+    assign head[h].b1 = head_b1[h];
+    assign head[h].b2 = head_b2[h];
+    assign head[h].word = head_word[h];
+    assign head[h].word_base = head_word_base[h];
+    assign head[h].first = head_first[h];
+  end
+
+  assign head[0].reproject = head_reproject;
+  assign head[0].load = head_load;
+  assign head[0].rp = head_rp;
+  assign head[0].group = head_group;
+  assign head[0].pol = head_pol;
+  assign head[0].last = head_last;
+
+  assign head[1].reproject = 1'b0;
+  assign head[1].load = 1'b0;
+  assign head[1].rp = 1'b0;
+  assign head[1].group = '0;
+  assign head[1].pol = 1'b0;
+  assign head[1].last = 1'b0;
+
+  // LANES
+  link_t link [LANES];
+
+  for (genvar k = 0; k < LANES; k++) begin : lane
+    logic  lane_clk;
+    link_t link_in;
+    link_t chain;
+
+    bfw_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (lane_gate_en[k] | reset),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    if (k == 0) begin : lower_head
+      assign link_in = head[0];
+    end else if (k == HALF) begin : upper_head
+      assign link_in = link[k-1].reproject ? link[k-1] : head[1];
+    end else begin : follower
+      assign link_in = link[k-1];
+    end
+
+    always_ff @(posedge lane_clk) begin
+      chain <= link_in;
+      if (reset) begin
+        chain.stage_one <= 1'b0;
+        chain.stage_two <= 1'b0;
+        chain.reproject <= 1'b0;
+        chain.load <= 1'b0;
+        chain.word <= 1'b0;
+        chain.rp <= 1'b0;
+      end
+    end
+
+    assign link[k] = chain;
+
+    bfw_lane #(
+      .LANE (k)
+    ) u_lane (
+      .clk          (lane_clk),
+      .reset        (reset),
+      .sample_i     (link[k].sample_i),
+      .sample_q     (link[k].sample_q),
+      .stage_one    (link[k].stage_one),
+      .stage_two    (link[k].stage_two),
+      .n1           (link[k].n1),
+      .n2           (link[k].n2),
+      .x_set        (link[k].x_set),
+      .b1           (link[k].b1),
+      .b2           (link[k].b2),
+      .reproject    (link[k].reproject),
+      .load         (link[k].load),
+      .word         (link[k].word),
+      .word_base    (link[k].word_base),
+      .first        (link[k].first),
+      .rp           (link[k].rp),
+      .group        (link[k].group),
+      .pol          (link[k].pol),
+      .last         (link[k].last),
+      .round_beam   (round_beam[k]),
+      .round_rank   (round_rank[k]),
+      .round_active (round_active[k]),
+      .word_valid   (word_valid[k]),
+      .word_addr    (word_addr[k]),
+      .word_first   (word_first[k]),
+      .word_even_i  (word_even_i[k]),
+      .word_even_q  (word_even_q[k]),
+      .word_odd_i   (word_odd_i[k]),
+      .word_odd_q   (word_odd_q[k]),
+      .rp_valid     (rp_valid[k]),
+      .rp_y_i       (rp_y_i[k]),
+      .rp_y_q       (rp_y_q[k]),
+      .rp_pair      (rp_pair[k]),
+      .rp_group     (rp_group[k]),
+      .rp_last      (rp_last[k])
+    );
+  end
+
+endmodule
