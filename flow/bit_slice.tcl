@@ -1,0 +1,85 @@
+set previous 3_1_global_place
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set core [$block getCoreArea]
+
+# WORDS
+# Registers are found by their netlist names, unit by unit and word by word, so the columns survive resynthesis.
+# Each pattern of slice_groups matches the name prefix of one unit, such as a lane.
+set units {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}]
+    foreach pattern $slice_groups {
+        if {![regexp "^$pattern" $name match]} continue
+        if {![regexp {^(.*)\[(\d+)\]$} [string range $name [string length $match] end] -> word bit]} break
+        dict lappend units $match [list $word $bit $inst]
+        break
+    }
+}
+
+# COLUMNS
+# Within a unit the words keep the order that global placement found, one column each with bit 0 at the bottom.
+set fixed {}
+dict for {unit registers} $units {
+    set words {}
+    foreach register $registers {
+        lassign $register word bit inst
+        dict lappend words $word [list $bit $inst]
+    }
+    set columns {}
+    set unit_x 0.0
+    set unit_y 0.0
+    set count 0
+    dict for {word bits} $words {
+        if {[llength $bits] < $slice_min_bits} continue
+        set sum_x 0.0
+        set width 0
+        foreach entry $bits {
+            set box [[lindex $entry 1] getBBox]
+            set sum_x [expr {$sum_x + [$box xMin]}]
+            set unit_x [expr {$unit_x + [$box xMin]}]
+            set unit_y [expr {$unit_y + [$box yMin]}]
+            set width [expr {max($width, [$box getDX])}]
+            incr count
+        }
+        lappend columns [list [expr {$sum_x / [llength $bits]}] $width [lsort -integer -index 0 $bits]]
+    }
+    if {!$count} continue
+    set columns [lsort -real -index 0 $columns]
+    set total_width [tcl::mathop::+ {*}[lmap column $columns { expr {[lindex $column 1] + $site_dbu} }]]
+    set tallest [tcl::mathfunc::max {*}[lmap column $columns { llength [lindex $column 2] }]]
+
+    set x [expr {$unit_x / $count - $total_width / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $total_width))}]
+    set x [expr {[$core xMin] + round(($x - [$core xMin]) / $site_dbu) * $site_dbu}]
+    set y [expr {$unit_y / $count - $tallest * $row_dbu / 2}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $tallest * $row_dbu))}]
+    set y [expr {[$core yMin] + round(($y - [$core yMin]) / $row_dbu) * $row_dbu}]
+    foreach column $columns {
+        lassign $column -> width bits
+        set row 0
+        foreach entry $bits {
+            set inst [lindex $entry 1]
+            set row_y [expr {$y + $row * $row_dbu}]
+            $inst setOrient [expr {(($row_y - [$core yMin]) / $row_dbu) % 2 ? "MX" : "R0"}]
+            $inst setLocation $x $row_y
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+            incr row
+        }
+        set x [expr {$x + $width + $site_dbu}]
+    }
+    puts "slice columns under $unit: [llength $columns]"
+}
+if {![llength $fixed]} { error "no register matched the slice groups" }
+
+# The logic then settles round the locked columns, which are freed again for legalization.
+global_placement -timing_driven -incremental -density $place_density
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+
+save_stage 3_2_bit_slice

@@ -1,0 +1,7 @@
+set previous 2_6_scan_swap
+source flow/open.tcl
+
+estimate_parasitics -placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+save_stage 3_1_global_place

@@ -1,0 +1,89 @@
+# PLATFORM
+set design bfw_engine
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavours {R L SL}
+set cell_lefs [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $platform/lib/NLDM/$master.lib }]
+
+proc corner_libs {corner} {
+    set found {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+            lappend found $::platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    return $found
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+
+# CELL CHOICE
+# Flops are kept to DFFHQN, whose scan twin SDFH takes its place after the floorplan.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set tie_cells {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
+set tap_cell TAPCELL_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+
+# FLOORPLAN
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set utilization 0.54
+set core_margin 2.16
+
+# From make outline, fixed at RTL freeze
+set die_width 173.340
+set die_height 115.560
+
+# PINS
+set pin_sides {
+    left   {srs_*}
+    right  {rpt_*}
+    top    {clk pclk rst_n presetn apb_*}
+    bottom {scan_*}
+}
+set horizontal_pin_layer M6
+set vertical_pin_layer M5
+
+# MACROS
+# Macro rows start on multiples of 2.16 um, where rows and M4 tracks meet, so that the SRAM pins sit on tracks.
+set macro_y_step 2.16
+set channel_width 12.0
+set energy_share 0.62
+set macro_halo 2.16
+set mouth_depth 6.48
+set coeff_east_gap 21.6
+
+# POWER GRID
+set rail_width 0.018
+# The M5 offset keeps every strap clear of the ends of the SRAM supply bars, where pdngen can place no via.
+set m5_strap {0.12 0.072 5.4 1.000}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.256 10.8 2.700}
+set m6_m7_cut_pitch {0.34 0.08}
+set source_pitch_y 20.0
+
+# ROUTING
+# The block may route on M1 to M7, since M8 and M9 belong to the top. Signals start at M2 because M1 holds the
+# cell pins, and the clock keeps to M5 and M6.
+set max_routing_layer M7
+set signal_layers M2-M7
+set clock_layers M5-M6
+
+# PLACEMENT
+set tap_distance 25
+set place_density 0.62
+set slice_groups {
+    {u_lanes\.lane\[\d+\]\.u_lane\.}
+    {u_energy\.}
+}
+set slice_min_bits 8
+
+# SCAN
+set scan_chains {clk 7 pclk 1}
+set sync_first_stage {*sync.stage1*}
