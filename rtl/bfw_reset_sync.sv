@@ -15,6 +15,13 @@ module bfw_reset_sync (
   end
 
   // Scan mode bypasses both stages so the pin acts as a synchronous reset.
-  assign reset = scan_mode ? !rst_n_pin : !stage2;
+  // The bypass is written as two exclusive terms so that synthesis keeps no
+  // path from the pin around the synchronizer while scan_mode is low.
+  logic bypass_reset;
+  logic synced_reset;
+
+  assign bypass_reset = scan_mode & !rst_n_pin;
+  assign synced_reset = !scan_mode & !stage2;
+  assign reset = bypass_reset | synced_reset;
 
 endmodule
