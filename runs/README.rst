@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the
+slow corner (setup) and the fast corner (hold) with 5% OCV and the
+specification's uncertainty. Before the clock tree, clocks are ideal and hold
+is not yet repaired. The record of each run is in the file named in the first
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``001_sizing``
+     - efca30b
+     - synthesis at LANES = 2, 4, 8
+     - (synthesis estimate +1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,854 / 6,143 / 8,731
+   * - ``002_placement``
+     - 38f8524
+     - detailed placement
+     - +39.8
+     - 0
+     - -6.8 (not repaired)
+     - 0.0998 (placer)
+     - not run
+     - 6,909
