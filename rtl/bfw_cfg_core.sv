@@ -45,16 +45,18 @@ module bfw_cfg_core
 
   assign capture = cfg_req_sync && !cfg_ack;
 
+  // The request for a fresh word is raised only once the reset has ended, so
+  // that a CONFIG write made during the reset is in the word sent back.
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_ack <= 1'b0;
-      cfg_want <= 1'b1;
+      cfg_want <= 1'b0;
       cfg_valid <= 1'b0;
       cfg <= '0;
     end else begin
       cfg_ack <= cfg_req_sync;
+      cfg_want <= !cfg_valid && !capture;
       if (capture) begin
-        cfg_want <= 1'b0;
         cfg_valid <= 1'b1;
         cfg <= cfg_word;
       end
