@@ -1,0 +1,1225 @@
+`timescale 1ns/1ps
+
+module bfw_engine_tb;
+  import bfw_pkg::*;
+
+  // LIMITS
+  localparam int MAX_UES = 64;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_REPORT_BEATS = 2048;
+  localparam int UE_BOUND = 74000 / LANES;     // clk cycles per UE at G = 32, L = 4, 8-PSK
+  localparam int STALL_LIMIT = 3 * UE_BOUND;   // clk cycles without a transfer at any port
+  localparam longint CYCLE_LIMIT = 500000;
+  localparam int APB_TIMEOUT = 64;             // pclk cycles
+  localparam int SYNC_POLLS = 200;
+  localparam int MAX_ERRORS = 10;
+  localparam int MAX_GAP = 3;                  // idle clk cycles between SRS beats
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_CONFIG = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_ERROR = 12'h008;
+  localparam logic [11:0] ADDR_ID = 12'h00C;
+  localparam logic [31:0] CONFIG_FIELDS = 32'h0000_3F73;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_2042;
+  localparam logic [31:0] ID_VALUE = 32'h4246_5701;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic srs_tvalid = 1'b0;
+  logic [127:0] srs_tdata = '0;
+  logic srs_tlast = 1'b0;
+  logic rpt_tready = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire srs_tready;
+  wire rpt_tvalid;
+  wire [63:0] rpt_tdata;
+  wire rpt_tlast;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [7:0] scan_out;
+
+  bfw_engine dut (
+    .clk, .rst_n, .pclk, .presetn,
+    .srs_tvalid, .srs_tready, .srs_tdata, .srs_tlast,
+    .rpt_tvalid, .rpt_tready, .rpt_tdata, .rpt_tlast,
+    .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata,
+    .apb_prdata, .apb_pready, .apb_pslverr,
+    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(8'h00), .scan_out
+  );
+
+  // RUN SETTINGS
+  string test_name = "";
+  int unsigned seed = 1;
+  real clk_period = 0.889;
+  real clk_high;
+  real pclk_phase;
+  bit verbose = 1'b0;
+  longint unsigned cycle = 0;
+  realtime clk_fall_time = -1.0;
+
+  // FAILURES
+  int errors = 0;
+  string first_error = "";
+  bit finished = 1'b0;
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    string text = $sformatf("[test=%s, clk cycle %0d] %s", test_name, cycle, message);
+    errors++;
+    if (errors == 1) first_error = text;
+    $error("%s", text);
+    if (errors >= MAX_ERRORS) finish_run();
+  endfunction
+
+  // CASE DATA
+  string case_name = "";
+  logic [63:0] ue_mem [0:MAX_UES];
+  logic [131:0] srs_mem [0:MAX_BEATS];
+  logic [67:0] rpt_mem [0:MAX_REPORT_BEATS];
+  int ue_count = 0;
+  int srs_count = 0;
+  int rpt_count = 0;
+  int ue_first_beat [MAX_UES];
+  int ue_first_report [MAX_UES];
+  int ue_report_beats [MAX_UES];
+
+  // SCOREBOARD
+  typedef struct {
+    bit from_case;               // else made up by the testbench and dropped for its length
+    int ue;
+    logic [31:0] config_word;
+    logic [7:0] number;
+  } ue_ref_t;
+
+  ue_ref_t sending;              // set by the driver before a UE's first beat
+  ue_ref_t loading;
+  ue_ref_t receiving;
+  ue_ref_t expected [$];         // closed UEs in report order
+
+  bit srs_in_ue = 1'b0;
+  int srs_beats = 0;             // beats of the current UE accepted so far
+  int ue_started = 0;
+  int ue_number = 0;             // UEs closed since the core reset
+  int pending = 0;               // UEs started and not yet reported
+  int reports_done = 0;
+  int core_resets = 0;
+  bit rx_active = 1'b0;
+  bit rx_cut = 1'b0;
+  int rx_beat = 0;
+  bit rpt_hold = 1'b0;
+  logic [63:0] rpt_held_data;
+  logic rpt_held_last;
+  bit stall_check = 1'b0;
+  longint unsigned progress_cycle = 0;
+  longint unsigned srs_closed_cycle [$];
+  longint unsigned rpt_done_cycle [$];
+
+  // CONFIGURATION MODEL
+  logic [31:0] config_model = CONFIG_RESET;
+  bit core_config_known = 1'b0;  // the core surely holds config_model
+  int config_epoch = 0;
+
+  // CORE RESET STATE
+  int core_low_edges = 0;        // clk edges with rst_n low since it fell
+  int core_high_edges = 0;       // clk edges since rst_n rose
+  bit core_entered = 1'b0;       // the latest pulse was long enough to act
+  bit core_maybe = 1'b0;         // the reset may act at the latest edge
+  bit core_sure = 1'b0;          // the reset surely acts at the latest edge
+  bit core_started = 1'b0;
+
+  // APB RESET STATE
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  bit apb_entered = 1'b0;
+  bit apb_maybe = 1'b0;
+  bit apb_sure = 1'b0;
+  bit apb_started = 1'b0;
+  int access_cycles = 0;
+  bit access_clean = 1'b0;       // setup and first access cycle clear of the APB reset
+
+  function automatic logic [31:0] ue_config(int ue);
+    return ue_mem[1 + ue][63:32];
+  endfunction
+
+  function automatic int ue_beats(int ue);
+    return int'(ue_mem[1 + ue][15:0]);
+  endfunction
+
+  function automatic bit ue_malformed(int ue);
+    return ue_mem[1 + ue][16];
+  endfunction
+
+  function automatic int report_length(logic [31:0] config_word);
+    return 2 + (int'(config_word[13:8]) + 1) / 2;
+  endfunction
+
+  function automatic logic [63:0] error_header(logic [7:0] number, logic [31:0] config_word);
+    logic [4:0] groups_less_one = 5'(config_word[13:8] - 6'd1);
+    logic [1:0] beams_less_one = 2'(config_word[6:4] - 3'd1);
+    return {2'b11, number, groups_less_one, beams_less_one, config_word[1], 46'd0};
+  endfunction
+
+  // A config word that differs from value in every field and that no UE can start with.
+  function automatic logic [31:0] decoy_config(logic [31:0] value);
+    logic [5:0] groups = value[13:8] == 6'd32 ? 6'd1 : value[13:8] + 6'd1;
+    logic [2:0] beams = value[6:4] == 3'd4 ? 3'd2 : value[6:4] + 3'd1;
+    return {18'd0, groups, 1'b0, beams, 2'b00, ~value[1], 1'b0};
+  endfunction
+
+  function automatic bit config_legal(logic [31:0] value);
+    return value[6:4] >= 3'd2 && value[6:4] <= 3'd4 && value[13:8] >= 6'd1 && value[13:8] <= 6'd32;
+  endfunction
+
+  function automatic void bad_vectors(string message);
+    fail($sformatf("vectors of case %s: %s", case_name, message));
+    finish_run();
+  endfunction
+
+  task automatic load_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+    int beat = 0;
+    int entry = 1;
+    if (expected.size() != 0 || rx_active) fail($sformatf("case %s loaded while reports are still due", name));
+    case_name = name;
+    ue_mem[0] = '1;
+    srs_mem[0] = '1;
+    rpt_mem[0] = '1;
+    $readmemh({folder, "ue.hex"}, ue_mem);
+    $readmemh({folder, "srs.hex"}, srs_mem);
+    $readmemh({folder, "rpt.hex"}, rpt_mem);
+    if ($isunknown(ue_mem[0]) || $isunknown(srs_mem[0]) || $isunknown(rpt_mem[0])
+        || &ue_mem[0] || &srs_mem[0] || &rpt_mem[0])
+    begin
+      bad_vectors({"ue.hex, srs.hex or rpt.hex is missing in ", folder});
+      return;
+    end
+    if (ue_mem[0] == 0 || ue_mem[0] > MAX_UES || srs_mem[0] > MAX_BEATS || rpt_mem[0] > MAX_REPORT_BEATS) begin
+      bad_vectors("an entry count is zero or too large for the testbench");
+      return;
+    end
+    ue_count = int'(ue_mem[0]);
+    srs_count = int'(srs_mem[0]);
+    rpt_count = int'(rpt_mem[0]);
+
+    // split the beats and reports by UE
+    for (int ue = 0; ue < ue_count; ue++) begin
+      logic [31:0] config_word = ue_config(ue);
+      logic [63:0] header;
+      logic [63:0] error_word = error_header(8'(ue), config_word);
+      int count = ue_beats(ue);
+      if (!config_legal(config_word) || !config_word[0] || count == 0 || beat + count > srs_count) begin
+        bad_vectors($sformatf("UE %0d has config %h and %0d beats", ue, config_word, count));
+        return;
+      end
+      if (ue_malformed(ue) == (count == 8 * int'(config_word[13:8])))
+        bad_vectors($sformatf("UE %0d is marked malformed = %b with %0d beats", ue, ue_malformed(ue), count));
+      for (int i = 0; i < count; i++)
+        if (srs_mem[1 + beat + i][128] !== (i == count - 1))
+          bad_vectors($sformatf("tlast of UE %0d is misplaced at beat %0d", ue, i));
+      ue_first_beat[ue] = beat;
+      beat += count;
+
+      ue_first_report[ue] = entry;
+      while (entry <= rpt_count && rpt_mem[entry][64] !== 1'b1) entry++;
+      entry++;
+      ue_report_beats[ue] = entry - ue_first_report[ue];
+      if (entry > rpt_count + 1) bad_vectors($sformatf("the report of UE %0d has no tlast", ue));
+      header = rpt_mem[ue_first_report[ue]][63:0];
+      if (ue_malformed(ue)) begin
+        if (ue_report_beats[ue] != 1 || header !== error_word)
+          bad_vectors($sformatf("error report of UE %0d is %h", ue, header));
+      end else begin
+        if (ue_report_beats[ue] != report_length(config_word) || header[63:62] !== 2'b10
+            || header[61:54] !== 8'(ue) || header[53:46] !== error_word[53:46])
+          bad_vectors($sformatf("report of UE %0d has %0d beats and header %h", ue, ue_report_beats[ue], header));
+        for (int i = 1; i < ue_report_beats[ue]; i++)
+          if (rpt_mem[ue_first_report[ue] + i][63] !== 1'b0)
+            bad_vectors($sformatf("beat %0d of the report of UE %0d has bit 63 set", i, ue));
+      end
+    end
+    if (beat != srs_count || entry != rpt_count + 1)
+      bad_vectors($sformatf("%0d beats and %0d report beats are not all claimed by ue.hex", srs_count, rpt_count));
+    if (verbose) $display("case %s: %0d UEs, %0d beats, %0d report beats", name, ue_count, srs_count, rpt_count);
+  endtask
+
+  function automatic string describe(ue_ref_t ue);
+    if (ue.from_case) return $sformatf("UE %0d of case %s (number %0d)", ue.ue, case_name, ue.number);
+    return $sformatf("dropped UE made with config %h (number %0d)", ue.config_word, ue.number);
+  endfunction
+
+  function automatic bit expected_beat(ue_ref_t ue, int beat, output logic [63:0] data, output logic last);
+    data = '0;
+    last = 1'b1;
+    if (!ue.from_case) begin
+      data = error_header(ue.number, ue.config_word);
+      return beat == 0;
+    end
+    if (beat >= ue_report_beats[ue.ue]) return 1'b0;
+    {last, data} = rpt_mem[ue_first_report[ue.ue] + beat][64:0];
+    if (beat == 0) data[61:54] = ue.number;
+    return 1'b1;
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_low_edges = 0;
+    core_entered = 1'b0;
+  end
+
+  always @(posedge rst_n) core_high_edges = 0;
+
+  // The synchronized reset acts from the third or fourth edge after the pin
+  // falls until the third or fourth after it rises, so an output sampled at an
+  // edge is judged by the reset state of the edge before.
+  always @(posedge clk) begin : core_monitor
+    bit was_maybe;
+    bit was_sure;
+    was_maybe = core_maybe;
+    was_sure = core_sure;
+    cycle++;
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges >= 4) core_entered = 1'b1;
+    end else begin
+      core_high_edges++;
+    end
+    core_maybe = rst_n ? core_entered && core_high_edges <= 3 : core_low_edges >= 3;
+    core_sure = rst_n ? core_entered && core_high_edges <= 2 : core_low_edges >= 4;
+
+    check_core_outputs(was_maybe, was_sure);
+    if (core_started) begin
+      take_srs_beat();
+      take_report_beat();
+    end
+    rpt_hold = rpt_tvalid === 1'b1 && rpt_tready !== 1'b1;
+    rpt_held_data = rpt_tdata;
+    rpt_held_last = rpt_tlast;
+    if (!rst_n && core_low_edges == 4) flush_core();
+  end
+
+  function automatic void check_core_outputs(bit was_maybe, bit was_sure);
+    // The copy is taken again after the reset ends, at the earliest from a
+    // transfer that was already under way, so srs_tready stays low for at
+    // least one edge after the reset. Whether the word taken is the one that
+    // CONFIG reads is judged by the next UE's report.
+    bit fetching = rst_n && core_entered && core_high_edges <= 4;
+    if (was_sure) begin
+      core_started = 1'b1;
+      if (rpt_tvalid !== 1'b0) fail("rpt_tvalid is not low during the core reset");
+    end
+    if (was_sure && srs_tready !== 1'b0) fail("srs_tready is not low during the core reset");
+    else if (fetching && srs_tready !== 1'b0)
+      fail($sformatf("srs_tready rose %0d edges after rst_n, before the configuration could be fetched",
+                     core_high_edges));
+    if (!core_started || was_maybe) return;
+
+    if ($isunknown({srs_tready, rpt_tvalid})) fail("srs_tready or rpt_tvalid is unknown");
+    else if (rpt_tvalid && $isunknown({rpt_tdata, rpt_tlast})) fail("a valid report beat is unknown");
+    if (!srs_in_ue && core_config_known && !config_model[0] && srs_tready === 1'b1)
+      fail("srs_tready is high for a new UE while the core holds ENABLE = 0");
+    if (rpt_hold && (rpt_tvalid !== 1'b1 || rpt_tdata !== rpt_held_data || rpt_tlast !== rpt_held_last))
+      fail($sformatf("report beat %h (last %b) changed to valid %b, %h (last %b) before it was accepted",
+                     rpt_held_data, rpt_held_last, rpt_tvalid, rpt_tdata, rpt_tlast));
+  endfunction
+
+  function automatic void take_srs_beat();
+    if (srs_tvalid !== 1'b1 || srs_tready !== 1'b1) return;
+    progress_cycle = cycle;
+    if (!srs_in_ue) begin
+      srs_in_ue = 1'b1;
+      srs_beats = 0;
+      loading = sending;
+      ue_started++;
+      pending++;
+      // With the report stalled from the start, one report waits at the port,
+      // one UE waits for normalization and both channel buffers are full.
+      if (stall_check && pending > 4) fail($sformatf("UE %0d started while %0d UEs wait for their reports",
+                                                     ue_started - 1, pending - 1));
+    end
+    srs_beats++;
+    if (srs_tlast) begin
+      srs_in_ue = 1'b0;
+      loading.number = 8'(ue_number);
+      ue_number++;
+      expected.push_back(loading);
+      srs_closed_cycle.push_back(cycle);
+    end
+  endfunction
+
+  function automatic void take_report_beat();
+    logic [63:0] want;
+    logic want_last;
+    bit known;
+    if (rpt_tvalid !== 1'b1 || rpt_tready !== 1'b1) return;
+    progress_cycle = cycle;
+
+    if (rx_active && rpt_tdata[63] === 1'b1) begin
+      fail($sformatf("report header %h arrived at beat %0d of the report of %s", rpt_tdata, rx_beat,
+                     describe(receiving)));
+      rx_active = 1'b0;
+      pending--;
+    end
+
+    // a beat after tlast, or the first after a core reset, is a header
+    if (!rx_active) begin
+      if (rpt_tdata[63] !== 1'b1) begin
+        if (rx_cut) fail($sformatf("report beat %h without bit 63 followed the core reset", rpt_tdata));
+        else fail($sformatf("report beat %h arrived where a header with bit 63 set was due", rpt_tdata));
+        return;
+      end
+      rx_cut = 1'b0;
+      if (expected.size() == 0) begin
+        fail($sformatf("report header %h arrived while no UE waits for a report", rpt_tdata));
+        return;
+      end
+      receiving = expected.pop_front();
+      rx_active = 1'b1;
+      rx_beat = 0;
+    end
+
+    known = expected_beat(receiving, rx_beat, want, want_last);
+    if (!known) fail($sformatf("report of %s has a beat %0d (%h), beyond its length", describe(receiving),
+                               rx_beat, rpt_tdata));
+    else if (rpt_tdata !== want || rpt_tlast !== want_last)
+      fail($sformatf("report of %s, beat %0d: expected %h last %b, seen %h last %b", describe(receiving),
+                     rx_beat, want, want_last, rpt_tdata, rpt_tlast));
+    rx_beat++;
+    if (rpt_tlast || want_last || !known) begin
+      if (verbose) $display("report of %s checked at clk cycle %0d", describe(receiving), cycle);
+      rx_active = 1'b0;
+      pending--;
+      reports_done++;
+      rpt_done_cycle.push_back(cycle);
+    end
+  endfunction
+
+  function automatic void flush_core();
+    if (verbose) $display("core reset at clk cycle %0d drops %0d UEs", cycle, pending);
+    expected.delete();
+    srs_in_ue = 1'b0;
+    pending = 0;
+    ue_number = 0;
+    if (rx_active) begin
+      rx_active = 1'b0;
+      rx_cut = 1'b1;
+    end
+    rpt_hold = 1'b0;
+    core_resets++;
+  endfunction
+
+  always @(negedge presetn) begin
+    apb_low_edges = 0;
+    apb_entered = 1'b0;
+  end
+
+  always @(posedge presetn) apb_high_edges = 0;
+
+  always @(posedge pclk) begin : apb_monitor
+    bit was_maybe;
+    bit was_sure;
+    was_maybe = apb_maybe;
+    was_sure = apb_sure;
+    if (!presetn) begin
+      apb_low_edges++;
+      if (apb_low_edges >= 4) apb_entered = 1'b1;
+    end else begin
+      apb_high_edges++;
+    end
+    apb_maybe = presetn ? apb_entered && apb_high_edges <= 3 : apb_low_edges >= 3;
+    apb_sure = presetn ? apb_entered && apb_high_edges <= 2 : apb_low_edges >= 4;
+
+    if (was_sure) begin
+      apb_started = 1'b1;
+      if (apb_pready !== 1'b0) fail("apb_pready is not low during the APB reset");
+    end
+    if (apb_started && !was_maybe && $isunknown(apb_pready)) fail("apb_pready is unknown");
+    check_wait_state();
+    if (!presetn && apb_low_edges == 4) flush_apb();
+  end
+
+  function automatic void check_wait_state();
+    if (apb_psel !== 1'b1) return;
+    if (apb_penable !== 1'b1) begin
+      access_cycles = 0;
+      access_clean = !apb_maybe;
+      return;
+    end
+    access_cycles++;
+    if (access_clean && access_cycles == 1 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is high in the first access cycle to %h, the wait state is missing", apb_paddr));
+    if (access_clean && access_cycles == 2 && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready is low in the second access cycle to %h", apb_paddr));
+    if (!access_clean && apb_pready !== 1'b1 && presetn && apb_entered && apb_high_edges >= 8)
+      fail($sformatf("an access to %h set up in the APB reset is not answered after it", apb_paddr));
+    if (apb_maybe) access_clean = 1'b0;
+  endfunction
+
+  function automatic void flush_apb();
+    if (verbose) $display("APB reset at clk cycle %0d", cycle);
+    config_model = CONFIG_RESET;
+    core_config_known = 1'b0;
+    config_epoch++;
+  endfunction
+
+  // REPORT READY
+  typedef enum {READY_ON, READY_RANDOM, READY_OFF, READY_MANUAL} ready_mode_t;
+  ready_mode_t ready_mode = READY_ON;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_ON: rpt_tready <= 1'b1;
+      READY_OFF: rpt_tready <= 1'b0;
+      READY_RANDOM: rpt_tready <= $urandom_range(99, 0) < 60;
+      default: ;
+    endcase
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    forever begin
+      #1000.0;
+      if (cycle - progress_cycle > STALL_LIMIT + 2000)
+        fail($sformatf("watchdog: no transfer at any port since clk cycle %0d", progress_cycle));
+      if (cycle > CYCLE_LIMIT) fail("watchdog: the run is over its cycle limit");
+      if (errors > 0 && (cycle - progress_cycle > STALL_LIMIT + 2000 || cycle > CYCLE_LIMIT)) finish_run();
+    end
+  end
+
+  // APB MASTER
+  bit apb_busy = 1'b0;
+  realtime apb_done_time = -1.0;
+
+  // Inputs are driven and outputs sampled at falling edges: Verilator lets a
+  // flip-flop see a value that a task drives right at the rising edge.
+  // An access that follows another at once starts in the cycle after it.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr, input bit at_edge = 1'b0);
+    int waited = 0;
+    logic ready;
+    if (apb_busy) fail("two APB accesses overlap in the testbench");
+    apb_busy = 1'b1;
+    if (!at_edge && !($realtime == apb_done_time && $urandom_range(1, 0) == 1)) @(negedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= write ? wdata : $urandom();
+    @(negedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      ready = apb_pready;
+      rdata = apb_prdata;
+      slverr = apb_pslverr;
+      @(negedge pclk);
+      waited++;
+    end while (ready !== 1'b1 && waited < APB_TIMEOUT);
+    if (ready !== 1'b1) fail($sformatf("APB access to %h was not answered in %0d pclk cycles", addr, waited));
+    else if ($isunknown(slverr) || (!write && $isunknown(rdata)))
+      fail($sformatf("APB access to %h ended with an unknown apb_pslverr or apb_prdata", addr));
+
+    // idle bus with random address and data
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'($urandom());
+    apb_paddr <= 12'($urandom());
+    apb_pwdata <= $urandom();
+    apb_done_time = $realtime;
+    progress_cycle = cycle;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit want_error, string what, bit at_edge = 1'b0);
+    logic [31:0] unused;
+    logic slverr;
+    apb_access(1'b1, addr, data, unused, slverr, at_edge);
+    if (slverr !== want_error)
+      fail($sformatf("%s: write of %h to %h ended with apb_pslverr %b", what, data, addr, slverr));
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] want, bit want_error, string what,
+                             bit at_edge = 1'b0);
+    logic [31:0] data;
+    logic slverr;
+    apb_access(1'b0, addr, 32'h0, data, slverr, at_edge);
+    if (slverr !== want_error || data !== want)
+      fail($sformatf("%s: read of %h gave %h with apb_pslverr %b, expected %h with %b", what, addr, data,
+                     slverr, want, want_error));
+  endtask
+
+  task automatic write_config(logic [31:0] value, bit at_edge = 1'b0);
+    bit legal = config_legal(value);
+    if (legal) begin
+      core_config_known = 1'b0;
+      config_epoch++;
+    end
+    apb_write(ADDR_CONFIG, value, !legal, legal ? "CONFIG" : "CONFIG with an illegal L or G", at_edge);
+    if (legal) config_model = value & CONFIG_FIELDS;
+  endtask
+
+  task automatic wait_synced();
+    int epoch = config_epoch;
+    logic [31:0] data;
+    logic slverr;
+    for (int poll = 0; poll < SYNC_POLLS; poll++) begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, data, slverr);
+      if (slverr !== 1'b0 || data[31:1] !== '0)
+        fail($sformatf("STATUS read gave %h with apb_pslverr %b", data, slverr));
+      if (data[0] === 1'b1) begin
+        if (epoch == config_epoch) core_config_known = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("STATUS.SYNCED did not rise in %0d reads after CONFIG became %h", SYNC_POLLS, config_model));
+  endtask
+
+  task automatic configure(int ue);
+    write_config(ue_config(ue));
+    wait_synced();
+  endtask
+
+  task automatic check_frame_error();
+    wait_reports();
+    repeat (16) @(posedge pclk);
+    expect_read(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME after a dropped UE");
+    apb_write(ADDR_ERROR, 32'hFFFF_FFFE, 1'b0, "ERROR with FRAME written 0");
+    expect_read(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME after a write of 0");
+    apb_write(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME clear");
+    expect_read(ADDR_ERROR, 32'h0, 1'b0, "ERROR.FRAME after its clear");
+  endtask
+
+  // SRS MASTER
+  bit srs_pause = 1'b0;          // holds the stream between beats
+
+  task automatic idle_srs();
+    srs_tvalid <= 1'b0;
+    srs_tdata <= {$urandom(), $urandom(), $urandom(), $urandom()};
+    srs_tlast <= 1'($urandom());
+  endtask
+
+  // Offers count beats of the case from beat first on, with tlast on the last
+  // one, and gives up on the UE once the core reset acts.
+  task automatic send_beats(int first, int count, int gap_percent);
+    int resets = core_resets;
+    logic ready;
+    if ($realtime != clk_fall_time) @(negedge clk);
+    for (int i = 0; i < count; i++) begin
+      int waited = 0;
+      int gap = 0;
+      while (srs_pause) begin
+        idle_srs();
+        @(negedge clk);
+        if (core_resets != resets) return;
+      end
+      srs_tvalid <= 1'b1;
+      srs_tdata <= srs_mem[1 + (first + i) % srs_count][127:0];
+      srs_tlast <= i == count - 1;
+      forever begin
+        ready = srs_tready;
+        @(negedge clk);
+        if (ready === 1'b1) break;
+        if (core_resets != resets) begin
+          idle_srs();
+          return;
+        end
+        if (++waited > STALL_LIMIT) begin
+          fail($sformatf("beat %0d of %s waited %0d cycles for srs_tready", i, describe(sending), waited));
+          idle_srs();
+          return;
+        end
+      end
+      if (i < count - 1 && $urandom_range(99, 0) < gap_percent) gap = $urandom_range(MAX_GAP, 1);
+      while (gap > 0) begin
+        idle_srs();
+        @(negedge clk);
+        if (core_resets != resets) return;
+        gap--;
+      end
+    end
+    idle_srs();
+  endtask
+
+  task automatic send_ue(int ue, int gap_percent = 0);
+    sending.from_case = 1'b1;
+    sending.ue = ue;
+    sending.config_word = ue_config(ue);
+    sending.number = 8'd0;
+    send_beats(ue_first_beat[ue], ue_beats(ue), gap_percent);
+  endtask
+
+  // A UE whose beat count does not fit the configuration that the core holds.
+  task automatic send_dropped_ue(int first, int count, int gap_percent = 0);
+    if (!core_config_known) fail("a dropped UE is sent before the core configuration is known");
+    sending.from_case = 1'b0;
+    sending.ue = -1;
+    sending.config_word = config_model;
+    sending.number = 8'd0;
+    send_beats(first, count, gap_percent);
+  endtask
+
+  task automatic wait_reports();
+    progress_cycle = cycle;
+    while (expected.size() != 0 || rx_active) begin
+      @(posedge clk);
+      if (cycle - progress_cycle > STALL_LIMIT) begin
+        fail($sformatf("no report beat for %0d cycles while %0d reports are due, the next of %s",
+                       STALL_LIMIT, expected.size(), expected.size() ? describe(expected[0]) : "none"));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(int cycles, bit read_at_rise = 1'b0);
+    @(negedge pclk);
+    presetn <= 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn <= 1'b1;
+    if (read_at_rise) expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG read set up as presetn rises", 1'b1);
+  endtask
+
+  task automatic wait_ready();
+    wait (rst_n === 1'b1 && presetn === 1'b1);
+    while (core_high_edges <= 4) @(posedge clk);
+    while (apb_high_edges <= 4) @(posedge pclk);
+  endtask
+
+  // RUN START AND END
+  task automatic start_run();
+    repeat (6) @(posedge pclk);
+    fork
+      begin
+        repeat ($urandom_range(4, 1)) @(negedge pclk);
+        presetn <= 1'b1;
+      end
+      begin
+        repeat ($urandom_range(12, 1)) @(negedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+    wait_ready();
+    expect_read(ADDR_ID, ID_VALUE, 1'b0, "ID after reset");
+    expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after reset");
+    expect_read(ADDR_ERROR, 32'h0, 1'b0, "ERROR after reset");
+    wait_synced();
+  endtask
+
+  task automatic end_run(bit frame_error = 1'b0);
+    ready_mode = READY_ON;
+    wait_reports();
+    repeat (64) @(posedge clk);
+    if (srs_in_ue || pending != 0) fail($sformatf("%0d UEs were never reported", pending));
+    expect_read(ADDR_CONFIG, config_model, 1'b0, "CONFIG at the end");
+    expect_read(ADDR_ERROR, {31'd0, frame_error}, 1'b0, "ERROR at the end");
+    expect_read(ADDR_ID, ID_VALUE, 1'b0, "ID at the end");
+    wait_synced();
+    $display("%0d UEs started, %0d reports checked, %0d core resets, %0d clk cycles", ue_started, reports_done,
+             core_resets, cycle);
+    finish_run();
+  endtask
+
+  // REGISTER MAP
+  task automatic check_register_map();
+    logic [5:0] bad_groups [4] = '{6'd0, 6'd33, 6'd48, 6'd63};
+    logic [31:0] good_values [3] = '{32'h0000_2023, 32'h0000_0141, 32'h0000_1132};
+    logic [31:0] value;
+
+    // every register, with the byte address bits ignored
+    for (int low = 0; low < 4; low++) begin
+      expect_read(ADDR_CONFIG | 12'(low), config_model, 1'b0, "CONFIG");
+      expect_read(ADDR_STATUS | 12'(low), 32'h1, 1'b0, "STATUS");
+      expect_read(ADDR_ERROR | 12'(low), 32'h0, 1'b0, "ERROR");
+      expect_read(ADDR_ID | 12'(low), ID_VALUE, 1'b0, "ID");
+    end
+
+    // unmapped addresses, one for every decoded bit
+    for (int position = 4; position < 12; position++) begin
+      logic [11:0] addr = 12'(1 << position);
+      expect_read(addr, 32'h0, 1'b1, "unmapped read");
+      expect_read(addr | ADDR_ID, 32'h0, 1'b1, "unmapped read");
+      apb_write(addr, 32'h0000_0143, 1'b1, "unmapped write");
+      apb_write(addr | ADDR_ERROR, 32'h1, 1'b1, "unmapped write");
+    end
+    expect_read(12'hFFF, 32'h0, 1'b1, "unmapped read");
+
+    // read-only registers
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1, "write to STATUS");
+    apb_write(ADDR_ID, 32'h0000_0000, 1'b1, "write to ID");
+    expect_read(ADDR_ID, ID_VALUE, 1'b0, "ID after a write");
+    expect_read(ADDR_CONFIG, config_model, 1'b0, "CONFIG after writes elsewhere");
+
+    // illegal L and G leave CONFIG unchanged
+    for (int beams = 0; beams < 8; beams++) begin
+      if (beams >= 2 && beams <= 4) continue;
+      write_config({18'd0, 6'd5, 1'b0, 3'(beams), 2'b00, 2'b10});
+      expect_read(ADDR_CONFIG, config_model, 1'b0, "CONFIG after an illegal L");
+    end
+    foreach (bad_groups[i]) begin
+      write_config({18'd0, bad_groups[i], 1'b0, 3'd3, 2'b00, 2'b01});
+      expect_read(ADDR_CONFIG, config_model, 1'b0, "CONFIG after an illegal G");
+    end
+
+    // legal limits, with every unlisted bit written 1
+    foreach (good_values[i]) begin
+      value = good_values[i] | ~CONFIG_FIELDS;
+      write_config(value);
+      expect_read(ADDR_CONFIG, value & CONFIG_FIELDS, 1'b0, "CONFIG after a legal write");
+    end
+    write_config(CONFIG_RESET);
+    wait_synced();
+
+    apb_write(ADDR_ERROR, 32'hFFFF_FFFF, 1'b0, "ERROR clear with nothing set");
+    expect_read(ADDR_ERROR, 32'h0, 1'b0, "ERROR after a clear");
+  endtask
+
+  // TESTS
+  task automatic test_directed();
+    load_case("directed");
+    start_run();
+    check_register_map();
+
+    // a UE offered with ENABLE = 0 waits for ENABLE = 1
+    write_config(ue_config(0) & ~32'h1);
+    wait_synced();
+    fork
+      send_ue(0);
+      begin
+        repeat (400) @(posedge clk);
+        if (ue_started != 0) fail("UE 0 started while ENABLE = 0");
+        configure(0);
+      end
+    join
+
+    // ENABLE falls while UE 1 loads, and the UE still completes
+    configure(1);
+    fork
+      send_ue(1, 30);
+      begin
+        wait (ue_started == 2 && srs_beats >= 4);
+        srs_pause = 1'b1;
+        write_config(ue_config(1) & ~32'h1);
+        wait_synced();
+        srs_pause = 1'b0;
+      end
+    join
+
+    // UE 2 waits, then two writes follow each other and the second one counts
+    fork
+      send_ue(2);
+      begin
+        repeat (400) @(posedge clk);
+        if (ue_started != 2) fail("UE 2 started while ENABLE = 0");
+        write_config(decoy_config(ue_config(2)));
+        write_config(ue_config(2), 1'b1);
+        wait_synced();
+      end
+    join
+    end_run();
+  endtask
+
+  task automatic test_stream(string name, int gap_percent, bit stall, bit random_ready);
+    bit configured = 1'b0;
+    load_case(name);
+    start_run();
+    if (stall) begin
+      fork
+        begin
+          int blocked = 0;
+          ready_mode = READY_OFF;
+          stall_check = 1'b1;
+          while (blocked < 6000) begin
+            @(negedge clk);
+            if (srs_tvalid === 1'b1 && srs_tready !== 1'b1) blocked++;
+            else blocked = 0;
+          end
+          stall_check = 1'b0;
+          ready_mode = READY_RANDOM;
+        end
+      join_none
+    end else if (random_ready) begin
+      ready_mode = READY_RANDOM;
+    end
+
+    for (int ue = 0; ue < ue_count; ue++) begin
+      int started = ue_started;
+      if (!configured) begin
+        if ($urandom_range(3, 0) == 0) write_config(decoy_config(ue_config(ue)));
+        configure(ue);
+      end
+      configured = 1'b0;
+
+      // the next configuration may be written while this UE loads
+      fork
+        send_ue(ue, gap_percent);
+        if (ue + 1 < ue_count && $urandom_range(1, 0) == 1) begin
+          wait (ue_started > started);
+          configure(ue + 1);
+          configured = 1'b1;
+        end
+      join
+    end
+    end_run();
+  endtask
+
+  task automatic test_framing();
+    int short_ue = -1;
+    logic [31:0] value;
+    load_case("framing");
+    start_run();
+    for (int ue = 0; ue < ue_count; ue++) begin
+      configure(ue);
+      send_ue(ue, 20);
+      if (ue_malformed(ue) && (ue + 1 == ue_count || !ue_malformed(ue + 1))) check_frame_error();
+      if (!ue_malformed(ue) && (short_ue < 0 || ue_beats(ue) < ue_beats(short_ue))) short_ue = ue;
+    end
+
+    // G grows by one between UEs, so a UE sized for the old G is dropped
+    value = ue_config(short_ue);
+    value[13:8] = value[13:8] == 6'd32 ? 6'd31 : value[13:8] + 6'd1;
+    write_config(value);
+    wait_synced();
+    send_dropped_ue(ue_first_beat[short_ue], ue_beats(short_ue));
+    check_frame_error();
+
+    // a count past 256 must not wrap onto 8G
+    send_dropped_ue(0, 512 + 8 * int'(value[13:8]), 5);
+    send_dropped_ue(0, 256 + 8 * int'(value[13:8]));
+    check_frame_error();
+
+    configure(short_ue);
+    send_ue(short_ue);
+    end_run();
+  endtask
+
+  // Takes count beats of the next report, then resets the core while it waits.
+  task automatic cut_report(int ue, int count);
+    int taken = 0;
+    logic valid;
+    wait_reports();
+    ready_mode = READY_MANUAL;
+    rpt_tready <= 1'b0;
+    configure(ue);
+    send_ue(ue);
+    do @(negedge clk); while (rpt_tvalid !== 1'b1);
+    rpt_tready <= 1'b1;
+    while (taken < count) begin
+      valid = rpt_tvalid;
+      @(negedge clk);
+      if (valid === 1'b1) taken++;
+    end
+    rpt_tready <= 1'b0;
+    repeat ($urandom_range(20, 2)) @(posedge clk);
+    pulse_core_reset($urandom_range(12, 4));
+    ready_mode = READY_ON;
+  endtask
+
+  task automatic test_core_reset();
+    int half;
+    load_case("small");
+    start_run();
+    if (ue_count < 8 || ue_config(2) == ue_config(3)) bad_vectors("UEs 2 and 3 must differ in configuration");
+    configure(0);
+    send_ue(0, 20);
+    configure(1);
+    send_ue(1, 20);
+
+    // reset while UE 2 loads, with CONFIG written during the reset
+    configure(2);
+    half = ue_beats(2) / 2;
+    fork
+      send_ue(2);
+      begin
+        wait (ue_started == 3 && srs_beats >= half);
+        @(negedge clk);
+        rst_n <= 1'b0;
+        wait (core_sure);
+        write_config(ue_config(3));
+        repeat (2) expect_read(ADDR_STATUS, 32'h0, 1'b0, "STATUS.SYNCED while the core is in reset");
+        @(negedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+
+    // the first beat is offered in the first cycle after the reset
+    wait (rst_n === 1'b1);
+    repeat (3) @(posedge clk);
+    send_ue(3);
+    wait_synced();
+
+    // reset while a report is sent, after its header and after two beats
+    cut_report(4, 1);
+    wait (rst_n === 1'b1);
+    repeat (3) @(posedge clk);
+    send_ue(4);
+    cut_report(5, 2);
+    wait_ready();
+    configure(6);
+    send_ue(6, 20);
+    configure(7);
+    send_ue(7, 20);
+    end_run();
+  endtask
+
+  task automatic test_apb_reset();
+    load_case("small");
+    start_run();
+    configure(0);
+    send_ue(0, 20);
+
+    // APB reset while UE 1 loads slowly, with a read set up as presetn rises
+    configure(1);
+    fork
+      send_ue(1, 50);
+      begin
+        wait (ue_started == 2 && srs_beats >= 3);
+        srs_pause = 1'b1;
+        pulse_apb_reset($urandom_range(8, 4), 1'b1);
+        wait_ready();
+        wait_synced();
+        srs_pause = 1'b0;
+      end
+    join
+    expect_read(ADDR_ERROR, 32'h0, 1'b0, "ERROR after the APB reset");
+
+    // the reset word leaves ENABLE = 0, so UE 2 waits for software
+    fork
+      send_ue(2);
+      begin
+        repeat (1000) @(posedge clk);
+        if (ue_started != 2) fail("UE 2 started after the APB reset before ENABLE was written");
+        configure(2);
+      end
+    join
+
+    // a UE dropped while the APB side is in reset still sets ERROR.FRAME
+    configure(3);
+    fork
+      send_dropped_ue(ue_first_beat[3], ue_beats(3) - 5);
+      begin
+        wait (ue_started == 4 && srs_beats >= 2);
+        srs_pause = 1'b1;
+        @(negedge pclk);
+        presetn <= 1'b0;
+        wait (apb_sure);
+        srs_pause = 1'b0;
+        wait (!srs_in_ue);
+        repeat (6) @(negedge pclk);
+        if (!apb_sure) fail("the dropped UE did not close while the APB side was in reset");
+        presetn <= 1'b1;
+      end
+    join
+    wait_ready();
+    wait_reports();
+    wait_synced();
+    check_frame_error();
+    expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after the APB reset");
+
+    for (int ue = 4; ue < ue_count; ue++) begin
+      configure(ue);
+      send_ue(ue, 20);
+    end
+    end_run();
+  endtask
+
+  typedef enum {RESET_CORE, RESET_APB, RESET_BOTH} reset_kind_t;
+
+  task automatic pulse_resets(reset_kind_t kind);
+    case (kind)
+      RESET_CORE: pulse_core_reset(4);
+      RESET_APB: pulse_apb_reset(4);
+      default:
+        fork
+          pulse_core_reset(4);
+          pulse_apb_reset(4);
+        join
+    endcase
+  endtask
+
+  // Writes CONFIG, resets offset cycles after the write, and proves the
+  // outcome with a UE. After a core reset alone the UE is offered at once, so
+  // a core that starts it before fetching CONFIG again fails its report. With
+  // a decoy, another value is written just before and must not survive.
+  task automatic transfer_trial(reset_kind_t kind, int offset, int ue_a, int ue_b, bit decoy = 1'b0);
+    int ue = ue_config(ue_a) == config_model ? ue_b : ue_a;
+    if (verbose) $display("trial at clk cycle %0d: %s %0d cycles after a CONFIG write, decoy %b", cycle, kind.name(),
+                          offset, decoy);
+    if (kind != RESET_APB) wait_reports();
+    if (decoy) begin
+      ue = ue_a;
+      if (config_model != ue_config(ue_a)) begin
+        write_config(ue_config(ue_a));
+        wait_synced();
+      end
+      write_config(ue_config(ue_b));
+      write_config(ue_config(ue_a), 1'b1);
+    end else begin
+      write_config(ue_config(ue));
+    end
+    if (kind == RESET_CORE) repeat (offset) @(posedge clk);
+    else repeat (offset) @(posedge pclk);
+    pulse_resets(kind);
+    if (kind == RESET_CORE) begin
+      wait (rst_n === 1'b1);
+      repeat (3) @(posedge clk);
+      send_ue(ue);
+      expect_read(ADDR_CONFIG, config_model, 1'b0, "CONFIG after a core reset");
+    end else begin
+      wait_ready();
+      expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after an APB reset");
+      write_config(ue_config(ue));
+      wait_synced();
+      send_ue(ue);
+    end
+    wait_synced();
+  endtask
+
+  task automatic test_short_resets();
+    int ue_a = -1;
+    int ue_b = -1;
+    load_case("small");
+    start_run();
+    for (int ue = 0; ue < ue_count; ue++) begin
+      if (ue_malformed(ue)) continue;
+      if (ue_a < 0 || ue_beats(ue) < ue_beats(ue_a)) ue_a = ue;
+    end
+    for (int ue = 0; ue < ue_count; ue++) begin
+      if (ue_malformed(ue) || ue_config(ue) == ue_config(ue_a)) continue;
+      if (ue_b < 0 || ue_beats(ue) < ue_beats(ue_b)) ue_b = ue;
+    end
+    if (ue_a < 0 || ue_b < 0) bad_vectors("two well-formed UEs of different configuration are needed");
+
+    // minimum resets in random traffic
+    ready_mode = READY_RANDOM;
+    for (int round = 0; round < 6; round++) begin
+      int ue = round % ue_count;
+      int started = ue_started;
+      int beat = $urandom_range(ue_beats(ue) - 1, 1);
+      configure(ue);
+      fork
+        send_ue(ue, 30);
+        begin
+          wait (ue_started > started && srs_beats >= beat);
+          pulse_resets(reset_kind_t'(round % 3));
+        end
+      join
+      wait_ready();
+    end
+    wait_reports();
+
+    // resets at each offset of a configuration transfer
+    for (int offset = 0; offset <= 8; offset++) transfer_trial(RESET_APB, offset, ue_a, ue_b);
+    for (int offset = 0; offset <= 8; offset++) transfer_trial(RESET_BOTH, offset, ue_a, ue_b);
+    for (int offset = 0; offset <= 40; offset++) transfer_trial(RESET_CORE, offset, ue_a, ue_b);
+    for (int offset = 0; offset <= 12; offset++) transfer_trial(RESET_CORE, offset, ue_a, ue_b, 1'b1);
+
+    // software writes while the core asks after its reset
+    for (int offset = 0; offset <= 8; offset++) begin
+      int ue = ue_config(ue_a) == config_model ? ue_b : ue_a;
+      wait_reports();
+      pulse_core_reset(4);
+      repeat (offset) @(posedge pclk);
+      configure(ue);
+      send_ue(ue);
+    end
+    end_run();
+  endtask
+
+  task automatic test_workload();
+    longint unsigned ue_cycles;
+    load_case("workload");
+    start_run();
+    for (int ue = 1; ue < ue_count; ue++)
+      if (ue_config(ue) != ue_config(0)) bad_vectors("every UE must have the same configuration");
+    configure(0);
+    for (int ue = 0; ue < ue_count; ue++) send_ue(ue);
+    wait_reports();
+
+    if (srs_closed_cycle.size() != ue_count || rpt_done_cycle.size() != ue_count) begin
+      fail("the workload figure has no complete set of UEs");
+    end else begin
+      ue_cycles = rpt_done_cycle[0] - srs_closed_cycle[0];
+      for (int ue = 1; ue < ue_count; ue++)
+        if (rpt_done_cycle[ue] - rpt_done_cycle[ue - 1] > ue_cycles)
+          ue_cycles = rpt_done_cycle[ue] - rpt_done_cycle[ue - 1];
+      // An eight-lane build is specified to miss the bound, so only two and four lanes are held to it.
+      if (LANES <= 4 && ue_cycles > UE_BOUND)
+        fail($sformatf("a UE took %0d cycles, over the bound of %0d", ue_cycles, UE_BOUND));
+      $display("FIGURE ue_cycles %0d", ue_cycles);
+      $display("FIGURE lanes %0d", LANES);
+    end
+    end_run();
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    seed = 1;
+    foreach (test_name[i]) seed = seed * 31 + test_name[i];
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.889;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    if (clk_period < 0.1 || clk_period > 100.0) begin
+      fail($sformatf("period_ns %f is out of range", clk_period));
+      finish_run();
+    end
+
+    // clk from period_ns, pclk at 5 ns with an odd phase in ps
+    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    pclk_phase = (1 + 2 * ((seed * 7919) % 2400)) / 1000.0;
+    fork
+      forever begin
+        #(clk_high) clk = 1'b1;
+        #(clk_period - clk_high);
+        clk_fall_time = $realtime;
+        clk = 1'b0;
+      end
+      begin
+        #(pclk_phase);
+        forever begin
+          pclk = 1'b1;
+          #2.5;
+          pclk = 1'b0;
+          #2.5;
+        end
+      end
+    join_none
+
+    case (test_name)
+      "directed": test_directed();
+      "random1": test_stream("random1", 30, 1'b0, 1'b0);
+      "random2": test_stream("random2", 10, 1'b1, 1'b1);
+      "framing": test_framing();
+      "fullscale": test_stream("fullscale", 0, 1'b0, 1'b0);
+      "ties": test_stream("ties", 20, 1'b0, 1'b0);
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "short_resets": test_short_resets();
+      "workload": test_workload();
+      default: fail($sformatf("no test named '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
