@@ -142,8 +142,9 @@ Configuration transfer
 
 The APB side sends CONFIG to the core after every write that changes it, after
 every APB reset (with its reset value, so ENABLE = 0) and whenever the core
-asks for it. The core asks whenever its copy is invalid, which it is after a
-core reset. Sends that meet an ongoing transfer are merged, and the core always
+asks for it. The core asks once a core reset has ended, because its copy is
+then invalid. Asking only after the reset keeps a CONFIG write made during the
+reset in the word that comes back. Sends that meet an ongoing transfer are merged, and the core always
 ends with the last value written. The core copy of the configuration takes
 effect at a UE boundary only, as stated above.
 
