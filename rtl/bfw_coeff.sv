@@ -300,13 +300,21 @@ module bfw_coeff
     accumulate_pair[0] <= write_pair;
     accumulate_pair[1] <= accumulate_pair[0];
     accumulate_pair[2] <= accumulate_pair[1];
-    if (coeff_start) begin
-      for (int pair = 0; pair < 8; pair++) begin
+  end
+
+  // One register a pair, each with its own enable, so that no tool takes
+  // the sums for a memory.
+  logic [POWER_WIDTH-1:0] power_term;
+
+  assign power_term = POWER_WIDTH'(unsigned'(subband_power[DOT_WIDTH-2:0]));
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_power
+    always_ff @(posedge clk) begin
+      if (coeff_start) begin
         power[pair] <= '0;
+      end else if (accumulate_valid[2] && (accumulate_pair[2] == 3'(pair))) begin
+        power[pair] <= power[pair] + power_term;
       end
-    end else if (accumulate_valid[2]) begin
-      power[accumulate_pair[2]] <= power[accumulate_pair[2]]
-                                   + POWER_WIDTH'(unsigned'(subband_power[DOT_WIDTH-2:0]));
     end
   end
 
@@ -444,10 +452,15 @@ module bfw_coeff
     if (state == SCALE) begin
       best_triple <= {best_power, 1'b0} + {1'b0, best_power};
     end
-    if (coeff_start) begin
-      wideband <= '0;
-    end else if (state == WIDEBAND) begin
-      wideband[3*scan_pair +: 3] <= level;
+  end
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_wideband
+    always_ff @(posedge clk) begin
+      if (coeff_start) begin
+        wideband[3*pair +: 3] <= 3'd0;
+      end else if ((state == WIDEBAND) && (scan_pair == 3'(pair))) begin
+        wideband[3*pair +: 3] <= level;
+      end
     end
   end
 
