@@ -170,6 +170,9 @@ Core reset alone (``rst_n``):
   next report starts with bit 63 set, so the receiver discards the remains.
 - The configuration copy becomes invalid and ``srs_tready`` stays low until it
   has been fetched again from the APB side, with the values that CONFIG reads.
+  The earliest edge at which ``srs_tready`` can rise is the fifth rising edge
+  of ``clk`` after ``rst_n`` rises, when a transfer that was under way at the
+  reset is taken on the first edge out of reset.
 - The UE number restarts at 0. The APB registers are not touched.
 
 APB reset alone (``presetn``):

@@ -336,7 +336,9 @@ Clocks and resets
 ``clk`` (0.889 ns) drives all data path logic and the four SRAMs. ``pclk``
 (5 ns, asynchronous) drives only ``bfw_apb_regs``. Each reset pin is
 synchronized into its own domain by two flip-flops, and every other flip-flop
-uses a synchronous reset from that synchronizer. The synchronized core reset
+uses a synchronous reset from that synchronizer, except the stages of the
+synchronizers between the clocks, which must keep passing the far side's
+value through a reset of their own side. The synchronized core reset
 is ORed into every clock gate enable, so a gated unit sees the reset edge
 whatever state it starts in.
 
