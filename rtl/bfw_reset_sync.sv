@@ -15,13 +15,20 @@ module bfw_reset_sync (
   end
 
   // Scan mode bypasses both stages so the pin acts as a synchronous reset.
-  // The bypass is written as two exclusive terms so that synthesis keeps no
-  // path from the pin around the synchronizer while scan_mode is low.
-  logic bypass_reset;
-  logic synced_reset;
+  // The pin's bypass term is a kit AND gate of its own, whose output is
+  // constant while scan_mode is low. Left to synthesis, the term was merged
+  // into the reset logic of every flip-flop, which kept a path from the pin
+  // around the synchronizer in functional mode.
+  logic bypass_pin;
+  logic synced_pin;
 
-  assign bypass_reset = scan_mode & !rst_n_pin;
-  assign synced_reset = !scan_mode & !stage2;
-  assign reset = bypass_reset | synced_reset;
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (scan_mode),
+    .B (rst_n_pin),
+    .Y (bypass_pin)
+  );
+
+  assign synced_pin = !scan_mode & stage2;
+  assign reset = !(bypass_pin | synced_pin);
 
 endmodule

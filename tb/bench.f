@@ -23,4 +23,5 @@ rtl/models/fakeram7_128x64.sv
 rtl/models/fakeram_256x128.sv
 rtl/models/fakeregfile_128x64.sv
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 tb/bfw_engine_tb.sv
