@@ -25,6 +25,10 @@ if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
 }
 read_rtl -top $design {*}$defines {*}$::env(SYNTH_FILES)
 
+# The reset bypass gates stay as instantiated, so that the reset pin ends at a gate whose output is constant in
+# functional mode.
+set_dont_touch [get_cells -hierarchical *u_bypass]
+
 # CONSTRAINTS
 set scan_en_free 1
 read_sdc -read_dir /opt/signoff constraints/func.sdc
