@@ -13,7 +13,7 @@ endef
 # LAYOUT
 # laypnr takes OpenROAD's scripts. Each stage runs in a session of its own and stops on the first error.
 LAYPNR ?= laypnr
-LAYOUT_THREADS = 4
+LAYOUT_THREADS = 8
 
 # $(1): stage script in flow/ and name of its log
 define run_layout
