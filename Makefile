@@ -16,8 +16,9 @@ MACRO_LIBS := $(shell tclsh <<< 'source flow/settings.tcl; puts $$macro_libs')
 
 include tools/tools.mk
 
-.PHONY: all synth outline floorplan place detail equivalence early power-sources check-floorplan signoff-quick ci clean
-all: detail
+.PHONY: all synth outline floorplan place detail cts route finish picture equivalence early power-sources check-floorplan \
+	check-insertion check-slvt check-displacement scan-shift reset-states checks signoff signoff-quick bench-lanes ci clean
+all: finish
 
 # SYNTHESIS
 # LANES=2 or LANES=8 builds another lane count into its own folder, for the size study only.
@@ -60,11 +61,45 @@ $(OUT)/4_1_repair.odb: $(OUT)/3_3_scan_stitch.odb flow/repair.tcl $(FLOW_COMMON)
 $(OUT)/4_2_detail_place.odb: $(OUT)/4_1_repair.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call run_layout,detail_place)
 
+$(OUT)/5_1_cts.odb: $(OUT)/4_2_detail_place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call run_layout,cts)
+$(OUT)/5_2_global_route.odb: $(OUT)/5_1_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call run_layout,global_route)
+$(OUT)/5_3_shift_hold.odb: $(OUT)/5_2_global_route.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc
+	$(call run_layout,shift_hold)
+$(OUT)/5_4_route.odb: $(OUT)/5_3_shift_hold.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call run_layout,detail_route)
+$(OUT)/final.odb: $(OUT)/5_4_route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call run_layout,finish)
+
+# The layout's DEF is merged with the cells' own layouts, and the SRAMs stay black boxes.
+PYTHON_EXE ?= python3
+STREAM_INPUTS := $(shell tclsh <<< 'source flow/settings.tcl; puts [concat --tech $$klayout_tech --top $$design \
+	{*}[lmap file [concat [list $$tech_lef] $$cell_lefs $$macro_lefs] { list --lef $$file }] \
+	{*}[lmap file $$cell_gds { list --gds $$file }]]')
+GDS_ALLOW_EMPTY := $(shell tclsh <<< 'source flow/settings.tcl; puts $$gds_allow_empty')
+$(OUT)/final.gds: $(OUT)/final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(STREAM_INPUTS) --allow-empty '$(GDS_ALLOW_EMPTY)' $(OUT)/final.def $@ \
+	  > $(OUT)/logs/stream.log 2>&1 \
+	  || { tail -20 $(OUT)/logs/stream.log; exit 1; }
+	tail -1 $(OUT)/logs/stream.log
+
+$(OUT)/layout.png: $(OUT)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(OUT) openroad -threads 4 -no_splash -exit flow/picture.tcl \
+	  > $(OUT)/logs/picture.log 2>&1 || { tail -20 $(OUT)/logs/picture.log; exit 1; }
+
 floorplan: $(OUT)/2_6_scan_swap.odb
 place: $(OUT)/3_3_scan_stitch.odb
 detail: $(OUT)/4_2_detail_place.odb
 	python3 scripts/cell_stats.py $(OUT)/4_2_detail_place.v | tee $(OUT)/reports/detail_place_stats.txt
 	cat $(OUT)/reports/detail_place_summary.txt
+cts: $(OUT)/5_1_cts.odb
+	cat $(OUT)/reports/cts_summary.txt
+route: $(OUT)/5_4_route.odb
+	cat $(OUT)/reports/global_route_summary.txt
+finish: $(OUT)/final.gds $(OUT)/layout.png
+	cat $(OUT)/reports/final_summary.txt
+picture: $(OUT)/layout.png
 
 # CHECKS
 # The equivalence checker refuses paths through links, so it runs in the build folder's real path.
@@ -89,10 +124,64 @@ power-sources: $(OUT)/2_5_power.odb
 check-floorplan: $(OUT)/3_3_scan_stitch.odb
 	openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
 
-signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+# OWN CHECKS OF THE FINAL LAYOUT
+check-insertion: $(OUT)/final.odb
+	FLOW_OUT=$(OUT) openroad -threads 4 -no_splash -exit scripts/check_insertion.tcl \
+	  > $(OUT)/logs/check_insertion.log 2>&1 || { tail -20 $(OUT)/logs/check_insertion.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(OUT)/logs/check_insertion.log
 
-ci: signoff-quick place equivalence early check-floorplan
+check-slvt: $(OUT)/final.odb
+	python3 scripts/check_slvt.py $(OUT)/final.def
+
+check-displacement: $(OUT)/final.odb
+	python3 scripts/check_displacement.py $(OUT)/slice_sites.txt $(OUT)/final.def --report $(OUT)/reports/displacement.txt
+
+# The netlist runs with the kit's RVT models, repeated for the other flavours, and the SRAM models of rtl/models.
+SIM_DIR = $(OUT)/sim
+SIM_MODELS = $(wildcard rtl/models/*.sv)
+$(SIM_DIR)/cells.v: scripts/sim_cells.py
+	mkdir -p $(SIM_DIR)
+	python3 scripts/sim_cells.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+$(SIM_DIR)/%.f: $(SIM_DIR)/cells.v $(OUT)/final.odb scripts/%_tb.sv $(SIM_MODELS)
+	printf '%s\n' $(SIM_DIR)/cells.v $(SIM_MODELS) $(OUT)/final.v scripts/$*_tb.sv > $@
+
+scan-shift: $(SIM_DIR)/scan_shift.f
+	$(call run_simulation,$<,scan_shift_tb,-nospecify $$(awk '{ printf "+length%s=%s ", $$2, $$4 }' $(OUT)/reports/scan_chains.txt)) \
+	  > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
+	grep -E "^chain|PASS|FAIL" $(SIM_DIR)/scan_shift.log
+
+reset-states: $(SIM_DIR)/reset.f
+	$(call run_simulation,$<,reset_tb,-nospecify) > $(SIM_DIR)/reset.log 2>&1 || { tail -20 $(SIM_DIR)/reset.log; exit 1; }
+	grep -E "PASS|FAIL" $(SIM_DIR)/reset.log
+
+checks: check-insertion check-slvt check-displacement scan-shift reset-states
+
+# SIGN-OFF
+# The whole flow, the own checks and then every check of the sign-off command.
+signoff: finish checks
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(OUT)/signoff_quick
+
+# BENCH AT THE OTHER LANE COUNTS
+# The design must stay bit-exact at LANES = 2 and 8, which the sign-off bench, built at the package's value, never
+# sees. The bench checks the cycle bound at 2 and 4 lanes only.
+LANE_RUNS := directed random1 random2 framing fullscale ties workload
+bench-lanes:
+	mkdir -p $(OUT)/lanes_bench
+	for lanes in 2 8; do \
+	  for run in $(LANE_RUNS); do \
+	    $(call run_simulation,tb/bench.f,bfw_engine_tb,-DBFW_LANES=$$lanes +test=$$run) \
+	      > $(OUT)/lanes_bench/$$lanes.$$run.log 2>&1; \
+	    tail -1 $(OUT)/lanes_bench/$$lanes.$$run.log | grep -q "BENCH PASS" \
+	      || { echo "LANES=$$lanes $$run failed"; tail -5 $(OUT)/lanes_bench/$$lanes.$$run.log; exit 1; }; \
+	    echo "LANES=$$lanes $$run: $$(grep -h FIGURE $(OUT)/lanes_bench/$$lanes.$$run.log | tr '\n' ' ')BENCH PASS"; \
+	  done; \
+	done
+
+ci: signoff-quick bench-lanes place equivalence early check-floorplan
 
 clean:
 	rm -rf $(OUT)

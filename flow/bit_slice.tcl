@@ -22,6 +22,40 @@ foreach inst [$block getInsts] {
     }
 }
 
+# FREE SITES
+# Columns keep clear of the taps, the row ends and each other, so that they are legal as placed and stay locked
+# to the end of the flow.
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc column_fits {x width y height} {
+    for {set row 0} {$row < $height} {incr row} {
+        set row_y [expr {$y + $row * $::row_dbu}]
+        if {![dict exists $::row_spans $row_y]} { return 0 }
+        set inside 0
+        foreach span [dict get $::row_spans $row_y] {
+            lassign $span low high
+            if {$low <= $x && $x + $width <= $high} { set inside 1 }
+        }
+        if {!$inside} { return 0 }
+        if {![dict exists $::taken $row_y]} continue
+        foreach span [dict get $::taken $row_y] {
+            lassign $span low high
+            if {$low < $x + $width && $x < $high} { return 0 }
+        }
+    }
+    return 1
+}
+
 # COLUMNS
 # Within a unit the words keep the order that global placement found, one column each with bit 0 at the bottom.
 set fixed {}
@@ -62,6 +96,10 @@ dict for {unit registers} $units {
     set y [expr {[$core yMin] + round(($y - [$core yMin]) / $row_dbu) * $row_dbu}]
     foreach column $columns {
         lassign $column -> width bits
+        while {![column_fits $x $width $y [llength $bits]]} {
+            set x [expr {$x + $site_dbu}]
+            if {$x + $width > [$core xMax]} { error "no free sites for the columns under $unit" }
+        }
         set row 0
         foreach entry $bits {
             set inst [lindex $entry 1]
@@ -69,6 +107,7 @@ dict for {unit registers} $units {
             $inst setOrient [expr {(($row_y - [$core yMin]) / $row_dbu) % 2 ? "MX" : "R0"}]
             $inst setLocation $x $row_y
             $inst setPlacementStatus LOCKED
+            dict lappend taken $row_y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
             lappend fixed $inst
             incr row
         }
@@ -78,8 +117,16 @@ dict for {unit registers} $units {
 }
 if {![llength $fixed]} { error "no register matched the slice groups" }
 
-# The logic then settles round the locked columns, which are freed again for legalization.
+# SITES
+# The displacement report holds the routed layout to these sites.
+set file [open $out/slice_sites.txt w]
+foreach inst $fixed {
+    lassign [$inst getLocation] x y
+    puts $file "[$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+}
+close $file
+
+# The logic then settles round the locked columns.
 global_placement -timing_driven -incremental -density $place_density
-foreach inst $fixed { $inst setPlacementStatus PLACED }
 
 save_stage 3_2_bit_slice

@@ -87,3 +87,28 @@ set slice_min_bits 8
 # SCAN
 set scan_chains {clk 7 pclk 1}
 set sync_first_stage {*sync.stage1*}
+
+# CLOCK TREE
+# The platform estimates clock wire at nearly three times the resistance of M5, where the tree is routed, so
+# estimates take M5.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set insertion_limit 350
+
+# REPAIR
+# Margins cover the difference between the flow's extraction and sign-off's, and the top's crosstalk on hold.
+set setup_margin 15
+set hold_margin 10
+
+# FILL
+# Each flavour has its own fillers, because a gap takes only fillers of the implant beside it.
+set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# STREAM
+# The SRAMs are LEF views without a layout and stay black boxes in the GDS.
+set klayout_tech $platform/KLayout/asap7.lyt
+set cell_gds [lmap vt $vt_flavours { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_allow_empty {fake.*}
