@@ -33,7 +33,7 @@ Serious
      - The synchronized reset is ORed into every clock gate enable, and the
        minimum reset length counts the gate's latch.
      - Gate-level runs of sign-off from three random starts and all ones;
-       ``min_resets`` from a state left by random traffic.
+       ``short_resets`` from a state left by random traffic.
    * - R3
      - A core reset alone returned the core's configuration to defaults
        while the APB registers still read the programmed values.
@@ -57,7 +57,7 @@ Serious
        counts every rule from the internal edge; ``apb_pready`` is low
        while the APB side is in reset, so the access waits.
      - ``apb_reset`` and ``core_reset`` with an access in the first cycle
-       after each reset ends; ``min_resets`` at the minimum length.
+       after each reset ends; ``short_resets`` at the minimum length.
 
 Minor
 -----

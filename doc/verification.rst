@@ -51,3 +51,43 @@ ties         15    equal beam and group energies, phase decisions on their
 workload     4     G = 32, L = 4, 8-PSK
 small        8     G from 1 to 4, for the reset runs
 ===========  ====  ===============================================================
+
+Testbench runs
+--------------
+
+The testbench (tb/bfw_engine_tb.sv) drives the ports only and compares every
+report beat with the case's expected beats. It also checks the AXI4-Stream
+rules on both streams, the APB wait state and error responses, every register
+value, and that ``srs_tready`` stays low during a core reset and for a new UE
+while ENABLE is 0. The RTL asserts that at most one energy word and at most
+one coefficient store access happen per cycle.
+
+=================  =========  ================================================
+run                case       what it adds
+=================  =========  ================================================
+``directed``       directed   small UEs of known content
+``random1``        random1    random UEs back to back
+``random2``        random2    random ``rpt_tready`` back-pressure
+``framing``        framing    malformed UEs, error reports, ERROR.FRAME
+``fullscale``      fullscale  largest energies, extreme values in each quadrant
+``ties``           ties       every tie rule
+``core_reset``     small      core reset in mid-UE and mid-report, a beat
+                              offered in the first cycle after the reset, a
+                              CONFIG write during the reset
+``apb_reset``      small      APB reset in mid-UE, an access set up as
+                              ``presetn`` rises, ENABLE = 0 afterwards
+``short_resets``   small      resets of the minimum length, alone and
+                              together, at each offset of a transfer
+``workload``       workload   sustained G = 32, L = 4, 8-PSK; prints
+                              ``FIGURE ue_cycles`` and ``FIGURE lanes``
+=================  =========  ================================================
+
+All ten runs take about 3 s in the simulator used by sign-off. ``make
+bench-lanes`` runs the data runs again at LANES = 2 and 8, where the design is
+bit-exact too. The workload gives 35,503 cycles at two lanes (bound 37,000),
+17,970 at four (bound 18,500) and 9,780 at eight, over its bound of 9,250 as
+the specification states.
+
+The core_reset run found that a CONFIG write made during a core reset reached
+the core only after the first UE had started with the old value; the core now
+asks for its configuration only once its reset has ended.

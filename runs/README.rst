@@ -37,3 +37,30 @@ column.
      - 0.0998 (placer)
      - not run
      - 6,909
+   * - ``003_first_signoff``
+     - 845e412
+     - GDS, sign-off FAIL
+     - +37.3
+     - 0
+     - -10.1 (shift, FF)
+     - 0
+     - 1 marker
+     - 7,163
+   * - ``004_closing``
+     - de8b572
+     - GDS, sign-off FAIL (mutants, rtl)
+     - +36.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,107
+   * - ``006_signoff``
+     - bfa28cc
+     - GDS, sign-off OPEN
+     - +38.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,159
