@@ -31,9 +31,13 @@ The own checks on the same layout (``make checks``): insertion delay
 scan shift through all eight chains and the four-state reset simulation
 passed.
 
-Mutants fell from 25 to 24 of 30 because the draw moved with the edits. Five
-survivors change no port in reach of any input (see signoff/pending), and a
-sixth (lane 3's ``step[2]`` reset value) has not been analysed.
+Mutants fell from 25 to 24 of 30 because the draw moved with the edits. The
+six survivors change no port in reach of any input, each for the reason
+given in signoff/pending. That was found by reading the mutated netlist and
+the RTL. For two of them (0 and 27) a plain version of the change, made in
+the RTL source (a lane 2 rank always inverted, and ``position >= 1``), was
+caught by several runs, while the check's own version is a toggling register
+and ``position >= -1``, which the netlist shows to be harmless.
 
 Not run: the figures of the fakeram views are typical-only estimates with
 a 10% derate, and no extraction of the SRAMs' own drop was made.

@@ -48,10 +48,10 @@ ended SIGNOFF OPEN (run 006). What is closed and what is open:
   gate-level simulation from random starts, equivalence, crossings, DRC, LVS,
   IR drop and power. The project's own checks pass.
 - Open: mutants. 24 of 30 mutants of the all-module draw are caught, against
-  85%. Five survivors change no port for any input that can reach them, as
-  signoff/pending explains one by one, and the check's proof stayed
-  undecided on them. A sixth (lane 3's `step[2]` reset value) has not been
-  analysed and may need a better test.
+  85%. All six survivors change no port for any input that can reach them,
+  as signoff/pending explains one by one from the mutated netlist, and the
+  check's proof stayed undecided on them, so no test at the ports can catch
+  them. The bar is not met and the item stays open.
 - Open: the sign-off record (runs/signoff.csv) until a whole run with
   `--record` lands.
 - Not done: the ECO stage (no violation was left to fix), the hand-off views
