@@ -64,3 +64,8 @@ column.
      - 0
      - 0
      - 7,159
+
+runs/signoff.csv holds the main figures of the last whole sign-off run. It is
+written by the sign-off command's ``--record`` option, not by hand, and the
+check ``record`` holds later runs to it within 2%. It was written by the run
+of commit 2d0f3d1's layout, the same layout as run 006.
