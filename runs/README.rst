@@ -67,5 +67,6 @@ column.
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
-check ``record`` holds later runs to it within 2%. It was written by the run
-of commit 2d0f3d1's layout, the same layout as run 006.
+check ``record`` holds later runs to it within 2%. It was written by a second
+whole run on the layout of run 006 (commit bfa28cc), which gave the same
+results.

@@ -52,8 +52,6 @@ ended SIGNOFF OPEN (run 006). What is closed and what is open:
   as signoff/pending explains one by one from the mutated netlist, and the
   check's proof stayed undecided on them, so no test at the ports can catch
   them. The bar is not met and the item stays open.
-- Open: the sign-off record (runs/signoff.csv) until a whole run with
-  `--record` lands.
 - Not done: the ECO stage (no violation was left to fix), the hand-off views
   beyond GDS, netlist, SPEF and SDC (LEF and Liberty of the block are not
   built yet), and the scan pattern generation. Figures that rest on the
