@@ -41,9 +41,9 @@ except where a row names another source.
 ## Status
 
 The design is not signed off: the last whole run of the sign-off command
-ended SIGNOFF OPEN (run 006). What is closed and what is open:
+ended SIGNOFF OPEN (run 006, confirmed by the run that wrote runs/signoff.csv). What is closed and what is open:
 
-- Closed: every sign-off check except the two below passes on the routed
+- Closed: every sign-off check except the one below passes on the routed
   layout, in both modes, at the slow, typical and fast corners, including
   gate-level simulation from random starts, equivalence, crossings, DRC, LVS,
   IR drop and power. The project's own checks pass.
