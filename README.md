@@ -71,7 +71,8 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
+From a clean clone with an empty HOME it passed in 19.6 minutes at commit
+c1ab048. It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through global placement and scan stitching, the
 equivalence proof of that netlist against the RTL, the early sign-off on the
 placed layout and the floorplan and scan check. `make signoff` rebuilds
