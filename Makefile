@@ -16,6 +16,16 @@ MACRO_LIBS := $(shell tclsh <<< 'source flow/settings.tcl; puts $$macro_libs')
 
 include tools/tools.mk
 
+# CONTENT STAMPS
+# A stage is redone when the content of one of its inputs changes, not its date. Each input stands in a
+# stamp that holds its hash and is rewritten only when the hash changes.
+STAMPS := $(OUT)/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+.PHONY: FORCE
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: all synth outline floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan \
 	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions signoff signoff-quick bench-lanes bench-random-start ci clean
 all: finish
@@ -25,7 +35,7 @@ all: finish
 LANES ?=
 SYNTH_DIR := $(OUT)$(if $(LANES),/lanes$(LANES))
 
-$(SYNTH_DIR)/synth.v: $(RTL_FILES) design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc
+$(SYNTH_DIR)/synth.v: $(call stamp,$(RTL_FILES) design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc)
 	$(call run_synthesis,$(SYNTH_DIR),$(LANES))
 
 synth: $(SYNTH_DIR)/synth.v
@@ -38,40 +48,45 @@ outline: $(OUT)/synth.v
 # LAYOUT
 FLOW_COMMON := flow/settings.tcl flow/open.tcl constraints/func.sdc
 
-$(OUT)/2_1_floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(OUT)/2_1_floorplan.odb: $(call stamp,$(OUT)/synth.v flow/floorplan.tcl $(FLOW_COMMON))
 	$(call run_layout,floorplan)
-$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON)
+$(OUT)/2_2_macros.odb: $(call stamp,$(OUT)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON))
 	$(call run_layout,macros)
-$(OUT)/2_3_pins.odb: $(OUT)/2_2_macros.odb flow/pins.tcl $(FLOW_COMMON)
+$(OUT)/2_3_pins.odb: $(call stamp,$(OUT)/2_2_macros.odb flow/pins.tcl $(FLOW_COMMON))
 	$(call run_layout,pins)
-$(OUT)/2_4_taps.odb: $(OUT)/2_3_pins.odb flow/taps.tcl $(FLOW_COMMON)
+$(OUT)/2_4_taps.odb: $(call stamp,$(OUT)/2_3_pins.odb flow/taps.tcl $(FLOW_COMMON))
 	$(call run_layout,taps)
-$(OUT)/2_5_power.odb: $(OUT)/2_4_taps.odb flow/power.tcl $(FLOW_COMMON)
+$(OUT)/2_5_power.odb: $(call stamp,$(OUT)/2_4_taps.odb flow/power.tcl $(FLOW_COMMON))
 	$(call run_layout,power)
-$(OUT)/2_6_scan_swap.odb: $(OUT)/2_5_power.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(OUT)/2_6_scan_swap.odb: $(call stamp,$(OUT)/2_5_power.odb flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call run_layout,scan_swap)
-$(OUT)/3_1_global_place.odb: $(OUT)/2_6_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
+$(OUT)/3_1_global_place.odb: $(call stamp,$(OUT)/2_6_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON))
 	$(call run_layout,global_place)
-$(OUT)/3_2_bit_slice.odb: $(OUT)/3_1_global_place.odb flow/bit_slice.tcl $(FLOW_COMMON)
+$(OUT)/3_2_bit_slice.odb: $(call stamp,$(OUT)/3_1_global_place.odb flow/bit_slice.tcl $(FLOW_COMMON))
 	$(call run_layout,bit_slice)
-$(OUT)/3_3_scan_stitch.odb: $(OUT)/3_2_bit_slice.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(OUT)/3_3_scan_stitch.odb: $(call stamp,$(OUT)/3_2_bit_slice.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call run_layout,scan_stitch)
-$(OUT)/4_1_repair.odb: $(OUT)/3_3_scan_stitch.odb flow/repair.tcl $(FLOW_COMMON)
+$(OUT)/4_1_repair.odb: $(call stamp,$(OUT)/3_3_scan_stitch.odb flow/repair.tcl $(FLOW_COMMON))
 	$(call run_layout,repair)
-$(OUT)/4_2_detail_place.odb: $(OUT)/4_1_repair.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(OUT)/4_2_detail_place.odb: $(call stamp,$(OUT)/4_1_repair.odb flow/detail_place.tcl $(FLOW_COMMON))
 	$(call run_layout,detail_place)
 
-$(OUT)/5_1_cts.odb: $(OUT)/4_2_detail_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(OUT)/5_1_cts.odb: $(call stamp,$(OUT)/4_2_detail_place.odb flow/cts.tcl $(FLOW_COMMON))
 	$(call run_layout,cts)
-$(OUT)/5_2_global_route.odb: $(OUT)/5_1_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(OUT)/5_2_global_route.odb: $(call stamp,$(OUT)/5_1_cts.odb flow/global_route.tcl $(FLOW_COMMON))
 	$(call run_layout,global_route)
-$(OUT)/5_3_shift_hold.odb: $(OUT)/5_2_global_route.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc
+$(OUT)/5_3_shift_hold.odb: $(call stamp,$(OUT)/5_2_global_route.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_layout,shift_hold)
-$(OUT)/5_4_route.odb: $(OUT)/5_3_shift_hold.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(OUT)/5_4_route.odb: $(call stamp,$(OUT)/5_3_shift_hold.odb flow/detail_route.tcl $(FLOW_COMMON))
 	$(call run_layout,detail_route)
-$(OUT)/5_5_eco.odb: $(OUT)/5_4_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/shift.sdc
+# The ECO stage is also redone when ECO_REPAIR or the patch that ECO_PATCH names changes.
+$(OUT)/eco_inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@{ echo "ECO_REPAIR=$${ECO_REPAIR:-1}"; [ -z "$${ECO_PATCH:-}" ] || sha256sum "$$ECO_PATCH"; } > $@.new \
+	  && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(OUT)/5_5_eco.odb: $(call stamp,$(OUT)/5_4_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/shift.sdc) $(OUT)/eco_inputs.txt
 	$(call run_layout,eco)
-$(OUT)/final.odb: $(OUT)/5_5_eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(OUT)/final.odb: $(call stamp,$(OUT)/5_5_eco.odb flow/finish.tcl $(FLOW_COMMON))
 	$(call run_layout,finish)
 
 # The layout's DEF is merged with the cells' own layouts, and the SRAMs stay black boxes.
@@ -80,13 +95,13 @@ STREAM_INPUTS := $(shell tclsh <<< 'source flow/settings.tcl; puts [concat --tec
 	{*}[lmap file [concat [list $$tech_lef] $$cell_lefs $$macro_lefs] { list --lef $$file }] \
 	{*}[lmap file $$cell_gds { list --gds $$file }]]')
 GDS_ALLOW_EMPTY := $(shell tclsh <<< 'source flow/settings.tcl; puts $$gds_allow_empty')
-$(OUT)/final.gds: $(OUT)/final.odb flow/stream.py
+$(OUT)/final.gds: $(call stamp,$(OUT)/final.odb flow/stream.py)
 	$(PYTHON_EXE) flow/stream.py $(STREAM_INPUTS) --allow-empty '$(GDS_ALLOW_EMPTY)' $(OUT)/final.def $@ \
 	  > $(OUT)/logs/stream.log 2>&1 \
 	  || { tail -20 $(OUT)/logs/stream.log; exit 1; }
 	tail -1 $(OUT)/logs/stream.log
 
-$(OUT)/layout.png: $(OUT)/final.odb flow/picture.tcl
+$(OUT)/layout.png: $(call stamp,$(OUT)/final.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(OUT) openroad -threads 4 -no_splash -exit flow/picture.tcl \
 	  > $(OUT)/logs/picture.log 2>&1 || { tail -20 $(OUT)/logs/picture.log; exit 1; }
 
