@@ -157,19 +157,34 @@ The APB side sends CONFIG to the core after every write that changes it, after
 every APB reset (with its reset value, so ENABLE = 0) and whenever the core
 asks for it. The core asks once a core reset has ended, because its copy is
 then invalid. Asking only after the reset keeps a CONFIG write made during the
-reset in the word that comes back. Sends that meet an ongoing transfer are merged, and the core always
-ends with the last value written. The core copy of the configuration takes
-effect at a UE boundary only, as stated above.
+reset in the word that comes back. Sends that meet an ongoing transfer are
+merged, and the core always ends with the last value written. The core copy
+of the configuration takes effect at a UE boundary only, as stated above.
 
-A CONFIG write that changes the value and finds no transfer under way, which
-is the case once STATUS.SYNCED has read 1 and four ``pclk`` cycles have passed,
-reaches the core at the third rising edge of ``clk`` after the ``pclk`` edge
-that completes the write. A UE whose first beat is accepted at the fourth
-``clk`` edge after that ``pclk`` edge or earlier takes the previous value, and
-a UE whose first beat is accepted at the fifth edge or later takes the written
-one. A written ENABLE likewise acts on ``srs_tready`` from the fifth edge on.
-Where the completing ``pclk`` edge meets the setup window of the first
-synchronizer flip-flop, the new value may act one edge later.
+A send is a four-phase handshake. The APB side holds the word and raises a
+request, the core takes the word and raises its acknowledge, the APB side
+drops the request and the core drops the acknowledge. Each level passes a
+two-flop synchronizer, so each leg takes three rising edges of the receiving
+clock, or four where the sending edge meets the setup window of the first
+synchronizer flip-flop. The rules below hold at any ratio of ``clk`` to
+``pclk`` and count edges of each clock in turn. In this section "three clk
+edges" means the third rising edge of ``clk`` after the edge named before it,
+and likewise for ``pclk``. Each count can be one edge longer where an edge
+meets a setup window.
+
+- A CONFIG write that changes the value, made while no transfer is under way,
+  starts a send at the ``pclk`` edge that completes the write. The core takes
+  the word three clk edges later. A UE whose first beat is accepted at the
+  fourth ``clk`` edge after that ``pclk`` edge or earlier takes the previous
+  value, and a UE whose first beat is accepted at the fifth edge or later
+  takes the written one. A written ENABLE likewise acts on ``srs_tready`` from
+  the fifth edge on.
+- No transfer is under way once STATUS.SYNCED has read 1 and, after the
+  ``pclk`` edge that ends that read, three clk edges and then three pclk edges
+  have passed. At the nominal clocks this is four ``pclk`` cycles.
+- A write made during a transfer is sent when the transfer has ended, in the
+  same way. Two or more writes within one transfer give one further send,
+  with the last value.
 
 Resets
 ------
@@ -179,7 +194,11 @@ domain is in reset from the third rising edge of its clock after the pin falls
 (the fourth where the fall meets the first flip-flop's setup window), and
 leaves reset at the same count after the pin rises. All rules below count from
 those edges. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
-``presetn`` for at least 4 ``pclk`` cycles. A shorter pulse may be missed.
+``presetn`` for at least 4 ``pclk`` cycles, at any ratio of the two clocks. A
+shorter pulse may be missed. When both resets are applied, as at power-up,
+the two pins must be low together for at least 4 ``clk`` cycles and at least
+4 ``pclk`` cycles, so that each domain is in reset before the other one
+leaves it.
 
 In ``scan_mode`` the synchronizers are bypassed, so the pins act directly as
 synchronous resets.
@@ -195,15 +214,26 @@ Core reset alone (``rst_n``):
   has been fetched again from the APB side, with the values that CONFIG reads.
   The earliest edge at which ``srs_tready`` can rise is the fifth rising edge
   of ``clk`` after ``rst_n`` rises, when a transfer that was under way at the
-  reset is taken on the first edge out of reset.
+  reset is taken on the first edge out of reset. With ENABLE = 1 and no CONFIG
+  write or APB reset meanwhile, ``srs_tready`` rises by the fifth ``clk``
+  edge after three pclk edges after the core leaves reset.
 - The UE number restarts at 0. The APB registers are not touched.
 
 APB reset alone (``presetn``):
 
 - CONFIG and ERROR return to their reset values and the APB half of each
-  transfer returns to idle. The APB side then sends its reset word, so the core
-  takes ENABLE = 0 and starts no new UE until software writes ENABLE = 1. A UE
-  already started keeps its configuration and completes with its report.
+  transfer returns to idle. A request that the reset drops may still be taken
+  by the core, so before its first send the APB side checks its link to the
+  core. A link level, set by the reset, is echoed back by the core, and the
+  APB side clears it once it sees the echo high and sends once it sees the
+  echo low again. The core takes no word while it sees the link level high.
+- The first send carries the reset word, so the core takes ENABLE = 0 and
+  starts no new UE until software writes ENABLE = 1. It starts at the later of
+  the first ``pclk`` edge out of reset and three pclk edges after three clk
+  edges after the APB side entered reset, followed by three clk edges and
+  three pclk edges. The core takes the word three clk edges after that. Until
+  then the core keeps its previous copy, and a UE started before that edge, or
+  already running, keeps its configuration and completes with its report.
 - A frame error raised in the core during the APB reset is kept by the core
   until the APB side acknowledges it, so ERROR.FRAME is set afterwards.
 - The core recovers from a transfer cut by the APB reset without losing or
@@ -211,6 +241,18 @@ APB reset alone (``presetn``):
 
 Both resets together clear everything. The APB side sends its reset word and
 the core, whose copy is invalid, waits for it.
+
+Frame errors
+~~~~~~~~~~~~
+
+A dropped UE raises a request from the core at the ``clk`` edge after the one
+that accepts its beat with ``srs_tlast``. ERROR.FRAME is set three pclk edges later, and the request
+is held until the APB side acknowledges it. A request raised while the last
+one is still being acknowledged waits for the acknowledge to fall, and errors
+that arrive meanwhile are merged into it. A core reset drops an error whose
+request has not yet been acknowledged, so an error may be lost when the core
+domain enters reset within two ``pclk`` edges after the request rises. These
+rules hold at any ratio of the two clocks.
 
 Where requests meet
 -------------------
