@@ -47,12 +47,18 @@ sign-off command's procedures (``/opt/signoff/sdc.tcl``) picked, and they read
 in OpenSTA without those procedures.
 
 ``make read-test`` proves that a top reads the set as it stands. It builds a
-small top with both instances (tests/cases/top_read), links it with the kit's
-views and the block's LEF and Liberty, places both copies, times the top's
-registers on the block's ports at both corners and routes them to the pins. It
-then reads the SPEF files onto the hand-off netlist, reads both SDC files
-there, finds the block's cell and pin labels in the GDS, and runs the slice
-script's register query on the hand-off netlist.
+small top with both instances (tests/cases/top_read), the second mirrored, and
+a top register on each of the 274 ports that the views time in each copy (top.v
+is written by make_top.py from the set). It links the top with the kit's views
+and the block's LEF and Liberty, places both copies, times the top's registers
+on the block's ports at both corners, routes them to the pins and holds the
+routed wires against the abstract placed by its own hand. It then times the
+same top flat from the hand-off netlist and SPEF and compares every port arc
+with the Liberty figure (Flat timing against the views, below). Last, it reads
+the SPEF files onto the hand-off netlist, reads both SDC files there, finds the
+block's cell and pin labels in the GDS, and runs the slice script's register
+query on the hand-off netlist. Each step prints one PASS or FAIL line, and a
+step that prints none fails.
 
 Placement and pins
 ------------------
@@ -65,8 +71,26 @@ are spread along the north edge and the scan pins along the south edge.
 
 The origin of each copy must lie on a multiple of 0.048 um in x and of
 0.064 um in y, with the kit's track pattern at the top, so that the M5 and M6
-pins sit on the top's tracks. The read test places both copies in R0 at
-(30.0, 21.76) um and (240.0, 21.76) um. Other orientations are untested.
+pins sit on the top's tracks. A copy mirrored about the y axis (MY, DEF FN) has
+its M5 pins at x0 + 173.34 - x from its lower left corner x0, and 173.34 um is
+3611.25 pitches of 0.048 um, so its x0 must lie 0.012 um past such a multiple;
+y keeps its rule. Its supply straps then stand at x0 + 167.68 - 10.8·k um (VDD)
+and x0 + 168.48 - 10.8·k um (VSS).
+
+The read test tests two orientations:
+
+=========  ===========  ==========================  ==================================
+instance   orientation  lower left corner (um)      checked
+=========  ===========  ==========================  ==================================
+u_bfw0     R0 (N)       (30.0, 21.76)               pins on tracks, timing, routing
+u_bfw1     MY (FN)      (240.012, 21.76)            pins on tracks, timing, routing
+=========  ===========  ==========================  ==================================
+
+In both, every signal pin's centre lies on a top track, the router's pin shapes
+are where the abstract puts them, all 278 nets of each copy route to their pin
+shapes with no DRC violation, and no routed metal lies over the copy's 120
+metal obstruction rectangles or its 32 M7 straps. Each copy's 274 port arcs are
+timed, through the view and flat. MX and R180 are untested.
 
 The abstract closes M1 to M7 over the whole block but for a notch of two
 routing pitches round each pin, so the top routes over the block only on M8
@@ -153,18 +177,81 @@ about 10 ps (``max_clock_tree_path`` in ``bfw_engine_SS.lib``). The block's
 own limit is 350 ps at the slow corner (specification, Timing budgets).
 
 With ideal clocks the timer leaves the insertion delay out and takes the
-block's registers at the ideal edge. This is how the read test times the top,
-and both corners meet setup and hold on its 18 register paths. Once the top's
-tree is built and the clocks are propagated, the timer adds the insertion delay
-at each block's clock pin. The top's tree must therefore reach each copy's
-``clk`` pin earlier than the top's registers that talk to it by the mean
-insertion delay, which the sign-off run gives as 193 ps at SS and 120 ps at FF
-for ``clk`` and 53 ps and 33 ps for ``pclk``. Because the port budgets
+block's registers at the ideal edge. This is how the read test's timing step
+times the top, and both corners meet setup and hold on its 548 register paths.
+Once the top's tree is built and the clocks are propagated, the timer adds the
+insertion delay at each block's clock pin. The top's tree must therefore reach
+each copy's ``clk`` pin earlier than the top's registers that talk to it by the
+mean insertion delay, which the sign-off run gives as 193 ps at SS and 120 ps
+at FF for ``clk`` and 53 ps and 33 ps for ``pclk``. Because the port budgets
 count from the mean arrival at the block's registers, the spread inside the
 block is already covered. OpenROAD's ``clock_tree_synthesis`` takes a macro's
 insertion delay from these arcs unless it is given ``-no_insertion_delay``.
 ``pclk`` is balanced the same way. No path between ``clk`` and ``pclk`` needs
 balancing at the top, since the crossings stay inside the block.
+
+Flat timing against the views
+-----------------------------
+
+The read test times the same top twice at each corner, one corner a session:
+through the timing views (the Liberty session, in OpenROAD) and flat (OpenSTA),
+with the kit's cells at the corner, the SRAMs' views, ``bfw_engine.v`` for both
+copies and the corner's SPEF read once a copy (``read_spef -path``). Both read
+the top's wires from one file, the Liberty session's placement estimate, and
+both take ``top.sdc``: the same clocks, uncertainty and derates. For each top
+register and its block pin, it takes the worst slack of the paths from the
+register through the pin (input setup, input hold) or through the pin to the
+register (output max and min, the clock-to-output against the top register's
+setup and hold), and compares flat with Liberty.
+
+- Clocks are propagated in both, and the top's clock wires are ideal (a star of
+  1 mOhm from the port), so the top's registers and the blocks' clock pins
+  take the edge at the port with no slew. Each block's insertion delay then
+  comes from the view's arcs in one session and from the block's tree, netlist
+  and SPEF, in the other. With ideal clocks the two would not be alike: the
+  timer takes one macro clock tree delay off every arc of the view (at SS,
+  without derates, 164.5 ps on a setup check and 196.1 ps on a hold check),
+  while flat it puts every block register at the edge, so the two differ by
+  the block's own skew. The ideal figures also moved by about 100 ps with the
+  parasitics on the top's clock net. The timing step keeps ideal clocks, as
+  before the top's tree.
+- The views carry the block's 5% derate inside their setup and hold checks but
+  not in their clock-to-output arcs, so ``top.sdc`` derates cells and wires by
+  5% as the block's constraints do. Without it the inputs came out up to 43 ps
+  more pessimistic through the view than flat (5% of the path inside the block
+  and the insertion delay); derating the block alone in the flat run left the
+  outputs 8 to 24 ps apart instead.
+- The propagated slacks have no meaning of their own: there is no top tree, so
+  some input holds fail in both sessions alike. Only the difference counts.
+
+Worst difference of flat minus Liberty slack in ps (positive where the view is
+the more pessimistic), over both copies, from the read test of 2026-12-23 on the
+release 1.0 hand-off set (``flat_vs_liberty.tsv`` in the read test's folder):
+
+=============  =============  ====================  =============  ====================
+arc            SS range       SS worst              FF range       FF worst
+=============  =============  ====================  =============  ====================
+input setup    -0.1 to +12.0  +12.0 apb_pwdata[6]   0.0 to +5.3    +5.3 apb_pwdata[6]
+input hold     -3.1 to +10.5  +10.5 rpt_tready      -1.6 to +7.4   +7.4 rpt_tready
+output max     0.0 to +0.3    +0.3 apb_pready       0.0 to +0.5    +0.5 scan_out[3]
+output min     -0.1 to +0.3   +0.3 scan_out[6]      -0.1 to +0.1   +0.1 srs_tready
+=============  =============  ====================  =============  ====================
+
+The mirrored copy's differences stay within 0.25 ps of the other copy's. All
+but six arc checks of a copy at SS (three at FF) agree within 3.5 ps. The six
+are APB and handshake inputs (``apb_pwdata[5:6]``, ``apb_paddr[3:2]``,
+``rpt_tready``, ``srs_tlast``; at FF ``apb_pwdata[4]``, ``apb_pwdata[6]`` and
+``rpt_tready``), where the view is the more pessimistic, by up to 12.0 ps. The
+view is nowhere more optimistic than flat by more than 3.2 ps.
+
+The read test fails a corner whose worst absolute difference exceeds 18 ps
+(``FLAT_BOUND_PS`` in ``read_test.py``): the worst measured, 12.0 ps, plus 6 ps
+for the move of hold inside a block that a flat top has been seen to show
+against the block timed alone. It stays under the 25 ps that a driving cell
+left in a view's SDC adds to every arc, so that fault fails. It also fails a corner where any arc of the view is missing from either session in
+either copy, has no path, or runs between other clocks. Given a set whose SS
+view was the FF view renamed, it failed compare SS with 318.9 ps (input setup of
+``apb_pwdata[6]``), while the timing step with that view still passed.
 
 Resets
 ------

@@ -65,14 +65,30 @@ if {[llength $unlinked]} { append detail ", connected but not timed: [lrange $un
 verdict link $ok $detail
 if {!$ok} stop
 
+# The view's port arcs, which the comparison with flat timing must find, every one, in both copies.
+set stream [open $::env(READ_WORK)/view_arcs_$corner.txt w]
+foreach arc_set [[lindex [get_lib_cells ${design}_$corner/$design] 0] timing_arc_sets] {
+    set role [$arc_set role]
+    if {$role in {setup hold}} {
+        puts $stream "[[$arc_set to] name] input $role"
+    } elseif {$role eq "Reg Clk to Q"} {
+        puts $stream "[[$arc_set to] name] output"
+    }
+}
+close $stream
+
 # FLOORPLAN
 # Each block's origin sits on the M5 pitch in x and the M6 pitch in y, so that its pins lie on the top's tracks.
-set placements {u_bfw0 {30.0 21.76} u_bfw1 {240.0 21.76}}
+# The second copy is mirrored about the y axis, as a two-carrier top is likely to place it. Its M5 pins then
+# stand at x0 + 173.34 - x, and since 173.34 um is no multiple of the 0.048 um pitch, its lower left corner x0
+# moves by 0.012 um off the pitch to put them back on the tracks.
+set placements {u_bfw0 {30.0 21.76 R0} u_bfw1 {240.012 21.76 MY}}
 if {[catch {
     initialize_floorplan -die_area {0 0 444.0 160.0} -core_area {2.16 2.16 441.84 157.84} -site $site
     source $platform/openRoad/make_tracks.tcl
-    dict for {name location} $placements {
-        place_macro -macro_name $name -location $location -orientation R0
+    dict for {name placement} $placements {
+        lassign $placement x y orientation
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     }
     place_pins -hor_layers M4 -ver_layers M5
 } message]} {
@@ -83,16 +99,46 @@ set dbu [$block getDbUnitsPerMicron]
 set misplaced {}
 foreach inst $blocks {
     lassign [$inst getLocation] x y
-    lassign [dict get $placements [$inst getName]] want_x want_y
-    if {$x != round($want_x * $dbu) || $y != round($want_y * $dbu) || ![$inst isFixed]} {
-        lappend misplaced "[$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getPlacementStatus]"
+    lassign [dict get $placements [$inst getName]] want_x want_y want_orientation
+    if {$x != round($want_x * $dbu) || $y != round($want_y * $dbu) || [$inst getOrient] ne $want_orientation
+        || ![$inst isFixed]} {
+        lappend misplaced "[$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]\
+            [$inst getOrient] [$inst getPlacementStatus]"
     }
 }
 set first [[lindex $blocks 0] getBBox]
 set second [[lindex $blocks 1] getBBox]
 if {[$first xMax] > [$second xMin] && [$second xMax] > [$first xMin]} { lappend misplaced "the blocks overlap" }
 
-# Each top register starts a few microns outside the block pin that it drives or takes, and is then legalized.
+# Every signal pin's centre lies on a track of its layer: M5 pins on the vertical tracks in x, M6 pins on the
+# horizontal tracks in y.
+set tech [ord::get_db_tech]
+set off_track {}
+set on_track 0
+foreach inst $blocks {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        if {![info exists tracks($layer)]} {
+            set grid [$block findTrackGrid [$tech findLayer $layer]]
+            set vertical [expr {[[$tech findLayer $layer] getDirection] eq "VERTICAL"}]
+            set tracks($layer) [list $vertical [lsort -integer -unique [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]]
+        }
+        lassign $tracks($layer) vertical grid_values
+        set pin [$iterm getBBox]
+        set centre [expr {$vertical ? ([$pin xMin] + [$pin xMax]) / 2 : ([$pin yMin] + [$pin yMax]) / 2}]
+        if {[lsearch -sorted -integer -exact $grid_values $centre] < 0} {
+            lappend off_track "[$inst getName]/[$mterm getName] $layer at [expr {$centre / double($dbu)}]"
+        } else {
+            incr on_track
+        }
+    }
+}
+if {[llength $off_track]} { lappend misplaced "pins off their tracks: [lrange $off_track 0 4]" }
+
+# Each top register and tie cell starts a few microns outside the block pin that it drives or takes, and is then
+# legalized.
 set registers [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [continue] : $inst} }]
 set gap [expr {round(4 * $dbu)}]
 foreach inst $registers {
@@ -117,63 +163,77 @@ foreach inst $registers {
 if {[catch { detailed_placement; check_placement -verbose } message]} { lappend misplaced $message }
 set unplaced [lmap inst $registers { expr {[$inst isPlaced] ? [continue] : [$inst getName]} }]
 set ok [expr {![llength $misplaced] && ![llength $unplaced]}]
-set detail "[llength $blocks] blocks at [join [dict values $placements] {, }] um, [llength $registers] registers legal"
+set detail "[llength $blocks] blocks at [join [lmap {name placement} $placements { string cat "[lrange $placement 0 1] [lindex $placement 2]" }] {, }],\
+    $on_track pins on their tracks, [llength $registers] top cells legal"
 if {[llength $misplaced]} { append detail "; [join $misplaced {; }]" }
 if {[llength $unplaced]} { append detail "; not placed: [lrange $unplaced 0 4]" }
 verdict place $ok $detail
 if {!$ok} stop
 
 # TIMING
+# The constraints come first: the estimate leaves out the nets of ideal clocks.
+read_sdc $case/top.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
-read_sdc $case/top.sdc
+source [file dirname [info script]]/read_test_arcs.tcl
 
-# The worst path's figures are read at once, because the next search frees the path ends.
-proc worst_end {args} {
-    set ends [find_timing_paths {*}$args]
-    if {![llength $ends]} { return "" }
-    set end [lindex $ends 0]
-    set clock [get_property $end startpoint_clock]
-    list [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]] [sta::time_sta_ui [$end slack]] \
-        [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]}]
-}
-
-# The clocks stay ideal, as before the top's tree, and the timer then takes the blocks' registers at the ideal
-# edge, where a balanced tree will put them. Every top register has one path to or from a block port, checked by
-# the block's view.
-set checked 0
+# With ideal clocks the timer takes the macro clock tree delay off the view's arcs, and so the blocks' registers
+# at the ideal edge, where a balanced tree will put them. Every top register has one path to or from a block port,
+# checked by the block's view.
+set registers [port_registers]
+set rows [port_arc_rows $registers]
 set setup_slack {}
 set hold_slack {}
 set wrong {}
-foreach cell [get_cells *_reg] {
-    set name [get_name $cell]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/QN]] -filter "direction == input"]
-    set launches [llength [lmap pin $loads { expr {[string match u_bfw* [get_full_name $pin]] ? $pin : [continue]} }]]
-    foreach side {max min} {
-        if {$launches} {
-            set end [worst_end -from [get_pins $name/CLK] -path_delay $side]
-            set good [expr {$end ne "" && [string match u_bfw*/* [lindex $end 0]]}]
-        } else {
-            set end [worst_end -to [get_pins $name/D] -path_delay $side]
-            set good [expr {$end ne "" && [string match u_bfw*/* [lindex $end 1]] && [lindex $end 3] ne ""}]
-        }
-        if {!$good} {
-            lappend wrong "$name $side: [expr {$end eq "" ? "no path" : "[lindex $end 1] to [lindex $end 0]"}]"
-            continue
-        }
-        lappend [expr {$side eq "max" ? "setup_slack" : "hold_slack"}] [lindex $end 2]
-        incr checked
+foreach row $rows {
+    lassign $row register inst port kind slack start end start_clock end_clock
+    if {![string is double -strict $slack] || $start_clock eq "-" || $end_clock eq "-"} {
+        lappend wrong "$register $kind: [expr {$slack eq "none" ? "no path" : "$start to $end unclocked"}]"
+        continue
     }
+    lappend [expr {[string match *setup $kind] || $kind eq "output max" ? "setup_slack" : "hold_slack"}] $slack
 }
 set setup [expr {[llength $setup_slack] ? [tcl::mathfunc::min {*}$setup_slack] : "none"}]
 set hold [expr {[llength $hold_slack] ? [tcl::mathfunc::min {*}$hold_slack] : "none"}]
-set ok [expr {![llength $wrong] && $checked > 0 && $checked == 2 * [llength [get_cells *_reg]] && $setup >= 0 && $hold >= 0}]
-set detail "[expr {$checked / 2}] register paths to and from the blocks' ports"
+set cells [llength [get_cells *_reg]]
+set ok [expr {![llength $wrong] && $cells > 0 && [llength $registers] == $cells && $setup >= 0 && $hold >= 0}]
+set detail "[llength $registers] register paths to and from the blocks' ports, of [llength [lsort -unique [lmap entry $registers { lindex $entry 2 }]]] instances"
 foreach {label value} [list setup $setup hold $hold] {
     append detail ", worst $label [expr {[string is double -strict $value] ? [format %.1f $value] : $value}] ps"
 }
-if {[llength $wrong]} { append detail "; [join $wrong {; }]" }
+if {[llength $registers] != $cells} { append detail "; [expr {$cells - [llength $registers]}] registers on no block pin" }
+if {[llength $wrong]} { append detail "; [join [lrange $wrong 0 4] {; }]" }
 verdict timing $ok $detail
+
+# ARC FIGURES
+# For the comparison with flat timing the clocks are propagated, and the top's clock wires, which have no tree
+# yet, are ideal: the top's registers and the blocks' clock pins take the edge at the port with no slew. The
+# view's arcs then carry each block's own insertion delay, as the block's clock tree does in the flat session.
+# The estimate of the top's signal wires is written out with each clock net as a star of 1 mOhm from its port,
+# and both sessions read that file, so that they time the same top.
+proc write_ideal_clock_nets {file} {
+    set block [ord::get_db_block]
+    set stream [open $file a]
+    foreach clock [get_clocks *] {
+        foreach port [get_property $clock sources] {
+            set net [[$block findBTerm [get_name $port]] getNet]
+            set loads [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]:[[$iterm getMTerm] getName] }]
+            puts $stream "\n*D_NET [$net getName] 0\n*CONN\n*P [get_name $port] I"
+            foreach load $loads { puts $stream "*I $load I" }
+            puts $stream "*RES"
+            set index 0
+            foreach load $loads { puts $stream "[incr index] [get_name $port] $load 1e-06" }
+            puts $stream "*END"
+        }
+    }
+    close $stream
+}
+set top_spef $::env(READ_WORK)/top_$corner.spef
+estimate_parasitics -placement -spef_file $top_spef
+write_ideal_clock_nets $top_spef
+read_spef $top_spef
+set_propagated_clock [all_clocks]
+write_arc_rows $::env(READ_WORK)/arcs_liberty_$corner.tsv [port_arc_rows $registers]
 
 # PIN ACCESS
 # Routing the top's nets to both blocks shows that the router reaches every pin through the abstract's notches.
@@ -194,17 +254,39 @@ if {[info exists ::env(READ_ROUTE)] && $::env(READ_ROUTE)} {
         close $stream
     }
     set nets {}
+    set per_inst {}
     foreach inst $blocks {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
             dict set nets [$net getName] $net
+            dict incr per_inst "[$inst getName] [$inst getOrient]"
         }
     }
     set open [dict keys [dict filter $nets script {name net} { expr {[$net getWire] eq "NULL"} }]]
+    set counts [join [lmap {inst count} $per_inst { string cat "$count to $inst" }] ", "]
     verdict route [expr {[dict size $nets] > 0 && !$violations && ![llength $open]}] \
-        "[dict size $nets] nets to the blocks' pins, [llength $open] unrouted, $violations DRC violations"
+        "[dict size $nets] nets to the blocks' pins ($counts), [llength $open] unrouted, $violations DRC violations"
+
+    # GEOMETRY
+    # The routed top as DEF, and the blocks' placements and signal pins as the router has them, for read_test.py
+    # to hold against the abstract placed by its own hand.
+    write_def $::env(READ_WORK)/top_routed_$corner.def
+    set stream [open $::env(READ_WORK)/route_pins_$corner.txt w]
+    foreach inst $blocks {
+        set box [$inst getBBox]
+        puts $stream "block [$inst getName] [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            set net [$iterm getNet]
+            set name [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ? "-" : [$net getName]}]
+            puts $stream "pin [$inst getName] [$mterm getName] $name [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]"
+        }
+    }
+    close $stream
 }
 
 exit $failed
