@@ -78,8 +78,9 @@ against the rules of the interface specification:
   change without a new beat, and ``rpt_tvalid`` stays high from a report's
   first accepted beat to its last.
 - ``srs_tready`` stays high within a UE and is low in the two cycles after its
-  last beat. With nothing in flight, ENABLE = 1 in the core and 300 cycles
-  past a core reset, it must be high whether or not a beat is offered.
+  last beat. With nothing in flight, ENABLE = 1 in the core and the core's
+  copy valid again after a core reset, it must be high whether or not a beat
+  is offered.
 - ``apb_pready`` and ``apb_pslverr`` are low, and ``apb_prdata`` is 0, in
   every ``pclk`` cycle except the last cycle of an access, and ``apb_prdata``
   is 0 in the last cycle of a write.
@@ -104,14 +105,17 @@ run                case       what it adds
 ``apb_reset``      small      APB reset in mid-UE, an access set up as
                               ``presetn`` rises, ENABLE = 0 afterwards
 ``short_resets``   small      resets of the minimum length, alone and
-                              together, at each offset of a transfer
+                              together, at each offset of a transfer, then
+                              the offsets again at three more ``clk`` periods
 ``workload``       workload   sustained G = 32, L = 4, 8-PSK; prints
                               ``FIGURE ue_cycles`` and ``FIGURE lanes``
 ``crossing``       crossing   CONFIG writes against the first beat of a UE at
                               each ``clk`` edge of the transfer, ENABLE rising
                               and falling under a waiting beat, and an APB
                               reset at each ``pclk`` edge of a transfer while
-                              a UE loads, with the next UE offered at once
+                              a UE loads, with the next UE offered at once,
+                              and all of it again at three more ``clk``
+                              periods
 ``sweep``          sweep      every G from 1 to 6, L and alphabet, the
                               configuration written between UEs or while the
                               previous one loads, and ``rpt_tready`` held low
@@ -127,17 +131,183 @@ complete within 2 ps of a ``clk`` edge, where the order of the two clocks is
 not defined, and checks the edge at which the first beat is accepted as well as
 the configuration that its report carries.
 
-All twelve runs take about 6 s in the simulator used by sign-off, and reach
-99.8% of the RTL's lines and 99.7% of its branches. What is left is the default
-arm of the normalization state machine, which no state code reaches. ``make
-bench-lanes`` runs the data runs again at LANES = 2 and 8, where the design is
-bit-exact too. The workload gives 35,503 cycles at two lanes (bound 37,000),
-17,970 at four (bound 18,500) and 9,780 at eight, over its bound of 9,250 as
-the specification states.
+Clock ratios
+~~~~~~~~~~~~
+
+The interface specification states the transfer, reset and frame-error rules
+for any ratio of ``clk`` to ``pclk``, counting rising edges of each clock in
+turn. Every run starts at period_ns, and ``crossing`` and ``short_resets`` then
+move ``clk`` to three more periods in turn. ``pclk`` stays at 5 ns. The period
+changes at a falling edge of ``clk`` once no UE, report, APB access or
+transfer is in flight.
+
+==========  ==================  ========================================
+clk (ns)    clk / pclk period   runs
+==========  ==================  ========================================
+0.889       0.178               all twelve, and the first phase of the two
+                                below
+4.97        0.994               ``crossing``, ``short_resets``
+7.3         1.46                ``crossing``, ``short_resets``
+16.3        3.26                ``crossing``, ``short_resets``
+==========  ==================  ========================================
+
+The periods near 1 and far from an integer ratio make the edges of the two
+clocks slide past each other from trial to trial, so the trials meet every
+phase. ``+clk_phases=`` gives another list of periods, or ``none``, for a run
+by hand.
+
+The testbench's waits and bounds count edges as the specification does. Where
+it waits for a rule to have acted, it takes four edges of the receiving clock
+for each synchronizer leg and for a reset pin to act, which is the three of
+the rule plus the one that a setup window may add. So the pulses and waits
+hold at any ratio:
+
+- ``rst_n`` is low for at least four ``clk`` cycles and ``presetn`` for at
+  least four ``pclk`` cycles. Both resets together, at power-up and in
+  ``short_resets``, keep both pins low together for four cycles of the slower
+  clock.
+- Before a timed CONFIG write, STATUS.SYNCED has read 1 outside the window of
+  a core reset (below). No further margin is added, because no transfer is
+  under way once SYNCED has read 1, so the timed trials of ``crossing`` also
+  test that SYNCED rises no earlier than the end of a transfer.
+- ERROR is read as soon as ERROR.FRAME must be set, after the ``clk`` edge
+  that raises the request and four ``pclk`` edges.
+
+The bounds that the specification states are checked where the ports show
+them. After a core reset with no CONFIG write or APB reset since ``rst_n``
+fell, the core must hold CONFIG by the sixth ``clk`` edge after four ``pclk``
+edges after four ``clk`` edges from the rise of ``rst_n``. From there on
+``srs_tready`` must be high while ENABLE is 1 and both channel buffers are
+free. Where a transfer may be under way as ``rst_n`` falls, four ``clk`` edges
+and four ``pclk`` edges are added before the last count. The copy also counts
+as valid once a first beat has been accepted, or once STATUS.SYNCED reads 1
+outside the window of the reset. After an APB reset the core must show the
+reset word, ENABLE = 0, on ``srs_tready`` from the bound of the specification
+on, unless software writes CONFIG first. The exact edges are checked at every
+period: a UE whose first beat is accepted at the fourth ``clk`` edge after the
+completing ``pclk`` edge takes the old value and at the fifth the new one, and
+``srs_tready`` is low up to the fifth ``clk`` edge after ``rst_n`` rises, so
+that it can rise at the sixth at the earliest.
+
+STATUS.SYNCED is judged at the first ``pclk`` edge of each read's access phase,
+where the register is sampled. The window of a core reset runs from the fall
+of ``rst_n`` to the fourth ``pclk`` edge after four ``clk`` edges from its rise,
+by when the core's ask has reached the APB side. Reads in that window are not
+judged, because SYNCED may still show a transfer from before the reset.
+Outside it:
+
+- After a write that changes CONFIG, SYNCED must read 0 up to the second
+  ``pclk`` edge of the last leg of the shortest transfer (three ``clk`` edges,
+  three ``pclk`` edges, three ``clk`` edges and then two ``pclk`` edges),
+  unless ``rst_n`` has fallen since the write.
+- A read of 1 shows that the core holds CONFIG again, so ``srs_tready`` is held
+  to the copy from two ``clk`` edges later. The core reset trials of
+  ``short_resets`` poll STATUS from the end of the reset, so that a SYNCED
+  that rises before the core holds CONFIG meets this check.
+
+SYNCED is not judged during the transfer of the reset word after an APB reset.
+
+At each period, ``crossing`` repeats all of its trials. For the APB reset
+trials it takes the shortest UE that, offered with gaps, still loads for
+about as long as a transfer (the longest UE at period_ns), and the resets
+last four to eight ``pclk`` cycles. A reset that may enter before the fourth
+``clk`` edge after the write may drop the request, so there the UE may start at
+the fifth edge or only after ENABLE is written again. After every reset the
+next UE waits at the port, and no UE may start until software writes ENABLE =
+1. Where three ``clk`` cycles outlast five ``pclk`` cycles (at 16.3 ns here),
+the core can take a dropped request after the APB reset has ended, so twenty
+more trials put resets of each length from four to eight cycles against
+writes that complete at four phases of ``clk``.
+
+At each period, ``short_resets`` pulls the pin at each falling edge of its
+clock from before the write completes to the end of the transfer. A transfer
+takes Tc = 6 + ceil(30 ns / clk) ``clk`` edges and Tp = 6 + ceil(6 clk / 5 ns)
+``pclk`` edges, three of each clock for each leg. The APB reset and both resets
+together fall from 2 ``pclk`` edges before the completing edge to Tp + 1 after
+it, and the core reset, with and without a decoy write, from 4 ``clk`` edges
+before to Tc after. The decoy is a write of another value just before the
+timed one, so that a send carrying the decoy can be under way as the core
+enters reset while CONFIG already reads the timed value. The CONFIG writes
+made while the core asks after its reset cover Tp ``pclk`` edges. At
+period_ns, Tc is 40 and Tp is 8, the fixed counts of the earlier testbench.
+In ``short_resets`` some trials at each of the four periods see
+``srs_tready`` rise at exactly the sixth edge after ``rst_n``.
+
+All twelve runs take about 15 s of CPU time in the simulator used by
+sign-off, of which ``short_resets`` takes 5.3 s, ``crossing`` 3.7 s and
+``core_reset`` 2.0 s, and they reach 99.8% of the RTL's lines and 99.7% of its
+branches. What is left is the default arm of the normalization state machine,
+which no state code reaches. ``make bench-lanes`` runs the data runs again at
+LANES = 2 and 8, where the design is bit-exact too. The workload gives 35,503
+cycles at two lanes (bound 37,000), 17,970 at four (bound 18,500) and 9,780 at
+eight, over its bound of 9,250 as the specification states.
+
+Fault runs
+~~~~~~~~~~
 
 The core_reset run found that a CONFIG write made during a core reset reached
-the core only after the first UE had started with the old value; the core now
-asks for its configuration only once its reset has ended.
+the core only after the first UE had started with the old value. The core
+now asks for its configuration only once its reset has ended.
+
+Two later changes to the configuration transfer came from the runs at several
+``clk`` periods. The first added the link level and echo of the APB reset.
+The second made the core take no word from a send that began before its
+reset, and moved the rise of SYNCED from the acknowledge to the end of the
+transfer.
+
+Both RTL versions before the second change raise SYNCED when the APB side
+sees the acknowledge, one ``clk`` leg and one ``pclk`` leg before the transfer
+ends. With this testbench, eleven of the twelve runs fail on either version
+at the first STATUS read that falls in that gap, and only ``workload``
+passes. In the simulator used by sign-off, where a run stops at its first
+error:
+
+========================  ================  ==========================
+RTL                       run               first error at clk cycle
+========================  ================  ==========================
+before the second change  ``short_resets``  895
+before both changes       ``crossing``      9076
+========================  ================  ==========================
+
+Both stop with the same message::
+
+    [test=short_resets, clk cycle 895] STATUS.SYNCED read 1 at pclk edge 5 after a CONFIG write, before its transfer can have ended
+    [test=crossing, clk cycle 9076] STATUS.SYNCED read 1 at pclk edge 5 after a CONFIG write, before its transfer can have ended
+
+The faults behind the two changes are still caught on their own. We showed
+each on copies of the RTL outside the project that differ from the version
+in question only where named below.
+
+The crossing run at 16.3 ns is the written reason for the link level and echo
+of the APB reset. The RTL before that change, with SYNCED moved to the end of
+the transfer as now, fails it. An APB reset of four to eight ``pclk`` cycles
+from one of the first ``pclk`` edges after a CONFIG write let the core answer
+the dropped request after the reset. The APB side took that answer for its
+reset word, and the core kept ENABLE = 1 while STATUS.SYNCED read 1::
+
+    [test=crossing, clk cycle 165804] srs_tready is high for a new UE while the core holds ENABLE = 0
+
+Let go on past its errors, the run also fails nine of the twenty trials at
+four phases of ``clk``. A copy of the current RTL without the link level fails
+``short_resets`` too, at 7.3 ns, with APB resets that begin one and two
+``pclk`` edges before the write completes.
+
+The short_resets run is the written reason for the second change. The
+current RTL with the capture condition of the version before, which takes
+the word at the first edge out of reset, fails the check on the sixth edge at
+0.889 ns::
+
+    [test=short_resets, clk cycle 22953] srs_tready rose 5 edges after rst_n, before the configuration could be fetched
+
+The decoy trials catch the fault as well. With the sixth-edge check set back
+to the fifth edge and the SYNCED check taken out of a copy of the testbench,
+the RTL before the second change fails them at 4.97 ns. The send of the decoy
+value was under way as the core entered reset, and the timed write, made
+during that send, completed while ``rst_n`` was low. The core still took the
+decoy's word at its first edge out of reset, so the UE offered at once ran
+with the decoy's alphabet::
+
+    [test=short_resets, clk cycle 155399] report of UE 6 of case small (number 0), beat 0: expected 8001f800be7e9e3a last 0, seen 8001b800be7e9e3a last 0
 
 RTL assertions and random starts
 --------------------------------
@@ -171,7 +341,11 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 runs every testbench run on each. A mutant is caught when a run fails or hangs.
 Besides the default draw, which sign-off judges, we run the draws of seeds 2
-and 3 to see how the testbench does on mutants it was not tuned to.
+and 3. They are not held out: both were first run before the every-cycle
+output checks and the ``crossing`` and ``sweep`` runs were written, and the
+testbench has changed since, so it may have been shaped by their survivors.
+The figures below for seeds 2 and 3 are from the testbench of release 1.0 and
+were not run again.
 
 =======  ================  =====================  =========================
 draw     all (bar 26)      control (bar 14)       result
@@ -224,18 +398,6 @@ on the all-module side, whatever the testbench does.
        ``beam_active`` 0 from its own load, so ``rp_valid`` stays low. Its
        accumulator drifts while idle, but every sum starts with a clear, and
        the X and y registers are written before they are read.
-   * - default 15
-     - configuration capture without ``!cfg_ack``
-     - The core takes the held word again in every cycle of a request. The
-       APB side changes the word only when it starts a send, after the
-       request has been low for a whole ``pclk`` cycle (5 ns), and the core's
-       synchronizer follows the request within three ``clk`` edges (2.7 ns).
-       Every repeated capture therefore reads the word of the first one. An
-       APB reset holds the request low and starts no send, so the reset word
-       never meets a raised request either. Only a ``clk`` slower than about
-       600 MHz, which the interface specification does not allow, would let
-       a send start after a core reset before the core has seen the request
-       fall.
    * - default 27
      - sequencer, read position compared with -1 for 0
      - A read also needs position bits [1:0] to be 0, and -1 has them at 3,

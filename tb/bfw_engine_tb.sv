@@ -9,13 +9,24 @@ module bfw_engine_tb;
   localparam int MAX_REPORT_BEATS = 2048;
   localparam int UE_BOUND = 74000 / LANES;     // clk cycles per UE at G = 32, L = 4, 8-PSK
   localparam int STALL_LIMIT = 3 * UE_BOUND;   // clk cycles without a transfer at any port
-  localparam longint CYCLE_LIMIT = 500000;
+  localparam longint CYCLE_LIMIT = 1000000;
   localparam int APB_TIMEOUT = 64;             // pclk cycles
   localparam int SYNC_POLLS = 200;
   localparam int MAX_ERRORS = 10;
   localparam int MAX_GAP = 3;                  // idle clk cycles between SRS beats
-  localparam int SETTLE_CYCLES = 300;          // clk cycles after a core reset to fetch the configuration
   localparam int CONFIG_EDGES = 5;             // clk edges after a CONFIG write until a UE takes the new value
+  localparam real PCLK_PERIOD = 5.0;
+
+  // Edges of the receiving clock for one synchronizer leg and for a reset pin
+  // to act: three, and one more where an edge meets a setup window. Bounds
+  // are checked with the longer count.
+  localparam int LEG_EDGES = 4;
+  localparam int RESET_EDGES = 4;
+
+  // clk periods in ns that the crossing and short_resets runs move through
+  // after their phase at period_ns: about one pclk, about one and a half,
+  // and over three, the last two far from an integer ratio
+  localparam real PHASE_PERIODS [3] = '{4.97, 7.3, 16.3};
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_CONFIG = 12'h000;
@@ -61,11 +72,15 @@ module bfw_engine_tb;
   // RUN SETTINGS
   string test_name = "";
   int unsigned seed = 1;
+  real base_period = 0.889;      // from period_ns
   real clk_period = 0.889;
-  real clk_high;
+  real clk_low;                  // low phase, from a falling edge to the next rising one
+  real clk_next_period = 0.0;    // taken at the next falling edge
+  real phase_periods [$];
   real pclk_phase;
   bit verbose = 1'b0;
   longint unsigned cycle = 0;
+  realtime clk_rise_time = -1.0;
   realtime clk_fall_time = -1.0;
 
   // FAILURES
@@ -139,9 +154,31 @@ module bfw_engine_tb;
   longint unsigned rpt_done_cycle [$];
 
   // CONFIGURATION MODEL
+  // The copy that the core holds is trusted for srs_tready from the second
+  // clk edge after the testbench learns it, because srs_tready follows the
+  // copy one edge late and at a slow clk a STATUS read can end in between.
   logic [31:0] config_model = CONFIG_RESET;
   bit core_config_known = 1'b0;  // the core surely holds config_model
+  longint unsigned known_cycle = 0;
   int config_epoch = 0;
+
+  // TRANSFER STATE
+  bit link_quiet = 1'b0;         // no configuration transfer is under way
+  int quiet_gen = 0;
+  bit fetch_open = 1'b1;         // the core may still fetch its copy after its reset
+  bit fetch_done = 1'b0;         // the core copy is valid again after its reset
+  longint unsigned fetch_cycle = 0;
+  string fetch_reason = "";      // what showed the copy valid
+  int fetch_gen = 0;             // core resets begun
+  bit fetch_quiet = 1'b0;        // link_quiet as rst_n fell
+  int fetch_epoch = 0;           // config_epoch as rst_n fell
+  int fetch_apb_gen = 0;         // apb_gen as rst_n fell
+  bit fetch_link_up = 1'b0;      // the latest APB reset's link was up as rst_n fell
+  longint unsigned fetch_fall_cycle = 0;
+  bit ask_window = 1'b1;         // from the fall of rst_n until the core's ask has surely reached the APB side
+  int apb_gen = 0;               // APB resets begun
+  int apb_epoch = 0;             // config_epoch as the APB reset acted
+  int reset_word_gen = 0;        // the latest APB reset whose reset word is due
 
   // CORE RESET STATE
   int core_low_edges = 0;        // clk edges with rst_n low since it fell
@@ -161,6 +198,18 @@ module bfw_engine_tb;
   int access_cycles = 0;
   bit access_clean = 1'b0;       // setup and first access cycle clear of the APB reset
   longint unsigned config_done_cycle = 0;  // clk edges before the pclk edge that completed the latest CONFIG write
+  longint unsigned pclk_cycle = 0;
+
+  // SYNCED STATE
+  bit write_busy = 1'b0;         // the latest CONFIG change cannot have reached the core and back yet
+  int write_gen = 0;
+  int write_fetch_gen = 0;       // fetch_gen at that write
+  int write_apb_gen = 0;
+  longint unsigned write_pclk_cycle = 0;
+  bit sample_window = 1'b1;      // taken at the first access edge of the latest APB access
+  bit sample_busy = 1'b0;
+  int sample_fetch_gen = 0;
+  int sample_quiet_gen = 0;
 
   function automatic logic [31:0] ue_config(int ue);
     return ue_mem[1 + ue][63:32];
@@ -285,12 +334,83 @@ module bfw_engine_tb;
     return 1'b1;
   endfunction
 
+  function automatic void set_config_known();
+    core_config_known = 1'b1;
+    known_cycle = cycle;
+  endfunction
+
+  function automatic void set_fetch_done(string reason);
+    fetch_open = 1'b0;
+    fetch_done = 1'b1;
+    fetch_cycle = cycle;
+    fetch_reason = reason;
+  endfunction
+
+  function automatic void clear_quiet();
+    link_quiet = 1'b0;
+    quiet_gen++;
+  endfunction
+
   always @(negedge rst_n) begin
     core_low_edges = 0;
     core_entered = 1'b0;
+    fetch_gen++;
+    fetch_open = 1'b1;
+    fetch_done = 1'b0;
+    fetch_quiet = link_quiet;
+    fetch_epoch = config_epoch;
+    fetch_apb_gen = apb_gen;
+    fetch_link_up = reset_word_gen == apb_gen;
+    fetch_fall_cycle = cycle;
+    ask_window = 1'b1;
+    clear_quiet();
   end
 
-  always @(posedge rst_n) core_high_edges = 0;
+  always @(posedge rst_n) begin
+    core_high_edges = 0;
+    fork
+      fetch_timer(fetch_gen);
+      ask_timer(fetch_gen);
+    join_none
+  end
+
+  // With no write or APB reset since rst_n fell, the core holds CONFIG again
+  // by the fifth clk edge after three pclk edges after it leaves reset, each
+  // count one longer at a setup window, and srs_tready must then show it.
+  // A transfer that may be under way as rst_n falls is ended first, which
+  // adds a round trip. The fetch's own transfer ends one round trip later.
+  task automatic fetch_timer(int gen);
+    int quiet = quiet_gen;
+    bit busy = !fetch_quiet;
+    repeat (RESET_EDGES) @(posedge clk);
+    repeat (LEG_EDGES) @(posedge pclk);
+    if (busy) begin
+      repeat (LEG_EDGES) @(posedge clk);
+      repeat (LEG_EDGES) @(posedge pclk);
+    end
+    repeat (LEG_EDGES) @(posedge clk);
+    @(negedge clk);
+    if (gen != fetch_gen || fetch_apb_gen != apb_gen || !fetch_link_up || config_epoch != fetch_epoch
+        || config_done_cycle >= fetch_fall_cycle)
+      return;
+    set_fetch_done(busy ? "the bound after a core reset in a transfer" : "the bound after a core reset");
+    set_config_known();
+
+    repeat (LEG_EDGES) @(posedge pclk);
+    repeat (LEG_EDGES) @(posedge clk);
+    repeat (LEG_EDGES) @(posedge pclk);
+    if (gen == fetch_gen && fetch_apb_gen == apb_gen && quiet == quiet_gen) link_quiet = 1'b1;
+  endtask
+
+  // The core asks for its copy as it leaves reset, and the ask has reached
+  // the APB side by the fourth pclk edge after four clk edges from the rise
+  // of rst_n. SYNCED may still read 1 at that edge.
+  task automatic ask_timer(int gen);
+    repeat (RESET_EDGES) @(posedge clk);
+    repeat (LEG_EDGES) @(posedge pclk);
+    @(negedge pclk);
+    if (gen == fetch_gen) ask_window = 1'b0;
+  endtask
 
   // The synchronized reset acts from the third or fourth edge after the pin
   // falls until the third or fourth after it rises, so an output sampled at an
@@ -322,11 +442,10 @@ module bfw_engine_tb;
   end
 
   function automatic void check_core_outputs(bit was_maybe, bit was_sure);
-    // The copy is taken again after the reset ends, at the earliest from a
-    // transfer that was already under way, so srs_tready stays low for at
-    // least one edge after the reset. Whether the word taken is the one that
-    // CONFIG reads is judged by the next UE's report.
-    bit fetching = rst_n && core_entered && core_high_edges <= 4;
+    // The core takes no word at its first edge out of reset, so srs_tready
+    // can rise at the sixth edge after rst_n at the earliest. Whether the
+    // word taken is the one that CONFIG reads is judged by the next UE.
+    bit fetching = rst_n && core_entered && core_high_edges <= 5;
     if (was_sure) begin
       core_started = 1'b1;
       if (rpt_tvalid !== 1'b0) fail("rpt_tvalid is not low during the core reset");
@@ -339,7 +458,7 @@ module bfw_engine_tb;
 
     if ($isunknown({srs_tready, rpt_tvalid})) fail("srs_tready or rpt_tvalid is unknown");
     else if (rpt_tvalid && $isunknown({rpt_tdata, rpt_tlast})) fail("a valid report beat is unknown");
-    if (!srs_in_ue && core_config_known && !config_model[0] && srs_tready === 1'b1)
+    if (!srs_in_ue && config_trusted() && !config_model[0] && srs_tready === 1'b1)
       fail("srs_tready is high for a new UE while the core holds ENABLE = 0");
     if (rpt_hold && (rpt_tvalid !== 1'b1 || rpt_tdata !== rpt_held_data || rpt_tlast !== rpt_held_last))
       fail($sformatf("report beat %h (last %b) changed to valid %b, %h (last %b) before it was accepted",
@@ -347,9 +466,13 @@ module bfw_engine_tb;
     check_idle_outputs();
   endfunction
 
+  function automatic bit config_trusted();
+    return core_config_known && cycle >= known_cycle + 2;
+  endfunction
+
   // Rules that hold in every cycle outside a core reset, beat or no beat.
   function automatic void check_idle_outputs();
-    bit settled = rst_n && core_high_edges > SETTLE_CYCLES && cycle - srs_close_cycle > 2;
+    bit settled = rst_n && fetch_done && cycle >= fetch_cycle + 2 && cycle - srs_close_cycle > 2;
     if (rpt_tvalid === 1'b0 && rpt_tlast !== 1'b0) fail("rpt_tlast is high while rpt_tvalid is low");
     if (rpt_tvalid === 1'b0 && rpt_tdata !== rpt_held_data)
       fail($sformatf("rpt_tdata changed from %h to %h without a beat", rpt_held_data, rpt_tdata));
@@ -360,8 +483,9 @@ module bfw_engine_tb;
       fail($sformatf("srs_tready fell after %0d beats of %s", srs_beats, describe(loading)));
     if (srs_closed && cycle - srs_close_cycle <= 2 && srs_tready !== 1'b0)
       fail($sformatf("srs_tready is high %0d cycles after a UE's last beat", cycle - srs_close_cycle));
-    if (settled && core_config_known && config_model[0] && !srs_in_ue && pending == 0 && srs_tready !== 1'b1)
-      fail("srs_tready is low with ENABLE = 1 and both channel buffers free");
+    if (settled && config_trusted() && config_model[0] && !srs_in_ue && pending == 0 && srs_tready !== 1'b1)
+      fail($sformatf("srs_tready is low with ENABLE = 1 and both channel buffers free (core copy valid by %s)",
+                     fetch_reason));
   endfunction
 
   function automatic void take_srs_beat();
@@ -376,6 +500,8 @@ module bfw_engine_tb;
         loading.ue = loading.late_ue;
         loading.config_word = ue_config(loading.late_ue);
       end
+      // a first beat needs a valid copy
+      if (fetch_open && rst_n && core_high_edges > RESET_EDGES) set_fetch_done("a first beat");
       ue_started++;
       pending++;
       // With the report stalled from the start, one report waits at the port,
@@ -461,7 +587,44 @@ module bfw_engine_tb;
   always @(negedge presetn) begin
     apb_low_edges = 0;
     apb_entered = 1'b0;
+    apb_gen++;
+    clear_quiet();
+    fork
+      reset_word_timer(apb_gen);
+    join_none
   end
+
+  // After an APB reset the first send starts at the later of the first pclk
+  // edge out of reset and the link level's round trip from the reset, after
+  // the level's fall has made its own round trip. The core takes the reset
+  // word three clk edges later, so from two edges after that srs_tready must
+  // show ENABLE = 0. Skipped where a CONFIG write or a core reset comes
+  // between.
+  task automatic reset_word_timer(int gen);
+    int core = fetch_gen;
+    bit core_up = rst_n === 1'b1 && core_high_edges > RESET_EDGES;
+    fork
+      begin
+        repeat (RESET_EDGES) @(posedge pclk);
+        repeat (LEG_EDGES) @(posedge clk);
+        repeat (LEG_EDGES) @(posedge pclk);
+      end
+      begin
+        wait (presetn === 1'b1);
+        repeat (RESET_EDGES) @(posedge pclk);
+      end
+    join
+    repeat (LEG_EDGES) @(posedge clk);
+    repeat (LEG_EDGES) @(posedge pclk);
+    repeat (LEG_EDGES) @(posedge clk);
+    @(negedge clk);
+    if (gen != apb_gen) return;
+    if (core == fetch_gen && core_up && config_epoch == apb_epoch && config_model == CONFIG_RESET) begin
+      if (verbose) $display("the core holds the reset word from clk cycle %0d", cycle + 2);
+      set_config_known();
+    end
+    reset_word_gen = gen;
+  endtask
 
   always @(posedge presetn) apb_high_edges = 0;
 
@@ -470,6 +633,7 @@ module bfw_engine_tb;
     bit was_sure;
     was_maybe = apb_maybe;
     was_sure = apb_sure;
+    pclk_cycle++;
     if (!presetn) begin
       apb_low_edges++;
       if (apb_low_edges >= 4) apb_entered = 1'b1;
@@ -486,11 +650,62 @@ module bfw_engine_tb;
     if (apb_started && !was_maybe && $isunknown(apb_pready)) fail("apb_pready is unknown");
     check_wait_state();
     if (apb_started) check_apb_outputs();
+    check_synced_read();
     if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b1
         && apb_paddr[11:2] == ADDR_CONFIG[11:2])
-      config_done_cycle = cycle;
+      config_written();
     if (!presetn && apb_low_edges == 4) flush_apb();
   end
+
+  // A write that changes CONFIG drops SYNCED, and it can rise again only at
+  // the end of a transfer that started at this edge or later.
+  function automatic void config_written();
+    config_done_cycle = cycle;
+    if (!config_legal(apb_pwdata) || (apb_pwdata & CONFIG_FIELDS) == config_model) return;
+    write_busy = 1'b1;
+    write_gen++;
+    write_fetch_gen = fetch_gen;
+    write_apb_gen = apb_gen;
+    write_pclk_cycle = pclk_cycle;
+    fork
+      write_timer(write_gen);
+    join_none
+  endfunction
+
+  // Waits for count rising edges of clk or pclk later than the present time
+  // step. A flip-flop clocked in the same step still takes the old value.
+  task automatic edges_after(bit on_pclk, int count);
+    realtime from = $realtime;
+    int seen = 0;
+    while (seen < count) begin
+      if (on_pclk) @(posedge pclk);
+      else @(posedge clk);
+      if ($realtime > from) seen++;
+    end
+  endtask
+
+  // The shortest transfer is three clk edges, three pclk edges, three clk
+  // edges and three pclk edges, and SYNCED rises at the last one. Reads that
+  // sample up to the edge before it must find SYNCED low.
+  task automatic write_timer(int gen);
+    edges_after(1'b0, 3);
+    edges_after(1'b1, 3);
+    edges_after(1'b0, 3);
+    edges_after(1'b1, 2);
+    @(negedge pclk);
+    if (gen == write_gen) write_busy = 1'b0;
+  endtask
+
+  // A STATUS read is judged by the state at the first edge of its access
+  // phase, where the register is sampled. A core reset since the write, or
+  // the window of one, lets SYNCED show a transfer from before the reset.
+  function automatic void check_synced_read();
+    bit completing = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    if (completing && apb_pwrite === 1'b0 && apb_paddr[11:2] == ADDR_STATUS[11:2] && sample_busy
+        && apb_prdata[0] === 1'b1)
+      fail($sformatf("STATUS.SYNCED read 1 at pclk edge %0d after a CONFIG write, before its transfer can have ended",
+                     pclk_cycle - 1 - write_pclk_cycle));
+  endfunction
 
   function automatic void check_apb_outputs();
     bit completing = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
@@ -516,6 +731,14 @@ module bfw_engine_tb;
     if (!access_clean && apb_pready !== 1'b1 && presetn && apb_entered && apb_high_edges >= 8)
       fail($sformatf("an access to %h set up in the APB reset is not answered after it", apb_paddr));
     if (apb_maybe) access_clean = 1'b0;
+
+    // register sample
+    if (access_cycles == 1) begin
+      sample_window = ask_window || !access_clean;
+      sample_fetch_gen = fetch_gen;
+      sample_quiet_gen = quiet_gen;
+      sample_busy = write_busy && !sample_window && write_fetch_gen == fetch_gen && write_apb_gen == apb_gen;
+    end
   endfunction
 
   function automatic void flush_apb();
@@ -523,6 +746,7 @@ module bfw_engine_tb;
     config_model = CONFIG_RESET;
     core_config_known = 1'b0;
     config_epoch++;
+    apb_epoch = config_epoch;
   endfunction
 
   // REPORT READY
@@ -623,11 +847,16 @@ module bfw_engine_tb;
     if (legal) begin
       core_config_known = 1'b0;
       config_epoch++;
+      clear_quiet();
     end
     apb_write(ADDR_CONFIG, value, !legal, legal ? "CONFIG" : "CONFIG with an illegal L or G", at_edge);
     if (legal) config_model = value & CONFIG_FIELDS;
   endtask
 
+  // Polls STATUS until SYNCED reads 1 outside the window of a core reset.
+  // Such a read shows that the core holds CONFIG and that no transfer is
+  // under way, so the copy after a core reset counts as valid from here on,
+  // and srs_tready is held to it.
   task automatic wait_synced();
     int epoch = config_epoch;
     logic [31:0] data;
@@ -636,12 +865,19 @@ module bfw_engine_tb;
       apb_access(1'b0, ADDR_STATUS, 32'h0, data, slverr);
       if (slverr !== 1'b0 || data[31:1] !== '0)
         fail($sformatf("STATUS read gave %h with apb_pslverr %b", data, slverr));
-      if (data[0] === 1'b1) begin
-        if (epoch == config_epoch) core_config_known = 1'b1;
+      if (data[0] === 1'b1 && !sample_window && sample_fetch_gen == fetch_gen) begin
+        if (fetch_open) set_fetch_done("a read of STATUS.SYNCED = 1");
+        if (sample_quiet_gen == quiet_gen) link_quiet = 1'b1;
+        if (epoch == config_epoch) set_config_known();
         return;
       end
     end
     fail($sformatf("STATUS.SYNCED did not rise in %0d reads after CONFIG became %h", SYNC_POLLS, config_model));
+  endtask
+
+  task automatic wait_quiet();
+    if (!link_quiet) wait_synced();
+    if (!link_quiet) fail("testbench: a configuration transfer may still be under way");
   endtask
 
   task automatic configure(int ue);
@@ -649,10 +885,13 @@ module bfw_engine_tb;
     wait_synced();
   endtask
 
+  // Called once the dropped UE's last beat has been taken. Its request rises
+  // at the next clk edge and FRAME three pclk edges later.
   task automatic check_frame_error();
-    wait_reports();
-    repeat (16) @(posedge pclk);
+    @(posedge clk);
+    repeat (LEG_EDGES) @(posedge pclk);
     expect_read(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME after a dropped UE");
+    wait_reports();
     apb_write(ADDR_ERROR, 32'hFFFF_FFFE, 1'b0, "ERROR with FRAME written 0");
     expect_read(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME after a write of 0");
     apb_write(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME clear");
@@ -743,10 +982,15 @@ module bfw_engine_tb;
   endtask
 
   // RESETS
+  // rst_n stays low for the given clk cycles, and at least for the
+  // specification's minimum of four pclk cycles plus five clk cycles.
   task automatic pulse_core_reset(int cycles);
+    realtime fall;
     @(negedge clk);
+    fall = $realtime;
     rst_n <= 1'b0;
     repeat (cycles) @(negedge clk);
+    while ($realtime - fall < 4.0 * PCLK_PERIOD + 5.0 * clk_period) @(negedge clk);
     rst_n <= 1'b1;
   endtask
 
@@ -758,6 +1002,13 @@ module bfw_engine_tb;
     if (read_at_rise) expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG read set up as presetn rises", 1'b1);
   endtask
 
+  // Waits until the core has surely taken the reset word of the latest APB
+  // reset, and until srs_tready has been checked against it.
+  task automatic wait_reset_word();
+    wait (reset_word_gen == apb_gen);
+    repeat (3) @(posedge clk);
+  endtask
+
   task automatic wait_ready();
     wait (rst_n === 1'b1 && presetn === 1'b1);
     while (core_high_edges <= 4) @(posedge clk);
@@ -765,8 +1016,11 @@ module bfw_engine_tb;
   endtask
 
   // RUN START AND END
+  // Both pins are low from the start, for at least the minimum of rst_n,
+  // four pclk cycles plus five clk cycles.
   task automatic start_run();
     repeat (6) @(posedge pclk);
+    repeat (RESET_EDGES + 1) @(posedge clk);
     fork
       begin
         repeat ($urandom_range(4, 1)) @(negedge pclk);
@@ -1109,8 +1363,10 @@ module bfw_engine_tb;
         presetn <= 1'b0;
         wait (apb_sure);
         srs_pause = 1'b0;
+        // the error request rises at the next clk edge, inside the reset
         wait (!srs_in_ue);
-        repeat (6) @(negedge pclk);
+        @(posedge clk);
+        @(negedge pclk);
         if (!apb_sure) fail("the dropped UE did not close while the APB side was in reset");
         presetn <= 1'b1;
       end
@@ -1130,54 +1386,128 @@ module bfw_engine_tb;
 
   typedef enum {RESET_CORE, RESET_APB, RESET_BOTH} reset_kind_t;
 
+  // Each pin falls at a falling edge of its own clock, and both stay low
+  // together for the minimum of rst_n, four pclk cycles plus five clk cycles.
+  task automatic pulse_both_resets();
+    realtime overlap = 4.0 * PCLK_PERIOD + 5.0 * clk_period;
+    fork
+      begin
+        @(negedge clk);
+        rst_n <= 1'b0;
+      end
+      begin
+        @(negedge pclk);
+        presetn <= 1'b0;
+      end
+    join
+    #(overlap);
+    fork
+      begin
+        @(negedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        @(negedge pclk);
+        presetn <= 1'b1;
+      end
+    join
+  endtask
+
   task automatic pulse_resets(reset_kind_t kind);
     case (kind)
       RESET_CORE: pulse_core_reset(4);
       RESET_APB: pulse_apb_reset(4);
-      default:
-        fork
-          pulse_core_reset(4);
-          pulse_apb_reset(4);
-        join
+      default: pulse_both_resets();
     endcase
   endtask
 
-  // Writes CONFIG, resets offset cycles after the write, and proves the
-  // outcome with a UE. After a core reset alone the UE is offered at once, so
-  // a core that starts it before fetching CONFIG again fails its report. With
-  // a decoy, another value is written just before and must not survive.
+  // Edges of each clock in a whole transfer, three of each clock per leg
+  function automatic int transfer_clk_edges();
+    return 6 + int'($ceil(6.0 * PCLK_PERIOD / clk_period));
+  endfunction
+
+  function automatic int transfer_pclk_edges();
+    return 6 + int'($ceil(6.0 * clk_period / PCLK_PERIOD));
+  endfunction
+
+  // Writes CONFIG and pulls a reset pin at the offset-th falling edge of its
+  // clock after the pclk edge that completes the write (negative: before
+  // it), then proves the outcome with a UE. After a core reset alone the UE
+  // is offered at once, so a core that starts it before fetching CONFIG
+  // again fails its report. With a decoy, another value is written just
+  // before and must not survive.
   task automatic transfer_trial(reset_kind_t kind, int offset, int ue_a, int ue_b, bit decoy = 1'b0);
     int ue = ue_config(ue_a) == config_model ? ue_b : ue_a;
-    if (verbose) $display("trial at clk cycle %0d: %s %0d cycles after a CONFIG write, decoy %b", cycle, kind.name(),
-                          offset, decoy);
+    int lead = 0;
+    realtime done;
     if (kind != RESET_APB) wait_reports();
+    if (verbose) $display("trial at clk cycle %0d: %s %0d edges after a CONFIG write, decoy %b", cycle, kind.name(),
+                          offset, decoy);
     if (decoy) begin
       ue = ue_a;
       if (config_model != ue_config(ue_a)) begin
         write_config(ue_config(ue_a));
         wait_synced();
       end
-      write_config(ue_config(ue_b));
-      write_config(ue_config(ue_a), 1'b1);
-    end else begin
-      write_config(ue_config(ue));
     end
-    if (kind == RESET_CORE) repeat (offset) @(posedge clk);
-    else repeat (offset) @(posedge pclk);
-    pulse_resets(kind);
+
+    // the writes start from a pclk falling edge, early enough for the pin
+    if (kind == RESET_CORE && offset < 0) lead = int'($ceil((1 - offset) * clk_period / PCLK_PERIOD));
+    @(negedge pclk);
+    done = $realtime + PCLK_PERIOD * (lead + (decoy ? 5.5 : 2.5));
+    fork
+      begin
+        repeat (lead) @(negedge pclk);
+        if (decoy) write_config(ue_config(ue_b), 1'b1);
+        write_config(ue_config(ue), 1'b1);
+      end
+      begin
+        realtime start = done + offset * (kind == RESET_CORE ? clk_period : PCLK_PERIOD);
+        if (start > $realtime) #(start - $realtime);
+        pulse_resets(kind);
+      end
+    join
+
+    // STATUS is polled from the end of the reset, so that a SYNCED of 1
+    // before the core holds CONFIG again meets the srs_tready check.
     if (kind == RESET_CORE) begin
       wait (rst_n === 1'b1);
       repeat (3) @(posedge clk);
-      send_ue(ue);
+      fork
+        send_ue(ue);
+        wait_synced();
+      join
       expect_read(ADDR_CONFIG, config_model, 1'b0, "CONFIG after a core reset");
     end else begin
       wait_ready();
       expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after an APB reset");
+      if (kind == RESET_APB) wait_reset_word();
       write_config(ue_config(ue));
       wait_synced();
       send_ue(ue);
     end
     wait_synced();
+  endtask
+
+  task automatic transfer_trials(int ue_a, int ue_b);
+    int clk_span = transfer_clk_edges();
+    int pclk_span = transfer_pclk_edges();
+
+    // resets at each offset of a configuration transfer
+    for (int offset = -2; offset <= pclk_span + 1; offset++) transfer_trial(RESET_APB, offset, ue_a, ue_b);
+    for (int offset = -2; offset <= pclk_span + 1; offset++) transfer_trial(RESET_BOTH, offset, ue_a, ue_b);
+    for (int offset = -RESET_EDGES; offset <= clk_span; offset++) transfer_trial(RESET_CORE, offset, ue_a, ue_b);
+    for (int offset = -RESET_EDGES; offset <= clk_span; offset++) transfer_trial(RESET_CORE, offset, ue_a, ue_b, 1'b1);
+
+    // software writes while the core asks after its reset
+    for (int offset = 0; offset <= pclk_span; offset++) begin
+      int ue = ue_config(ue_a) == config_model ? ue_b : ue_a;
+      wait_reports();
+      pulse_core_reset(4);
+      repeat (offset) @(posedge pclk);
+      configure(ue);
+      send_ue(ue);
+    end
   endtask
 
   task automatic test_short_resets();
@@ -1213,20 +1543,10 @@ module bfw_engine_tb;
     end
     wait_reports();
 
-    // resets at each offset of a configuration transfer
-    for (int offset = 0; offset <= 8; offset++) transfer_trial(RESET_APB, offset, ue_a, ue_b);
-    for (int offset = 0; offset <= 8; offset++) transfer_trial(RESET_BOTH, offset, ue_a, ue_b);
-    for (int offset = 0; offset <= 40; offset++) transfer_trial(RESET_CORE, offset, ue_a, ue_b);
-    for (int offset = 0; offset <= 12; offset++) transfer_trial(RESET_CORE, offset, ue_a, ue_b, 1'b1);
-
-    // software writes while the core asks after its reset
-    for (int offset = 0; offset <= 8; offset++) begin
-      int ue = ue_config(ue_a) == config_model ? ue_b : ue_a;
-      wait_reports();
-      pulse_core_reset(4);
-      repeat (offset) @(posedge pclk);
-      configure(ue);
-      send_ue(ue);
+    transfer_trials(ue_a, ue_b);
+    foreach (phase_periods[i]) begin
+      change_clock(phase_periods[i]);
+      transfer_trials(ue_a, ue_b);
     end
     end_run();
   endtask
@@ -1234,29 +1554,46 @@ module bfw_engine_tb;
   // True if a clk rising edge lies within 2 ps of the time, where the two
   // clocks have no defined order.
   function automatic bit near_clk_edge(realtime edge_time);
-    real phase = (edge_time - clk_high) / clk_period;
-    real offset = (phase - $floor(phase)) * clk_period;
+    real since = edge_time - clk_rise_time;
+    real offset = since - clk_period * $floor(since / clk_period);
     return offset < 0.002 || clk_period - offset < 0.002;
+  endfunction
+
+  function automatic bit at_clk_phase(realtime edge_time, real phase);
+    real wait_time = clk_rise_after(edge_time, 1) - edge_time;
+    return wait_time >= (phase - 0.0625) * clk_period && wait_time < (phase + 0.0625) * clk_period;
+  endfunction
+
+  // Time of the n-th rising clk edge after a time ahead of the latest one
+  function automatic realtime clk_rise_after(realtime edge_time, int n);
+    real steps = $floor((edge_time - clk_rise_time) / clk_period) + n;
+    return clk_rise_time + steps * clk_period;
   endfunction
 
   // Writes CONFIG from a pclk falling edge whose write completes 12.5 ns
   // later clear of every clk edge, and offers the first beat of ue at clk
   // edge offer_edge after that completion (0: from the start). A UE whose
   // first beat comes CONFIG_EDGES or more edges after it is taken as late_ue.
-  task automatic timed_write(logic [31:0] value, int ue, int late_ue, int offer_edge, int gap_percent = 0);
+  // With a phase from 0 to 1, the next clk edge follows the completion by
+  // that fraction of a clk period, within a sixteenth.
+  task automatic timed_write(logic [31:0] value, int ue, int late_ue, int offer_edge, int gap_percent = 0,
+                             real phase = -1.0);
     realtime done;
-    repeat (6) @(posedge pclk);
+    int tries = 0;
+    wait_quiet();
     do begin
       @(negedge pclk);
-      done = $realtime + 12.5;
-    end while (near_clk_edge(done));
+      done = $realtime + 2.5 * PCLK_PERIOD;
+      tries++;
+    end while ((near_clk_edge(done) || (phase >= 0.0 && !at_clk_phase(done, phase))) && tries < 1000);
+    if (tries >= 1000) fail($sformatf("testbench: no pclk edge found clear of clk or at phase %0.3f of clk", phase));
     fork
       write_config(value, 1'b1);
       begin
         int edges = 0;
         while (edges < offer_edge) begin
           @(negedge clk);
-          if ($realtime + clk_high > done) edges++;
+          if ($realtime + clk_low > done) edges++;
         end
         send_ue(ue, gap_percent, late_ue);
       end
@@ -1270,16 +1607,64 @@ module bfw_engine_tb;
                      offset, edge_count));
   endfunction
 
-  task automatic test_crossing();
-    int longest = 0;
+  // An APB reset of length pclk cycles from the offset-th pclk falling edge
+  // after a CONFIG write that enables a waiting UE, with the next UE offered
+  // at once. The write's request may be dropped before the core takes it,
+  // and the UE then waits until ENABLE is written again. After the reset
+  // the core must hold ENABLE = 0 until software writes it.
+  task automatic enable_reset_trial(int ue, int offset, int length, real phase = -1.0);
+    longint unsigned done_before;
+    longint unsigned done_cycle = 0;
+    longint unsigned first_cycle = 0;
+    longint unsigned enable_cycle = 0;
+    longint edges;
+    bit kept = 1'b0;             // the request surely reached the core before the reset
+    string what = "UE enabled before an APB reset";
+    wait_reports();
+    if (verbose) $display("trial at clk cycle %0d: APB reset of %0d cycles at %0d pclk edges, clk phase %0.3f", cycle,
+                          length, offset, phase);
+    wait_ready();
+    write_config(ue_config(ue) & ~32'h1);
+    wait_synced();
+    done_before = config_done_cycle;
+    fork
+      begin
+        timed_write(ue_config(ue), ue, -1, 0, 60, phase);
+        first_cycle = first_beat_cycle;
+        send_ue(ue);
+      end
+      begin
+        realtime done;
+        wait (config_done_cycle != done_before);
+        done = $realtime;
+        done_cycle = config_done_cycle;
+        kept = clk_rise_after(done, LEG_EDGES) < done + PCLK_PERIOD * (offset + 3);
+        repeat (offset) @(negedge pclk);
+        pulse_apb_reset(length);
+        wait_ready();
+        expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after an APB reset in a transfer");
+        wait_reset_word();
+        wait_synced();
+
+        // no new UE while the core holds ENABLE = 0
+        wait (!srs_in_ue);
+        repeat (4) @(posedge clk);
+        configure(ue);
+        enable_cycle = config_done_cycle;
+      end
+    join
+    edges = longint'(first_cycle) - longint'(done_cycle);
+    if (kept && edges != CONFIG_EDGES)
+      fail($sformatf("%s: the first beat was taken %0d clk edges after the CONFIG write, expected %0d", what, edges,
+                     CONFIG_EDGES));
+    else if (edges != CONFIG_EDGES && first_cycle < enable_cycle + CONFIG_EDGES)
+      fail($sformatf("%s: the first beat was taken %0d clk edges after the CONFIG write, %s", what, edges,
+                     "neither at the fifth nor after ENABLE was written again"));
+  endtask
+
+  task automatic crossing_trials(int longest, int shortest);
     int started;
-    load_case("crossing");
-    start_run();
-    for (int ue = 0; ue + 1 < ue_count; ue += 2)
-      if (ue_beats(ue) != ue_beats(ue + 1) || ue_config(ue) == ue_config(ue + 1))
-        bad_vectors($sformatf("UEs %0d and %0d must share their beats and differ in configuration", ue, ue + 1));
-    for (int ue = 0; ue < ue_count; ue++)
-      if (ue_beats(ue) > ue_beats(longest)) longest = ue;
+    int loading = longest;
 
     // a CONFIG write with the first beat at each clk edge of the transfer
     for (int offer = 1; offer <= CONFIG_EDGES + 2; offer++) begin
@@ -1319,33 +1704,39 @@ module bfw_engine_tb;
       end
     join
 
-    // APB reset at each pclk edge of a transfer that enables a waiting UE,
-    // and the next UE offered at once
-    for (int offset = 0; offset <= 8; offset++) begin
-      longint unsigned done_before;
-      wait_reports();
-      wait_ready();
-      write_config(ue_config(longest) & ~32'h1);
-      wait_synced();
-      done_before = config_done_cycle;
-      fork
-        timed_write(ue_config(longest), longest, -1, 0, 60);
-        begin
-          wait (config_done_cycle != done_before);
-          repeat (offset) @(negedge pclk);
-          pulse_apb_reset(4);
-        end
-      join
-      expect_edge(CONFIG_EDGES, "UE enabled before an APB reset");
-      fork
-        send_ue(longest);
-        begin
-          wait_ready();
-          expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after an APB reset in a transfer");
-          wait_synced();
-          configure(longest);
-        end
-      join
+    // APB reset at each pclk edge of a transfer, of four to eight cycles, with
+    // the shortest UE that still loads for about as long as the transfer
+    for (int ue = 0; ue < ue_count; ue++)
+      if (ue_beats(ue) < ue_beats(loading) && 2.0 * clk_period * ue_beats(ue) >= PCLK_PERIOD * transfer_pclk_edges())
+        loading = ue;
+    for (int offset = 0; offset <= transfer_pclk_edges(); offset++) enable_reset_trial(loading, offset, 4 + offset % 5);
+
+    // Where three clk cycles outlast five pclk cycles, the core can take a
+    // request that the reset dropped after the reset has ended. There
+    // resets of each length from the first pclk edge meet writes at four
+    // phases of clk, with the shortest UE to save time.
+    if (3.0 * clk_period > 5.0 * PCLK_PERIOD)
+      for (int length = 4; length <= 8; length++)
+        for (int slot = 0; slot < 4; slot++) enable_reset_trial(shortest, 0, length, (2 * slot + 1) / 8.0);
+  endtask
+
+  task automatic test_crossing();
+    int longest = 0;
+    int shortest = 0;
+    load_case("crossing");
+    start_run();
+    for (int ue = 0; ue + 1 < ue_count; ue += 2)
+      if (ue_beats(ue) != ue_beats(ue + 1) || ue_config(ue) == ue_config(ue + 1))
+        bad_vectors($sformatf("UEs %0d and %0d must share their beats and differ in configuration", ue, ue + 1));
+    for (int ue = 0; ue < ue_count; ue++) begin
+      if (ue_beats(ue) > ue_beats(longest)) longest = ue;
+      if (ue_beats(ue) < ue_beats(shortest)) shortest = ue;
+    end
+
+    crossing_trials(longest, shortest);
+    foreach (phase_periods[i]) begin
+      change_clock(phase_periods[i]);
+      crossing_trials(longest, shortest);
     end
     end_run();
   endtask
@@ -1376,37 +1767,84 @@ module bfw_engine_tb;
     end_run();
   endtask
 
+  // CLOCK PHASES
+  string phase_text = "";
+
+  function automatic real half_period(real period);
+    return $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // A list of periods in ns separated by commas, or none.
+  function automatic void read_phases(string text);
+    int from = 0;
+    phase_periods.delete();
+    if (text == "none") return;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        phase_periods.push_back(text.substr(from, i - 1).atoreal());
+        from = i + 1;
+      end
+  endfunction
+
+  // Moves clk to another period at a quiet point: no UE or report in
+  // flight, the APB bus idle and no transfer under way. The new period
+  // starts at a falling edge.
+  task automatic change_clock(real period);
+    wait_reports();
+    wait_quiet();
+    clk_next_period = period;
+    repeat (2) @(negedge clk);
+    if (clk_period != period) fail($sformatf("testbench: clk did not move to %0.3f ns", period));
+    $display("clk period %0.3f ns from clk cycle %0d", period, cycle);
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     seed = 1;
     foreach (test_name[i]) seed = seed * 31 + test_name[i];
     void'($value$plusargs("seed=%d", seed));
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.889;
+    if (!$value$plusargs("period_ns=%f", base_period)) base_period = 0.889;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    if (clk_period < 0.1 || clk_period > 100.0) begin
-      fail($sformatf("period_ns %f is out of range", clk_period));
+    if (test_name == "crossing" || test_name == "short_resets")
+      foreach (PHASE_PERIODS[i]) phase_periods.push_back(PHASE_PERIODS[i]);
+    if ($value$plusargs("clk_phases=%s", phase_text)) read_phases(phase_text);
+    if (base_period < 0.1 || base_period > 100.0) begin
+      fail($sformatf("period_ns %f is out of range", base_period));
       finish_run();
     end
+    foreach (phase_periods[i])
+      if (phase_periods[i] < 0.1 || phase_periods[i] > 100.0) begin
+        fail($sformatf("clk_phases entry %f is out of range", phase_periods[i]));
+        finish_run();
+      end
 
     // clk from period_ns, pclk at 5 ns with an odd phase in ps
-    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    clk_period = base_period;
+    clk_low = half_period(clk_period);
     pclk_phase = (1 + 2 * ((seed * 7919) % 2400)) / 1000.0;
     fork
       forever begin
-        #(clk_high) clk = 1'b1;
-        #(clk_period - clk_high);
+        #(clk_low);
+        clk_rise_time = $realtime;
+        clk = 1'b1;
+        #(clk_period - clk_low);
         clk_fall_time = $realtime;
         clk = 1'b0;
+        if (clk_next_period > 0.0) begin
+          clk_period = clk_next_period;
+          clk_low = half_period(clk_period);
+          clk_next_period = 0.0;
+        end
       end
       begin
         #(pclk_phase);
         forever begin
           pclk = 1'b1;
-          #2.5;
+          #(PCLK_PERIOD / 2.0);
           pclk = 1'b0;
-          #2.5;
+          #(PCLK_PERIOD / 2.0);
         end
       end
     join_none
