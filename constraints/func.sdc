@@ -88,9 +88,9 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_stage
 
 # CROSSINGS BETWEEN CLK AND PCLK
-# The configuration word crosses as a held word behind four-phase request and acknowledge levels, and the frame error as a request and acknowledge pair. Only the held word's capture registers and the synchronizers' first stages take paths from the other clock. Each such path is bounded to one clk period, well inside the two cycles that its qualifier takes, and has no hold check.
-set core_captures [get_cells {u_cfg_core.cfg[* u_cfg_core.u_cfg_req_sync.stage1* u_cfg_core.u_err_ack_sync.stage1*}]
-set apb_captures [get_cells {u_apb_regs.u_cfg_ack_sync.stage1* u_apb_regs.u_cfg_want_sync.stage1* u_apb_regs.u_err_req_sync.stage1*}]
+# The configuration word crosses as a held word behind four-phase request and acknowledge levels, and the frame error as a request and acknowledge pair. After an APB reset a link level makes a round trip through the core. Only the held word's capture registers and the synchronizers' first stages take paths from the other clock. Each such path is bounded to one clk period, well inside the two cycles that its qualifier takes, and has no hold check.
+set core_captures [get_cells {u_cfg_core.cfg[* u_cfg_core.u_cfg_req_sync.stage1* u_cfg_core.u_err_ack_sync.stage1* u_cfg_core.u_link_down_sync.stage1*}]
+set apb_captures [get_cells {u_apb_regs.u_cfg_ack_sync.stage1* u_apb_regs.u_cfg_want_sync.stage1* u_apb_regs.u_err_req_sync.stage1* u_apb_regs.u_link_echo_sync.stage1*}]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $core_captures 889
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $apb_captures 889
 set_false_path -hold -from [get_clocks pclk] -to $core_captures

@@ -155,3 +155,61 @@ Minor
        ENABLE = 0; the core starts no new UE until it is reprogrammed, and
        a started UE keeps its configuration.
      - ``apb_reset``.
+
+Crossing review
+---------------
+
+The change that made the configuration and frame-error crossings hold at any
+ratio of ``clk`` to ``pclk`` was reviewed in the same way, by a reader who had
+only the requirements, the interface specification's sections on registers,
+transfers, resets and frame errors, and the RTL of the two crossing halves.
+C1 and C2 were found by the testbench at other clock periods before the
+review, C3 to C11 by the review. About 60,000 random episodes from 10 MHz to
+3.3 GHz and 22 worked cases came out right, among them power-up from a random
+state, both resets together and two APB resets within one echo round trip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - At ``clk`` slower than about 150 MHz an APB reset dropped a request
+       that the core then took, and its acknowledge came back after the reset
+       and was taken for the answer to the reset word's send. The core kept
+       the old configuration with ENABLE = 1 while SYNCED read 1.
+     - After an APB reset a link level makes a round trip through the core
+       before the first send, and the core takes no word while it sees the
+       level high.
+     - ``crossing`` at 16.3 ns, which fails on the RTL before the fix.
+   * - C2
+     - A core reset during a send, with a second CONFIG write made during
+       the send, let the core take the first send's word on its first edge
+       out of reset, and a UE offered at once ran with it.
+     - The core takes no word from a send that began before its reset. It
+       answers such a request without the word and asks again.
+     - ``short_resets`` decoy trials at 4.97, 7.3 and 16.3 ns, which fail on
+       the RTL before the fix.
+   * - C3
+     - Between 227 and 385 MHz a core reset that cut an acknowledged send let
+       the core take the held word at its first edge out of reset while the
+       APB side started the next send and changed it, so a mixed word was
+       valid for two or three cycles. In a variant the re-acknowledge was
+       taken for the answer to the next send, and SYNCED rose early.
+     - The fix of C2, and SYNCED rises only at the end of a transfer, with
+       the core's ask for a word settled.
+     - ``short_resets``, core resets at each edge of a transfer at four
+       periods.
+   * - C4
+     - A core reset of 4 ``clk`` cycles dropped a frame-error request that
+       the APB side had already sampled. Its acknowledge arrived after the
+       reset and knocked down the request of the next error after one or two
+       cycles, before any ``pclk`` edge sampled it. A W1C of ERROR in that
+       window lost the second error.
+     - ``rst_n`` must stay low for 4 ``pclk`` cycles plus 5 ``clk`` cycles,
+       so that the acknowledge has come and gone before the reset ends.
+     - ``framing``, an error right after a core reset of the minimum length,
+       with a W1C of the first error.

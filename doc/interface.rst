@@ -127,7 +127,9 @@ cycle of the access phase and high in the second. ``apb_pready`` also stays low
 while the APB side is in reset, so an access whose setup phase falls in reset
 waits and completes after it. Outside the last cycle of an access,
 ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is 0.
-``apb_prdata`` is also 0 in the last cycle of a write.
+``apb_prdata`` is also 0 in the last cycle of a write. A read returns the
+value that the register holds at the first rising edge of ``pclk`` in its
+access phase.
 
 ==========  ========  ======  =================================================
 address     name      access  fields
@@ -142,8 +144,9 @@ address     name      access  fields
   not 2, 3 or 4, or whose G is not 1 to 32, leaves CONFIG unchanged and ends
   with ``apb_pslverr`` high.
 - STATUS.SYNCED is 1 when the core holds the value that CONFIG reads. It falls
-  on the write's completion edge and rises once the transfer to the core has
-  been acknowledged.
+  on the completion edge of a write that changes CONFIG, and rises at the end
+  of the transfer that takes the value to the core. Around a core reset it
+  lags, as stated under Resets.
 - ERROR.FRAME is set when the core drops a UE and stays set until software
   writes 1 to it. A set and a clear that meet in one cycle leave it set.
 - A read of an unmapped address returns 0 with ``apb_pslverr`` high. A write to
@@ -156,8 +159,8 @@ Configuration transfer
 The APB side sends CONFIG to the core after every write that changes it, after
 every APB reset (with its reset value, so ENABLE = 0) and whenever the core
 asks for it. The core asks once a core reset has ended, because its copy is
-then invalid. Asking only after the reset keeps a CONFIG write made during the
-reset in the word that comes back. Sends that meet an ongoing transfer are
+then invalid, and takes no word from a send that began before the reset.
+Sends that meet an ongoing transfer are
 merged, and the core always ends with the last value written. The core copy
 of the configuration takes effect at a UE boundary only, as stated above.
 
@@ -179,9 +182,9 @@ meets a setup window.
   value, and a UE whose first beat is accepted at the fifth edge or later
   takes the written one. A written ENABLE likewise acts on ``srs_tready`` from
   the fifth edge on.
-- No transfer is under way once STATUS.SYNCED has read 1 and, after the
-  ``pclk`` edge that ends that read, three clk edges and then three pclk edges
-  have passed. At the nominal clocks this is four ``pclk`` cycles.
+- A transfer ends when the APB side sees the acknowledge low again. SYNCED
+  rises at that edge, so no transfer is under way once SYNCED has read 1,
+  unless the core has been reset since.
 - A write made during a transfer is sent when the transfer has ended, in the
   same way. Two or more writes within one transfer give one further send,
   with the last value.
@@ -193,12 +196,20 @@ Each reset pin is synchronized into its own domain by two flip-flops. The
 domain is in reset from the third rising edge of its clock after the pin falls
 (the fourth where the fall meets the first flip-flop's setup window), and
 leaves reset at the same count after the pin rises. All rules below count from
-those edges. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
-``presetn`` for at least 4 ``pclk`` cycles, at any ratio of the two clocks. A
-shorter pulse may be missed. When both resets are applied, as at power-up,
-the two pins must be low together for at least 4 ``clk`` cycles and at least
-4 ``pclk`` cycles, so that each domain is in reset before the other one
-leaves it.
+those edges. A shorter pulse than the minimum below may be missed, or may
+leave a transfer between the clocks in an undefined state.
+
+- ``rst_n`` must stay low for at least 4 ``pclk`` cycles plus 5 ``clk``
+  cycles. The core reset drops the core's frame-error request, and an
+  acknowledge that the APB side was already sending for it arrives up to
+  three ``pclk`` edges and three ``clk`` edges later. The reset must outlast
+  it, or the core takes that acknowledge for the answer to its next request.
+- ``presetn`` must stay low for at least 4 ``pclk`` cycles. The APB side
+  checks its link to the core after the reset instead, so no ``clk`` count is
+  needed.
+- When both resets are applied, as at power-up, the two pins must be low
+  together for at least the minimum of ``rst_n``, so that each domain is in
+  reset before the other one leaves it.
 
 In ``scan_mode`` the synchronizers are bypassed, so the pins act directly as
 synchronous resets.
@@ -211,12 +222,23 @@ Core reset alone (``rst_n``):
 - A report in progress stops with ``rpt_tvalid`` low and no ``rpt_tlast``. The
   next report starts with bit 63 set, so the receiver discards the remains.
 - The configuration copy becomes invalid and ``srs_tready`` stays low until it
-  has been fetched again from the APB side, with the values that CONFIG reads.
-  The earliest edge at which ``srs_tready`` can rise is the fifth rising edge
-  of ``clk`` after ``rst_n`` rises, when a transfer that was under way at the
-  reset is taken on the first edge out of reset. With ENABLE = 1 and no CONFIG
-  write or APB reset meanwhile, ``srs_tready`` rises by the fifth ``clk``
-  edge after three pclk edges after the core leaves reset.
+  has been fetched again from the APB side. The core never takes the word of a
+  send that began before it entered reset, because a CONFIG write made while
+  that send was under way follows only in the next send. It answers such a
+  request without taking the word, and asks for a new one. A send that began
+  during the reset carries the value that CONFIG read at its start and may be
+  taken. The earliest edge at which ``srs_tready`` can rise is the sixth rising
+  edge of ``clk`` after ``rst_n`` rises.
+- When the core leaves reset it asks for the word, and the ask reaches the APB
+  side three pclk edges later. If ENABLE is 1, no transfer is under way and
+  CONFIG is neither written nor reset from the fall of ``rst_n`` on,
+  ``srs_tready`` is high at the fifth clk edge after those three pclk edges.
+  A transfer that is under way is first ended, which adds three clk edges and
+  three pclk edges.
+- SYNCED is left as it is during the reset, and a transfer that ends during
+  the reset can still set it. It can therefore read 1 while the core is in
+  reset and until the ask reaches the APB side. From then on it reads 0 until
+  the core holds CONFIG again.
 - The UE number restarts at 0. The APB registers are not touched.
 
 APB reset alone (``presetn``):
@@ -227,15 +249,28 @@ APB reset alone (``presetn``):
   core. A link level, set by the reset, is echoed back by the core, and the
   APB side clears it once it sees the echo high and sends once it sees the
   echo low again. The core takes no word while it sees the link level high.
-- The first send carries the reset word, so the core takes ENABLE = 0 and
-  starts no new UE until software writes ENABLE = 1. It starts at the later of
-  the first ``pclk`` edge out of reset and three pclk edges after three clk
-  edges after the APB side entered reset, followed by three clk edges and
-  three pclk edges. The core takes the word three clk edges after that. Until
-  then the core keeps its previous copy, and a UE started before that edge, or
-  already running, keeps its configuration and completes with its report.
+- The first send carries CONFIG as it then stands, which is the reset word
+  unless software has written CONFIG since the reset. With the reset word the
+  core takes ENABLE = 0 and starts no new UE until software writes
+  ENABLE = 1. The link level is set at the edge where the APB side enters
+  reset. The echo is high three clk edges and three pclk edges later, but is
+  acted on no earlier than the first edge at which the APB side is out of
+  reset (the third ``pclk`` edge after ``presetn`` rises). The echo is low
+  again three clk edges and three pclk edges after that edge, and the first
+  send starts there at the latest. It can start earlier where a second APB
+  reset comes before the echo of the first has fallen, because the APB side
+  then sees the earlier echo. The core takes the word three clk edges after
+  the send starts. Until then the core keeps its copy, which can also be the
+  word of a send that the reset dropped, and a UE started before that edge,
+  or already running, keeps its configuration and completes with its report.
+- A send whose request the reset drops may still be taken by the core, at
+  the third clk edge after the send started as for any send, or not at all.
 - A frame error raised in the core during the APB reset is kept by the core
-  until the APB side acknowledges it, so ERROR.FRAME is set afterwards.
+  until the APB side acknowledges it, so ERROR.FRAME is set afterwards. So is
+  an error whose request the core still holds when the APB reset ends, even
+  if it had set ERROR.FRAME before the reset.
+- A write whose completing edge is the edge at which the APB side enters
+  reset is lost, because the reset takes precedence.
 - The core recovers from a transfer cut by the APB reset without losing or
   doubling a UE.
 
@@ -246,13 +281,14 @@ Frame errors
 ~~~~~~~~~~~~
 
 A dropped UE raises a request from the core at the ``clk`` edge after the one
-that accepts its beat with ``srs_tlast``. ERROR.FRAME is set three pclk edges later, and the request
-is held until the APB side acknowledges it. A request raised while the last
-one is still being acknowledged waits for the acknowledge to fall, and errors
-that arrive meanwhile are merged into it. A core reset drops an error whose
-request has not yet been acknowledged, so an error may be lost when the core
-domain enters reset within two ``pclk`` edges after the request rises. These
-rules hold at any ratio of the two clocks.
+that accepts its beat with ``srs_tlast``. ERROR.FRAME is set three pclk edges
+later, and the request is held until the APB side acknowledges it. A request
+raised while the last one is still being acknowledged waits for the
+acknowledge to fall, and errors that arrive meanwhile are merged into it. A
+core reset drops every error that the APB side has not yet seen, including
+errors that wait behind an earlier request. An error whose request has risen
+is seen once two ``pclk`` edges have passed. These rules hold at any ratio of
+the two clocks.
 
 Where requests meet
 -------------------
@@ -264,6 +300,10 @@ CONFIG write while a UE loads             the loading UE keeps its configuration
                                           takes the new one if it has reached the core by its
                                           first beat, else the old one
 two CONFIG writes within one transfer     the core ends with the second value
+core reset while a send is under way      the core answers it without taking its word and
+                                          asks again
+APB reset while a send is under way       the core may take the word or not, and takes the
+                                          reset word after the link is up
 core asks and software writes at once     one transfer, carrying the written value
 ERROR set and W1C in one ``pclk`` cycle   ERROR.FRAME stays 1
 two UEs dropped close together            ERROR.FRAME is set once, and each gets its error

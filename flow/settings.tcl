@@ -114,7 +114,8 @@ set cell_gds [lmap vt $vt_flavours { string cat $platform/gds/asap7sc7p5t_28_${v
 set gds_allow_empty {fake.*}
 
 # ECO
-# Sign-off read hold 0.6 ps under the flow's extraction on the run 006 layout (+9.4 against +10.0 ps) and setup
-# 7.6 ps over it, so the post-route repair keeps 2 ps of hold in hand and no setup margin.
+# Sign-off read setup 7.6 ps over the flow's extraction on the run 006 layout, so the post-route repair keeps no
+# setup margin. Its hold on the scan_in[0] port path read 5.5 ps under the flow's (+1.7 against +7.2 ps) in run
+# 011, because sign-off drives the port through a buffer, so the repair keeps 8 ps of hold in hand.
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 8

@@ -20,6 +20,8 @@ module bfw_apb_regs
   output logic        cfg_req,
   input  logic        cfg_ack,        // from clk
   input  logic        cfg_want,       // from clk
+  output logic        link_down,
+  input  logic        link_echo,      // from clk
 
   // FRAME-ERROR TRANSFER
   input  logic        err_req,        // from clk
@@ -32,6 +34,7 @@ module bfw_apb_regs
   logic cfg_ack_sync;
   logic cfg_want_sync;
   logic err_req_sync;
+  logic link_echo_sync;
 
   bfw_sync u_cfg_ack_sync (
     .clk (clk),
@@ -49,6 +52,12 @@ module bfw_apb_regs
     .clk (clk),
     .d   (err_req),
     .q   (err_req_sync)
+  );
+
+  bfw_sync u_link_echo_sync (
+    .clk (clk),
+    .d   (link_echo),
+    .q   (link_echo_sync)
   );
 
   // ACCESS PHASES
@@ -166,20 +175,42 @@ module bfw_apb_regs
     end
   end
 
+  // LINK AFTER RESET
+  // An APB reset drops a request that the core may still be about to take,
+  // and at a slow clk its acknowledge can come back after the reset has
+  // ended and be taken for the answer to the next request. So after a reset
+  // no send starts until the core has echoed link_down high and then low.
+  // The core takes no word while it sees link_down high, and the request has
+  // stayed low throughout, so it has flushed any request from before.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_down <= 1'b1;
+    end else if (link_echo_sync) begin
+      link_down <= 1'b0;
+    end
+  end
+
   // CONFIGURATION SEND
-  // A send starts only with the request low and the acknowledge seen low,
-  // and takes the value CONFIG gets at that edge, so a write in the same
-  // cycle rides along. The held word has no reset and changes only at a
-  // start, at least one pclk after the request fell, which the core has
-  // seen by then even if its own reset cleared the acknowledge early.
+  // A send starts only with the link up, the request low and the
+  // acknowledge seen low, and takes the value CONFIG gets at that edge, so a
+  // write in the same cycle rides along. The held word has no reset and
+  // changes only at a start.
   logic pending;
   logic send_start;
+  logic answered;                     // request dropped, acknowledge not yet seen low
+  logic send_end;
 
-  assign send_start = !cfg_req && !cfg_ack_sync && (pending || config_change || cfg_want_sync);
+  assign send_start = !link_down && !link_echo_sync && !cfg_req && !cfg_ack_sync
+                   && (pending || config_change || cfg_want_sync);
+  assign send_end = answered && !cfg_ack_sync;
 
+  // SYNCED rises only at the end of a transfer, when the core's ask has
+  // settled. A core that answered a request without taking its word still
+  // asks then, so SYNCED stays low and the word is sent again.
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_req <= 1'b0;
+      answered <= 1'b0;
       pending <= 1'b1;
       synced <= 1'b0;
     end else begin
@@ -188,10 +219,11 @@ module bfw_apb_regs
       end else if (cfg_ack_sync) begin
         cfg_req <= 1'b0;
       end
+      answered <= cfg_ack_sync && (answered || cfg_req);
       pending <= !send_start && (pending || config_change);
       if (config_change || send_start) begin
         synced <= 1'b0;
-      end else if (cfg_req && cfg_ack_sync && !pending) begin
+      end else if (send_end && !pending && !cfg_want_sync) begin
         synced <= 1'b1;
       end
     end

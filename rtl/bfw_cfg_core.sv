@@ -10,6 +10,8 @@ module bfw_cfg_core
   input  logic    cfg_req,            // from pclk
   output logic    cfg_ack,
   output logic    cfg_want,
+  input  logic    link_down,          // from pclk
+  output logic    link_echo,
 
   // CORE COPY
   output config_t cfg,
@@ -24,6 +26,7 @@ module bfw_cfg_core
   // SYNCHRONIZERS
   logic cfg_req_sync;
   logic err_ack_sync;
+  logic link_down_sync;
 
   bfw_sync u_cfg_req_sync (
     .clk (clk),
@@ -37,13 +40,28 @@ module bfw_cfg_core
     .q   (err_ack_sync)
   );
 
-  // CONFIGURATION CAPTURE
-  // A core reset clears the acknowledge under a request that the APB side
-  // may already have seen answered. The word is captured again in that case,
-  // which is harmless because it is held until the request has fallen.
-  logic capture;
+  bfw_sync u_link_down_sync (
+    .clk (clk),
+    .d   (link_down),
+    .q   (link_down_sync)
+  );
 
-  assign capture = cfg_req_sync && !cfg_ack;
+  // The echo takes no reset, so it carries on through a core reset.
+  always_ff @(posedge clk) begin
+    link_echo <= link_down_sync;
+  end
+
+  // CONFIGURATION CAPTURE
+  // A request that is still up when a core reset ends was raised before the
+  // core asked, and its word can be older than CONFIG, since a write made
+  // while a transfer is under way waits for the next send. So after a reset
+  // the core answers such a request without taking its word, and takes words
+  // only once it has seen the request low. It takes none either while the
+  // APB side brings its link up after an APB reset.
+  logic capture;
+  logic armed;
+
+  assign capture = cfg_req_sync && !cfg_ack && armed && !link_down_sync;
 
   // The request for a fresh word is raised only once the reset has ended, so
   // that a CONFIG write made during the reset is in the word sent back.
@@ -52,10 +70,12 @@ module bfw_cfg_core
       cfg_ack <= 1'b0;
       cfg_want <= 1'b0;
       cfg_valid <= 1'b0;
+      armed <= 1'b0;
       cfg <= '0;
     end else begin
       cfg_ack <= cfg_req_sync;
       cfg_want <= !cfg_valid && !capture;
+      armed <= armed || !cfg_req_sync;
       if (capture) begin
         cfg_valid <= 1'b1;
         cfg <= cfg_word;

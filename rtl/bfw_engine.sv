@@ -65,6 +65,8 @@ module bfw_engine
   logic    cfg_req;
   logic    cfg_ack;
   logic    cfg_want;
+  logic    link_down;
+  logic    link_echo;
   logic    err_req;
   logic    err_ack;
   config_t cfg;
@@ -86,6 +88,8 @@ module bfw_engine
     .cfg_req     (cfg_req),
     .cfg_ack     (cfg_ack),
     .cfg_want    (cfg_want),
+    .link_down   (link_down),
+    .link_echo   (link_echo),
     .err_req     (err_req),
     .err_ack     (err_ack)
   );
@@ -97,6 +101,8 @@ module bfw_engine
     .cfg_req     (cfg_req),
     .cfg_ack     (cfg_ack),
     .cfg_want    (cfg_want),
+    .link_down   (link_down),
+    .link_echo   (link_echo),
     .cfg         (cfg),
     .cfg_valid   (cfg_valid),
     .frame_error (frame_error),
