@@ -233,12 +233,14 @@ period_ns, Tc is 40 and Tp is 8, the fixed counts of the earlier testbench.
 In ``short_resets`` some trials at each of the four periods see
 ``srs_tready`` rise at exactly the sixth edge after ``rst_n``.
 
-All twelve runs take about 15 s of CPU time in the simulator used by
-sign-off, of which ``short_resets`` takes 5.3 s, ``crossing`` 3.7 s and
-``core_reset`` 2.0 s, and they reach 99.8% of the RTL's lines and 99.7% of its
-branches. What is left is the default arm of the normalization state machine,
-which no state code reaches. ``make bench-lanes`` runs the data runs again at
-LANES = 2 and 8, where the design is bit-exact too. The workload gives 35,503
+In the simulator used by sign-off, the twelve runs take 8.6 s one after
+another on an idle machine, of which ``short_resets`` takes 2.8 s,
+``crossing`` 2.1 s and ``core_reset`` 1.1 s. The sign-off bench check, which
+runs them side by side, counts 14.4 s of simulation. They reach 99.8% of the
+RTL's lines and 99.7% of its branches. What is left is the default arm of the
+normalization state machine, which no state code reaches. ``make
+bench-lanes`` runs the data runs again at LANES = 2 and 8, where the design is
+bit-exact too. The workload gives 35,503
 cycles at two lanes (bound 37,000), 17,970 at four (bound 18,500) and 9,780 at
 eight, over its bound of 9,250 as the specification states.
 
@@ -265,13 +267,13 @@ error:
 ========================  ================  ==========================
 RTL                       run               first error at clk cycle
 ========================  ================  ==========================
-before the second change  ``short_resets``  895
+before the second change  ``short_resets``  1176
 before both changes       ``crossing``      9076
 ========================  ================  ==========================
 
 Both stop with the same message::
 
-    [test=short_resets, clk cycle 895] STATUS.SYNCED read 1 at pclk edge 5 after a CONFIG write, before its transfer can have ended
+    [test=short_resets, clk cycle 1176] STATUS.SYNCED read 1 at pclk edge 5 after a CONFIG write, before its transfer can have ended
     [test=crossing, clk cycle 9076] STATUS.SYNCED read 1 at pclk edge 5 after a CONFIG write, before its transfer can have ended
 
 The faults behind the two changes are still caught on their own. We showed
@@ -289,15 +291,15 @@ reset word, and the core kept ENABLE = 1 while STATUS.SYNCED read 1::
 
 Let go on past its errors, the run also fails nine of the twenty trials at
 four phases of ``clk``. A copy of the current RTL without the link level fails
-``short_resets`` too, at 7.3 ns, with APB resets that begin one and two
-``pclk`` edges before the write completes.
+``short_resets`` too, at 7.3 ns, with an APB reset that begins two ``pclk``
+edges before the write completes.
 
 The short_resets run is the written reason for the second change. The
 current RTL with the capture condition of the version before, which takes
 the word at the first edge out of reset, fails the check on the sixth edge at
 0.889 ns::
 
-    [test=short_resets, clk cycle 22953] srs_tready rose 5 edges after rst_n, before the configuration could be fetched
+    [test=short_resets, clk cycle 23039] srs_tready rose 5 edges after rst_n, before the configuration could be fetched
 
 The decoy trials catch the fault as well. With the sixth-edge check set back
 to the fifth edge and the SYNCED check taken out of a copy of the testbench,
@@ -350,7 +352,7 @@ were not run again.
 =======  ================  =====================  =========================
 draw     all (bar 26)      control (bar 14)       result
 =======  ================  =====================  =========================
-default  24 of 30 (80%)    17 of 20 (85%)         all-module bar missed
+default  25 of 30 (83%)    17 of 20 (85%)         all-module bar missed
 seed 2   28 of 30 (93%)    17 of 20 (85%)         both bars met
 seed 3   27 of 30 (90%)    19 of 20 (95%)         both bars met
 =======  ================  =====================  =========================
@@ -361,11 +363,17 @@ takes a new value two ``clk`` edges early, and a UE whose first beat arrives at
 the third or fourth edge after the write reports the new configuration instead
 of the old one.
 
-Every survivor below was also made as a hand-edited copy of the RTL and run
-through all twelve runs, with the same outcome. None of them changes any port
-in any cycle for an input sequence that the interface specification allows, so
-no better test exists for them. The default draw therefore stays below its bar
-on the all-module side, whatever the testbench does.
+The default figures are those of the RTL and testbench of commit afd42ff (run
+013), whose draw no longer holds mutant 15 of release 1.0 (the capture
+condition changed). Every survivor below was also made as a hand-edited copy
+of the RTL of release 1.0 and run through its twelve runs, with the same
+outcome. These copies were not run again with the testbench of run 011. None
+of the survivors changes any port in any cycle for an input sequence that the
+interface specification allows, so no better test exists for them. Two of
+them are held by the check itself (run 012): the prover shows 27 equivalent
+when given 865 s instead of the 20 s it gets, and 6 shows only through a
+clock gate's test enable, which the check's rule should set aside but never
+reaches.
 
 .. list-table::
    :header-rows: 1
