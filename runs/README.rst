@@ -100,6 +100,24 @@ column.
      - 0
      - 0
      - 7,218
+   * - ``011_crossings``
+     - afd42ff
+     - GDS; sign-off without bench checks, at 2 ps hold repair
+     - +39.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 7,171
+   * - ``012_mutants``
+     - 0536208, afd42ff
+     - mutant check alone, patience 0, 4 and 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
