@@ -381,15 +381,20 @@ Clocks and resets
 (5 ns, asynchronous) drives only ``bfw_apb_regs``. Each reset pin is
 synchronized into its own domain by two flip-flops, and every other flip-flop
 uses a synchronous reset from that synchronizer, except the stages of the
-synchronizers between the clocks, which must keep passing the far side's
-value through a reset of their own side. The synchronized core reset
+synchronizers between the clocks and the core's echo of the link level, which
+must keep passing the far side's value through a reset of their own side. The
+synchronized core reset
 is ORed into every clock gate enable, so a gated unit sees the reset edge
 whatever state it starts in.
 
 The configuration crosses from ``pclk`` to ``clk`` as a held word qualified by
 a four-phase request and acknowledge, each through a two-flop synchronizer.
-The frame error crosses back the same way. The rules that follow from the
-resets are in the interface specification.
+The frame error crosses back the same way. Both are built to hold at any
+ratio of the two clocks. After an APB reset the APB side sends nothing until a
+link level has made a round trip through the core, and after a core reset the
+core takes a word only once it has seen the request low, so that neither side
+acts on a request or acknowledge left over from before its reset. The rules
+that follow from the resets are in the interface specification.
 
 Clock gates (the kit's ICG, test enable on ``scan_en``) cover each lane, the
 search unit and the coefficient unit. The sequencer enables a lane's gate from
