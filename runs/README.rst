@@ -118,10 +118,17 @@ column.
      - n/a
      - n/a
      - n/a
+   * - ``013_release``
+     - afd42ff
+     - GDS, clean checkout, sign-off OPEN, release run
+     - +39.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 7,186
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
-check ``record`` holds later runs to it within 2%. Its layout figures were
-written on the layout of commit 8200cd9, and the ``make signoff`` of run 010
-(commit 0536208, ``SIGNOFF_FLAGS=--record``) wrote all 16 figures again with
-the same values.
+check ``record`` holds later runs to it within 2%. The ``make signoff`` of run 013
+(commit afd42ff, ``SIGNOFF_FLAGS=--record``) wrote all 16 figures.
