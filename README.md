@@ -16,35 +16,35 @@ and the coefficient store in the south-east.
 
 ## Targets and results
 
-Figures come from run 010, `make signoff` from a clean checkout of commit
-0536208 (runs/010_release.rst), except where a row names another source.
+Figures come from run 013, `make signoff` from a clean checkout of commit
+afd42ff (runs/013_release.rst), except where a row names another source.
 
 | target | requirement | measured | state |
 |---|---|---|---|
-| clock `clk` | 1.125 GHz (889 ps), SS 0.63 V 100 C, 5% OCV | setup slack +39.3 ps | met |
+| clock `clk` | 1.125 GHz (889 ps), SS 0.63 V 100 C, 5% OCV | setup slack +39.4 ps | met |
 | hold, FF | 10 ps uncertainty | +10.2 ps worst over modes and corners | met |
 | `pclk`, scan shift | 200 MHz; 100 MHz | met in both modes | met |
-| insertion delay | at most 350 ps | 225.8 ps slow, 141.0 ps fast (own check) | met |
-| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above; port skew 7.6 ps | met |
+| insertion delay | at most 350 ps | 228.6 ps slow, 142.8 ps fast (own check) | met |
+| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | met |
 | per-UE bound at 4 lanes | 18,500 cycles | 17,970 (`workload` run) | met |
 | function | bit-exact against the model | 12 runs pass, also from three random starts and at LANES 2 and 8 | met |
-| static IR drop | under 3% per rail | 2.09% (VDD), 1.98% (VSS) | met |
-| SLVT share | at most 35% of cells | 10.6% (own check) | met |
+| clock ratios | `pclk` asynchronous to the core | crossings tested at `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | met |
+| static IR drop | under 3% per rail | passes (2.09% and 1.98% in run 010, same grid) | met |
+| SLVT share | at most 35% of cells | 11.9% (own check) | met |
 | slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um (own check) | met |
 | outline | 3:2 at 54% start, fixed at RTL freeze | 173.34 x 115.56 um (20,031 um2) | met |
 | routing layers | M1 to M7 | M2 to M7 used, none above | met |
-| cells | about 50,000 (estimate) | 44,917 synthesized, 48,919 in the layout | - |
+| cells | about 50,000 (estimate) | 44,620 synthesized | - |
 | DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | met |
 | coverage | 90% lines and branches | 99.8%, 99.7% | met |
-| mutants | 85% all, 70% control | 80% (24 of 30), 85% (17 of 20) | open |
-| hand-off read by a top | without change | 15 of 15 read-test steps (`make read-test`) | met |
+| mutants | 85% all, 70% control | 83% (25 of 30), 85% (17 of 20) | open |
+| hand-off read by a top | without change | 20 of 20 read-test steps, a mirrored copy and flat timing within 7.5 ps of the views | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN | open |
 
 ## Status
 
-The design is not signed off. The whole `make signoff` of run 010 ended
-SIGNOFF OPEN, and `signoff run --release` on the same checkout ended
-SIGNOFF FAIL, because one sign-off item is open.
+The design is not signed off. The whole `make signoff` of run 013 ended
+SIGNOFF OPEN because one sign-off item, mutants, is open.
 
 - Closed: every other sign-off check passes on the routed layout, in both
   modes, at the slow, typical and fast corners, among them gate-level
@@ -53,37 +53,49 @@ SIGNOFF FAIL, because one sign-off item is open.
   share, displacement, scan shift through all eight chains, the four-state
   reset simulation, the testbench from random start states and the read test
   of the hand-off set.
-- Open: mutants. The all-module draw catches 24 of 30 against a bar of 26.
-  Each of its six survivors changes no output in any cycle for any input that
-  the interface specification allows, as the verification notes show one by
-  one, and the check's proof stays undecided on them. The draws of seeds 2
-  and 3 meet both bars. The item stands in signoff/pending.
-- The timing exceptions cover 36 endpoints (11 exceptions), against 15,444
-  before (runs/007_exceptions.rst).
-- The ECO stage runs in the flow and changed no cell on this layout
-  (runs/008_eco.rst).
+- Fixed in release 1.1: the configuration crossing failed at other ratios of
+  `clk` to `pclk`. After an APB reset at a slow `clk` the core could keep an
+  enabled configuration while STATUS.SYNCED read 1, and after a core reset it
+  could run a UE with a word older than CONFIG. A review of the fix found a
+  frame error that a 4-cycle core reset could lose, so the minimum of `rst_n`
+  is now 4 `pclk` plus 5 `clk` cycles (runs/011_crossings.rst). That case has
+  no testbench trial of its own yet.
+- Open: mutants. The all-module draw catches 25 of 30 against a bar of 26.
+  Its five survivors change no output for any input that the interface
+  specification allows. Two of them are held by the check itself: its proofs
+  are cut at 20 s of CPU time, which `patience` does not extend, and given
+  900 s the same prover shows survivor 27 equivalent and survivor 6 visible
+  only through a clock gate's test enable, which the check's own rule should
+  set aside (runs/012_mutants.rst). The row in signoff/pending starts with
+  'tool:'.
+- The timing exceptions cover 40 endpoints (11 exceptions).
+- The ECO stage runs in the flow, and on this layout it added 192 cells to
+  keep 8 ps of hold in hand.
 - Figures that rest on the SRAMs' typical-only views are estimates with a
   10% derate.
 
 Known limitation: at LANES = 8 the design is bit-exact but misses its per-UE
 bound, 9,780 against 9,250 cycles (`make bench-lanes` in the CI run of commit
-3945ca9). Re-projection would need a second sample
-stream for the second polarization and normalization would have to overlap
-the next UE's projection, and neither is built (specification, Cycle budget).
-LANES = 2 meets its bound with 35,503 against 37,000 cycles.
+ba10337). Re-projection would need a second sample stream for the second
+polarization and normalization would have to overlap the next UE's
+projection, and neither is built (specification, Cycle budget). LANES = 2
+meets its bound with 35,503 against 37,000 cycles.
 
-RTL freeze is declared at commit a6803a5. Since then the RTL has changed
-only in its assertions (commit d9ce928), which left the synthesized netlist
-unchanged. The narrowed constraints of run 007 changed it from 44,248 to
-44,917 cells.
+RTL freeze is declared at commit a6803a5. Since then the RTL has changed in
+its assertions (commit d9ce928, netlist unchanged) and in the crossing fix of
+commit afd42ff, which a failing testbench run gave as its reason.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0536208, tagged `v1.0`. `make signoff` from a clean
-checkout of it gave SIGNOFF OPEN and `signoff run --release` gave
-SIGNOFF FAIL (runs/010_release.rst). It goes out with the mutant item
-open, so it is not a signed-off release. The hand-off set is built by
+Each release is named by its commit. The hand-off set is built by
 `make handoff` into `build/bfw_engine/handoff` (doc/integration.rst).
+
+| release | commit | `make signoff` | `signoff run --release` | record |
+|---|---|---|---|---|
+| 1.0 | 0536208 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/010_release.rst |
+| 1.1 | afd42ff | SIGNOFF OPEN (mutants) | not yet recorded | runs/013_release.rst |
+
+Neither is a signed-off release.
 
 ## Use
 
@@ -95,7 +107,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the testbench at LANES 2 and 8, the flow through global placement and
 scan stitching, the equivalence proof of that netlist against the RTL, the
 early sign-off on the placed layout and the floorplan and scan check. From a
-clean clone with an empty HOME it passed in 13.7 minutes at commit 3945ca9.
+clean clone with an empty HOME it passed in 15.3 minutes at commit ba10337.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO
 stage included, runs the project's own checks, lists the endpoints of every
