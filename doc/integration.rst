@@ -225,8 +225,9 @@ setup and hold), and compares flat with Liberty.
   some input holds fail in both sessions alike. Only the difference counts.
 
 Worst difference of flat minus Liberty slack in ps (positive where the view is
-the more pessimistic), over both copies, from the read test of 2026-12-23 on the
-release 1.0 hand-off set (``flat_vs_liberty.tsv`` in the read test's folder):
+the more pessimistic), over both copies, from the read test on the release 1.0
+hand-off set when the comparison was added (``flat_vs_liberty.tsv`` in the read
+test's folder):
 
 =============  =============  ====================  =============  ====================
 arc            SS range       SS worst              FF range       FF worst
@@ -242,7 +243,10 @@ but six arc checks of a copy at SS (three at FF) agree within 3.5 ps. The six
 are APB and handshake inputs (``apb_pwdata[5:6]``, ``apb_paddr[3:2]``,
 ``rpt_tready``, ``srs_tlast``; at FF ``apb_pwdata[4]``, ``apb_pwdata[6]`` and
 ``rpt_tready``), where the view is the more pessimistic, by up to 12.0 ps. The
-view is nowhere more optimistic than flat by more than 3.2 ps.
+view is nowhere more optimistic than flat by more than 3.2 ps. On the release
+1.1 set (run 013) the worst differences were smaller: at SS +7.5 ps (input
+setup, ``apb_pwdata[5]``), +7.0 ps (input hold, ``apb_paddr[2]``) and +0.4 ps
+on outputs, and at FF +3.3 ps.
 
 The read test fails a corner whose worst absolute difference exceeds 18 ps
 (``FLAT_BOUND_PS`` in ``read_test.py``): the worst measured, 12.0 ps, plus 6 ps
