@@ -56,5 +56,18 @@ judge.
 CI (``.ci/run``, empty HOME, clean clone of ba10337, whose sources equal
 afd42ff's) passed in 15 min 21 s. Its mutant check took 508 s.
 
-Not run: ``signoff run --release`` is recorded below once it has ended; the
-draws of seeds 2 and 3 were not run again with this testbench.
+``signoff run --release`` on the same checkout took 25 min 50 s and ended
+SIGNOFF FAIL with 27 checks passed, the record check among them (18 of 18
+figures within 2% of the renewed runs/signoff.csv), and mutants failed at 25
+of 30, as nothing may be open at a release. It read the static drop as 2.09%
+on VDD and 1.98% on VSS, clock skew 14.0 ps, port skew 7.9 ps and clock slew
+41.0 ps.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1056 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL bfw_engine (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Not run: the draws of seeds 2 and 3 with this testbench.
+

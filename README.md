@@ -29,7 +29,7 @@ afd42ff (runs/013_release.rst), except where a row names another source.
 | per-UE bound at 4 lanes | 18,500 cycles | 17,970 (`workload` run) | met |
 | function | bit-exact against the model | 12 runs pass, also from three random starts and at LANES 2 and 8 | met |
 | clock ratios | `pclk` asynchronous to the core | crossings tested at `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | met |
-| static IR drop | under 3% per rail | passes (2.09% and 1.98% in run 010, same grid) | met |
+| static IR drop | under 3% per rail | 2.09% (VDD), 1.98% (VSS), release run of afd42ff | met |
 | SLVT share | at most 35% of cells | 11.9% (own check) | met |
 | slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um (own check) | met |
 | outline | 3:2 at 54% start, fixed at RTL freeze | 173.34 x 115.56 um (20,031 um2) | met |
@@ -44,7 +44,8 @@ afd42ff (runs/013_release.rst), except where a row names another source.
 ## Status
 
 The design is not signed off. The whole `make signoff` of run 013 ended
-SIGNOFF OPEN because one sign-off item, mutants, is open.
+SIGNOFF OPEN, and `signoff run --release` on the same checkout ended
+SIGNOFF FAIL, because one sign-off item, mutants, is open.
 
 - Closed: every other sign-off check passes on the routed layout, in both
   modes, at the slow, typical and fast corners, among them gate-level
@@ -93,7 +94,7 @@ Each release is named by its commit. The hand-off set is built by
 | release | commit | `make signoff` | `signoff run --release` | record |
 |---|---|---|---|---|
 | 1.0 | 0536208 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/010_release.rst |
-| 1.1 | afd42ff | SIGNOFF OPEN (mutants) | not yet recorded | runs/013_release.rst |
+| 1.1 | afd42ff | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/013_release.rst |
 
 Neither is a signed-off release.
 
