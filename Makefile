@@ -200,19 +200,27 @@ signoff-quick:
 
 # BENCH AT THE OTHER LANE COUNTS
 # The design must stay bit-exact at LANES = 2 and 8, which the sign-off bench, built at the package's value, never
-# sees. The bench checks the cycle bound at 2 and 4 lanes only.
+# sees, and the workload run holds every lane count to the cycle bound of 74,000/LANES. At 4 lanes only the workload
+# runs here, since the sign-off bench runs the rest. A failed run does not stop the others, so one call shows them all.
 LANE_RUNS := directed random1 random2 framing fullscale ties workload crossing sweep
+LANE_RUNS_4 := workload
 bench-lanes:
 	mkdir -p $(OUT)/lanes_bench
-	for lanes in 2 8; do \
-	  for run in $(LANE_RUNS); do \
-	    $(call run_simulation,tb/bench.f,bfw_engine_tb,-DBFW_LANES=$$lanes +test=$$run) \
-	      > $(OUT)/lanes_bench/$$lanes.$$run.log 2>&1; \
-	    tail -1 $(OUT)/lanes_bench/$$lanes.$$run.log | grep -q "BENCH PASS" \
-	      || { echo "LANES=$$lanes $$run failed"; tail -5 $(OUT)/lanes_bench/$$lanes.$$run.log; exit 1; }; \
-	    echo "LANES=$$lanes $$run: $$(grep -h FIGURE $(OUT)/lanes_bench/$$lanes.$$run.log | tr '\n' ' ')BENCH PASS"; \
+	failed=0; \
+	for lanes in 2 4 8; do \
+	  runs="$(LANE_RUNS)"; \
+	  if [ $$lanes = 4 ]; then runs="$(LANE_RUNS_4)"; fi; \
+	  for run in $$runs; do \
+	    log=$(OUT)/lanes_bench/$$lanes.$$run.log; \
+	    $(call run_simulation,tb/bench.f,bfw_engine_tb,-DBFW_LANES=$$lanes +test=$$run) > $$log 2>&1; \
+	    if tail -1 $$log | grep -q "BENCH PASS"; then \
+	      echo "LANES=$$lanes $$run: $$(grep -h FIGURE $$log | tr '\n' ' ')BENCH PASS"; \
+	    else \
+	      echo "LANES=$$lanes $$run failed"; tail -5 $$log; failed=1; \
+	    fi; \
 	  done; \
-	done
+	done; \
+	exit $$failed
 
 # BENCH FROM RANDOM STARTS
 # Every bench run from the normal start and from three random start states of the design. The simulator exits

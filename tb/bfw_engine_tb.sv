@@ -1758,9 +1758,8 @@ module bfw_engine_tb;
       for (int ue = 1; ue < ue_count; ue++)
         if (rpt_done_cycle[ue] - rpt_done_cycle[ue - 1] > ue_cycles)
           ue_cycles = rpt_done_cycle[ue] - rpt_done_cycle[ue - 1];
-      // An eight-lane build is specified to miss the bound, so only two and four lanes are held to it.
-      if (LANES <= 4 && ue_cycles > UE_BOUND)
-        fail($sformatf("a UE took %0d cycles, over the bound of %0d", ue_cycles, UE_BOUND));
+      if (ue_cycles > UE_BOUND)
+        fail($sformatf("a UE took %0d cycles, over the bound of %0d at %0d lanes", ue_cycles, UE_BOUND, LANES));
       $display("FIGURE ue_cycles %0d", ue_cycles);
       $display("FIGURE lanes %0d", LANES);
     end
