@@ -258,3 +258,75 @@ C4 has no trial of its own in the testbench yet. The framing run's errors
 after core resets use the new minimum length, but none puts a W1C of ERROR
 between two errors right after a reset, so the fix rests on the review's
 worked case and its scratch simulation.
+
+Re-projection review
+--------------------
+
+Release 1.2 splits re-projection by polarization, the lower half of the lanes
+on pol = 0 and the upper half on pol = 1, each half with its own sample
+stream, so that eight lanes meet the per-UE bound (specification,
+Re-projection and Cycle budget). The change was reviewed in the same way, by
+a reader who had only the requirements, the specification and the changed
+RTL. The reader worked L = 2, 3 and 4 at LANES = 2, 4 and 8, G = 1, 2, 3, 5 and
+32, a core reset at every cycle from the start of re-projection to 20 cycles
+after its end, a core reset while the next UE loads, and the next UE's load
+and projection overlapping the normalization and report of the one before. A
+scratch testbench recomputed every re-projection result from a copy of the
+channel buffer and checked that each group and pair arrives exactly once, in
+54 runs without an error. P1 was found by the project's testbench before the
+review, P2 to P5 by the review. No functional fault of the RTL was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - With G = 1 a round is a single job. The lane copied its beam for
+       stage two at the first step of the next job, and the last job of a UE
+       has none, so its stage two used the beam of the round before. At four
+       lanes a UE with G = 1 and L = 4 reported wrong wideband amplitudes and
+       unknown phases.
+     - The sequencer marks the start of every slot in the chain, and the
+       lane copies the beam there, whether a job follows or not.
+     - ``directed`` and ``sweep``, which failed on the first version of the
+       change at G = 1.
+   * - P2
+     - The clock-gate table of the specification still ran lane k in
+       re-projection when k < L. At LANES = 4 and L = 2 a gate model written
+       from it would close lanes 2 and 3, which carry pol = 1 of beams 0
+       and 1.
+     - The rule is k mod (LANES/2) < L, as the RTL and its assertion have
+       it.
+     - ``lane_gate_on_schedule`` in the RTL, in every run at 2, 4 and 8
+       lanes.
+   * - P3
+     - The RTL comment on the upper stream's lag said that any lag other
+       than a multiple of 4 keeps the two streams' reads apart. A lag of 6
+       at eight lanes meets the lower read in slot cycle 15, the assertion
+       fires and lanes 4 to 7 return wrong values.
+     - The comment lists the lags that collide. The built lags 2, 3 and 5
+       do not.
+     - ``streams_read_apart`` in the RTL. The lag of 6 was run only in the
+       review's scratch copy.
+   * - P4
+     - The interface specification said a third UE waits until the first
+       UE's re-projection has ended. The buffer is released after the last
+       channel-buffer read, about 30 cycles before the end at eight lanes.
+     - Reworded. The earlier release is safe, because no stream reads the
+       buffer after it.
+     - ``sweep`` and ``workload``, which offer UEs back to back.
+   * - P5
+     - The specification said a stream reads a word every 4 cycles. The
+       reads are at slot cycles 1, 5, 9 and 15, gaps of 4, 4, 6 and 4.
+     - Reworded.
+     - Nothing to run.
+
+The reader also recomputed the re-projection rows of the cycle budget from the
+RTL and found them exact (2,334, 1,184 and 612 cycles at 2, 4 and 8 lanes).
+The other rows are estimates. Normalization and report take 198 cycles against
+180 in the table, which with smaller differences in the projection offsets
+makes up the 19 cycles that the workload measures above the table.

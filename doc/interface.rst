@@ -66,8 +66,8 @@ complement Q1.15.
   accepted and discarded. A dropped UE keeps its place in the report order: it
   produces a one-beat error report, and sets ERROR.FRAME.
 - Two channel buffers hold UEs. While one UE is processed, the next one loads.
-  A third waits at ``srs_tready`` low until the first UE's re-projection has
-  ended.
+  A third waits at ``srs_tready`` low until re-projection of the first UE
+  has made its last channel-buffer read, in the last slot of re-projection.
 
 Report stream
 -------------

@@ -189,6 +189,17 @@ Lane count
 the count whose synthesized size came nearest the planned 50,000 cells (see
 runs/). Lane k owns the b1 values k, k + LANES, k + 2·LANES and so on.
 
+The synthesized size of release 1.2's RTL is below, counted without the four
+macros and with buffers. Eight lanes were synthesized only, for a later
+derivative, and neither their timing nor their layout was examined.
+
+=====  ======  ==========  ==========  ===========
+LANES  cells   flip-flops  area (um2)  clock gates
+=====  ======  ==========  ==========  ===========
+4      45,348  7,963       6,399.9     6
+8      63,228  10,987      9,020.6     10
+=====  ======  ==========  ==========  ===========
+
 Projection
 ~~~~~~~~~~
 
@@ -233,17 +244,37 @@ beam index, so a strict comparison gives the lower beam on a tie.
 Re-projection
 ~~~~~~~~~~~~~
 
-Re-projection runs the same lane arithmetic for the selected beams. Lane j in
-round r takes beam l = j + LANES·r, for ceil(L/LANES) rounds. A job is one
-group and polarization of that beam: 16 cycles of stage one for b1 of the beam
-and 2 cycles of stage two for its b2, 18 cycles in all. Stage two of a job runs
-in the two cycles after stage one of the next job, so the X deferral holds here
-too. The jobs of a round run with pol = 0 for g = 0..G-1 and then pol = 1.
+Re-projection runs the same lane arithmetic for the selected beams. The lower
+half works on pol = 0 and the upper half on pol = 1. Lane j of either half
+takes beam l = j + (LANES/2)·r in round r, for ceil(2L/LANES) rounds, and
+idles in a round where l ≥ L. A job is one group of the round's beams: 16
+cycles of stage one for b1 of the beam and 2 cycles of stage two for its b2,
+an 18-cycle slot in all. Stage two of a job runs in the two cycles after stage
+one of the next job, so the X deferral holds here too. The jobs of a round run
+g = 0..G-1, and the slots follow each other without a gap.
 
-In re-projection the two halves form one chain, so lane j runs j cycles behind
-lane 0. A lane completes a coefficient every two jobs (one at the end of an odd
-G), and lanes complete in distinct cycles, so the single-port coefficient
-store takes at most one write a cycle. The testbench asserts this.
+Each half has its own sample stream, registered once per lane along the half
+as in projection. The upper half repeats every step of the lower half
+1 + LANES/2 cycles later, on the pol = 1 samples of the same group. A stream
+reads four channel-buffer words in a slot, in slot cycles 1, 5, 9 and 15 for
+the lower stream, so the two streams use 8 of the 18 cycles of the
+single-port buffer. The upper stream reads at those cycles plus the lag,
+modulo 18. A lag of 2, 3 or 5 never lands on a lower read, so the two streams
+never read in the same cycle. Other lags can (0, 4, 6, 8, 10, 12 and 14). The channel buffer keeps one read
+word for each stream.
+
+Lane j of the lower half delivers its result j cycles after lane 0, and lane j
+of the upper half 1 + LANES/2 + j cycles after lane 0. The 2·(LANES/2) results
+of a job therefore leave in distinct cycles, all within 2·LANES/2 + 1 ≤ 9 of
+the 18 cycles of a slot. A lane completes a coefficient every two jobs (one at
+the end of an odd G), so the single-port coefficient store takes at most one
+write a cycle. The RTL asserts this, and that the two streams never read in
+one cycle.
+
+A lane copies its beam for stage two at the start of every slot, whether a
+job follows or not. With G = 1 a round is a single job, and the last job of a
+UE is followed by no other, so a copy tied to the next job's first step would
+give stage two the beam of the round before.
 
 Normalization
 ~~~~~~~~~~~~~
@@ -263,23 +294,35 @@ Cycle budget
 The worst case is G = 32, L = 4 and 8-PSK. The bound is 74,000/LANES cycles per
 UE, measured at the ports as the interface specification defines.
 
-===============================================  ======  ======  ======
-phase                                            2       4       8
-===============================================  ======  ======  ======
-projection periods (64·32/LANES + 1) x 32        32,800  16,416  8,224
-upper-half offset, lane offsets, pipeline         31      32      35
-search                                           140     140     140
-re-projection (rounds x 64 x 18, + 18 + fill)    2,340   1,185   1,185
-normalization and report                         180     180     180
-total                                            35,491  17,953  9,764
-bound                                            37,000  18,500  9,250
-===============================================  ======  ======  ======
+=================================================  ======  ======  ======
+phase                                              2       4       8
+=================================================  ======  ======  ======
+projection periods (64·32/LANES + 1) x 32          32,800  16,416  8,224
+upper-half offset, lane offsets, pipeline          31      32      35
+search                                             140     140     140
+re-projection rounds                               4       2       1
+re-projection ((rounds x 32 + 1) x 18 + fill)      2,334   1,184   612
+normalization and report                           180     180     180
+total                                              35,485  17,952  9,191
+bound                                              37,000  18,500  9,250
+=================================================  ======  ======  ======
 
-The build meets the bound at 2 and 4 lanes. At 8 lanes re-projection would need
-a second sample stream for the second polarization, and normalization would
-have to overlap the next UE's projection; neither is built, so an 8-lane build
-would miss the bound by about 6%. LANES = 8 is still supported functionally and
-tested bit-exact.
+The fill of re-projection is 3 cycles before the first slot, 5 cycles of the
+last slot, and the wait for the last result, which is the upper half's lag
+plus the offset of its last active lane plus 2 (4, 6 and 10 cycles at 2, 4 and
+8 lanes).
+
+At two and four lanes the split by polarization takes as many cycles as
+running both polarizations on one stream, because every lane is busy either
+way. At eight lanes it halves re-projection. One stream there would take
+(64 + 1) x 18 + fill, 1,185 cycles, for a total of 9,764 over the bound.
+
+The workload run measures 35,504, 17,971 and 9,209 cycles at 2, 4 and 8 lanes,
+about 19 cycles above the table, which leaves 1,496 (4.0%), 529 (2.9%) and 41
+(0.4%) cycles under the bound. Eight lanes have the least margin, and every
+figure in the table is fixed by G, L and LANES, so the margin does not depend
+on the channel data. For smaller L the split also helps at four lanes: L = 2
+takes one round of 18·G cycles instead of two.
 
 The next UE loads into the other channel buffer throughout. Its projection
 starts as soon as re-projection of the current UE has ended, so normalization
@@ -424,7 +467,8 @@ cycle in which the sequencer is in one of the states below.
 ===================  ===========================================================
 enable               the unit runs in a cycle with
 ===================  ===========================================================
-``lane_gate_en[k]``  ``PROJECT``, or ``REPROJECT`` or ``FINISH`` with k < L
+``lane_gate_en[k]``  ``PROJECT``, or ``REPROJECT`` or ``FINISH`` with
+                     k mod (LANES/2) < L
 ``search_gate_en``   ``SEARCH``, or ``PROJECT`` with ``position`` at least
                      ``last_position`` − 4 (its last five cycles)
 ``coeff_gate_en``    ``SEARCH``, ``WAIT_COEFF``, ``REPROJECT`` or ``FINISH``,
@@ -434,8 +478,11 @@ enable               the unit runs in a cycle with
 An enable is high in a cycle exactly when its unit ran in one of the
 DRAIN + 1 = 9 cycles before it and the core reset has been low since that
 cycle. The lane gates share one drain counter, which ``PROJECT``,
-``REPROJECT`` and ``FINISH`` reload for all lanes. A lane k ≥ L still closes
-nine cycles after ``PROJECT``, because search lasts far longer than that. So
+``REPROJECT`` and ``FINISH`` reload for all lanes. A lane with
+k mod (LANES/2) ≥ L still closes nine cycles after ``PROJECT``, because search
+lasts far longer than that. Each half has its own chain head in
+re-projection, so a closed lane, always at the end of its half, feeds no other
+lane. So
 the gate of lane k passes the edge at the end of cycle c exactly when, in cycle
 c, the core reset or ``scan_en`` is high, or the lane ran in one of the nine
 cycles before c with no reset since. In functional use ``scan_en`` is low, and
@@ -482,7 +529,8 @@ west to east.
 - West: SRS pins on M6. ``u_chbuf/u_ram0`` (mirrored) sits flush with the west
   core edge and ``u_chbuf/u_ram1`` (unmirrored) east of it, their pin edges
   facing a shared channel that holds the ingress registers, the write data
-  fan-out, the read mux and the sample stream register.
+  fan-out, the read mux with one read word for each sample stream, and the
+  sample stream registers.
 - Middle: the lane row, lane 0 in the west. Each lane's accumulator, product
   and X registers stand in bit-ordered columns placed by the slice script.
 - East: ``u_energy/u_ram`` with its pins facing the lanes, then search, then

@@ -18,7 +18,8 @@ module bfw_chbuf
   output ue_desc_t     ue_desc,
   input  logic         chbuf_ren,
   input  logic [7:0]   chbuf_raddr,
-  output logic [127:0] chbuf_rdata,
+  input  logic         chbuf_rstream,
+  output logic [127:0] chbuf_rdata [2],
   input  logic         ue_release
 );
 
@@ -93,8 +94,11 @@ module bfw_chbuf
   );
 
   // READ DATA
+  // Each sample stream of the sequencer keeps its own word, because the two
+  // streams of re-projection read in turn.
   logic read_pending;
   logic read_buffer;
+  logic read_stream;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -106,8 +110,12 @@ module bfw_chbuf
 
   always_ff @(posedge clk) begin
     read_buffer <= read_pointer;
-    if (read_pending) begin
-      chbuf_rdata <= ram_rdata[read_buffer];
+    read_stream <= chbuf_rstream;
+    if (read_pending && !read_stream) begin
+      chbuf_rdata[0] <= ram_rdata[read_buffer];
+    end
+    if (read_pending && read_stream) begin
+      chbuf_rdata[1] <= ram_rdata[read_buffer];
     end
   end
 

@@ -121,7 +121,8 @@ module bfw_engine
   ue_desc_t     ue_desc;
   logic         chbuf_ren;
   logic [7:0]   chbuf_raddr;
-  logic [127:0] chbuf_rdata;
+  logic         chbuf_rstream;
+  logic [127:0] chbuf_rdata [2];
   logic         ue_release;
 
   bfw_ingress u_ingress (
@@ -143,20 +144,21 @@ module bfw_engine
   );
 
   bfw_chbuf u_chbuf (
-    .clk         (clk),
-    .reset       (core_reset),
-    .wr_free     (wr_free),
-    .wr_en       (wr_en),
-    .wr_addr     (wr_addr),
-    .wr_data     (wr_data),
-    .ue_close    (ue_close),
-    .close_desc  (close_desc),
-    .ue_ready    (ue_ready),
-    .ue_desc     (ue_desc),
-    .chbuf_ren   (chbuf_ren),
-    .chbuf_raddr (chbuf_raddr),
-    .chbuf_rdata (chbuf_rdata),
-    .ue_release  (ue_release)
+    .clk           (clk),
+    .reset         (core_reset),
+    .wr_free       (wr_free),
+    .wr_en         (wr_en),
+    .wr_addr       (wr_addr),
+    .wr_data       (wr_data),
+    .ue_close      (ue_close),
+    .close_desc    (close_desc),
+    .ue_ready      (ue_ready),
+    .ue_desc       (ue_desc),
+    .chbuf_ren     (chbuf_ren),
+    .chbuf_raddr   (chbuf_raddr),
+    .chbuf_rstream (chbuf_rstream),
+    .chbuf_rdata   (chbuf_rdata),
+    .ue_release    (ue_release)
   );
 
   // SEQUENCER
@@ -176,7 +178,7 @@ module bfw_engine
   logic        lane_gate_en [LANES];
   logic        search_gate_en;
   logic        coeff_gate_en;
-  logic [31:0] head_sample;
+  logic [31:0] head_sample [2];
   logic        head_stage_one [2];
   logic        head_stage_two [2];
   logic [2:0]  head_n1 [2];
@@ -187,59 +189,60 @@ module bfw_engine
   logic        head_word [2];
   logic [6:0]  head_word_base [2];
   logic        head_first [2];
-  logic        head_reproject;
-  logic        head_load;
-  logic        head_rp;
-  logic [4:0]  head_group;
-  logic        head_pol;
-  logic        head_last;
+  logic        head_reproject [2];
+  logic        head_load [2];
+  logic        head_slot_start [2];
+  logic        head_rp [2];
+  logic [4:0]  head_group [2];
+  logic        head_last [2];
   logic [7:0]  round_beam [LANES];
   logic [1:0]  round_rank [LANES];
   logic        round_active [LANES];
 
   bfw_sequencer u_sequencer (
-    .clk            (clk),
-    .reset          (core_reset),
-    .ue_ready       (ue_ready),
-    .ue_desc        (ue_desc),
-    .chbuf_ren      (chbuf_ren),
-    .chbuf_raddr    (chbuf_raddr),
-    .chbuf_rdata    (chbuf_rdata),
-    .ue_release     (ue_release),
-    .search_start   (search_start),
-    .search_beams   (search_beams),
-    .search_done    (search_done),
-    .search_beam    (search_beam),
-    .coeff_start    (coeff_start),
-    .coeff_desc     (coeff_desc),
-    .coeff_done     (coeff_done),
-    .coeff_busy     (coeff_busy),
-    .error_report   (error_report),
-    .error_desc     (error_desc),
-    .report_idle    (report_idle),
-    .lane_gate_en   (lane_gate_en),
-    .search_gate_en (search_gate_en),
-    .coeff_gate_en  (coeff_gate_en),
-    .head_sample    (head_sample),
-    .head_stage_one (head_stage_one),
-    .head_stage_two (head_stage_two),
-    .head_n1        (head_n1),
-    .head_n2        (head_n2),
-    .head_x_set     (head_x_set),
-    .head_b1        (head_b1),
-    .head_b2        (head_b2),
-    .head_word      (head_word),
-    .head_word_base (head_word_base),
-    .head_first     (head_first),
-    .head_reproject (head_reproject),
-    .head_load      (head_load),
-    .head_rp        (head_rp),
-    .head_group     (head_group),
-    .head_pol       (head_pol),
-    .head_last      (head_last),
-    .round_beam     (round_beam),
-    .round_rank     (round_rank),
-    .round_active   (round_active)
+    .clk             (clk),
+    .reset           (core_reset),
+    .ue_ready        (ue_ready),
+    .ue_desc         (ue_desc),
+    .chbuf_ren       (chbuf_ren),
+    .chbuf_raddr     (chbuf_raddr),
+    .chbuf_rstream   (chbuf_rstream),
+    .chbuf_rdata     (chbuf_rdata),
+    .ue_release      (ue_release),
+    .search_start    (search_start),
+    .search_beams    (search_beams),
+    .search_done     (search_done),
+    .search_beam     (search_beam),
+    .coeff_start     (coeff_start),
+    .coeff_desc      (coeff_desc),
+    .coeff_done      (coeff_done),
+    .coeff_busy      (coeff_busy),
+    .error_report    (error_report),
+    .error_desc      (error_desc),
+    .report_idle     (report_idle),
+    .lane_gate_en    (lane_gate_en),
+    .search_gate_en  (search_gate_en),
+    .coeff_gate_en   (coeff_gate_en),
+    .head_sample     (head_sample),
+    .head_stage_one  (head_stage_one),
+    .head_stage_two  (head_stage_two),
+    .head_n1         (head_n1),
+    .head_n2         (head_n2),
+    .head_x_set      (head_x_set),
+    .head_b1         (head_b1),
+    .head_b2         (head_b2),
+    .head_word       (head_word),
+    .head_word_base  (head_word_base),
+    .head_first      (head_first),
+    .head_reproject  (head_reproject),
+    .head_load       (head_load),
+    .head_slot_start (head_slot_start),
+    .head_rp         (head_rp),
+    .head_group      (head_group),
+    .head_last       (head_last),
+    .round_beam      (round_beam),
+    .round_rank      (round_rank),
+    .round_active    (round_active)
   );
 
   // LANES AND ENERGY
@@ -261,43 +264,43 @@ module bfw_engine
   logic [63:0]                   search_rdata;
 
   bfw_lanes u_lanes (
-    .clk            (clk),
-    .reset          (core_reset),
-    .scan_en        (scan_en),
-    .lane_gate_en   (lane_gate_en),
-    .head_sample    (head_sample),
-    .head_stage_one (head_stage_one),
-    .head_stage_two (head_stage_two),
-    .head_n1        (head_n1),
-    .head_n2        (head_n2),
-    .head_x_set     (head_x_set),
-    .head_b1        (head_b1),
-    .head_b2        (head_b2),
-    .head_word      (head_word),
-    .head_word_base (head_word_base),
-    .head_first     (head_first),
-    .head_reproject (head_reproject),
-    .head_load      (head_load),
-    .head_rp        (head_rp),
-    .head_group     (head_group),
-    .head_pol       (head_pol),
-    .head_last      (head_last),
-    .round_beam     (round_beam),
-    .round_rank     (round_rank),
-    .round_active   (round_active),
-    .word_valid     (word_valid),
-    .word_addr      (word_addr),
-    .word_first     (word_first),
-    .word_even_i    (word_even_i),
-    .word_even_q    (word_even_q),
-    .word_odd_i     (word_odd_i),
-    .word_odd_q     (word_odd_q),
-    .rp_valid       (rp_valid),
-    .rp_y_i         (rp_y_i),
-    .rp_y_q         (rp_y_q),
-    .rp_pair        (rp_pair),
-    .rp_group       (rp_group),
-    .rp_last        (rp_last)
+    .clk             (clk),
+    .reset           (core_reset),
+    .scan_en         (scan_en),
+    .lane_gate_en    (lane_gate_en),
+    .head_sample     (head_sample),
+    .head_stage_one  (head_stage_one),
+    .head_stage_two  (head_stage_two),
+    .head_n1         (head_n1),
+    .head_n2         (head_n2),
+    .head_x_set      (head_x_set),
+    .head_b1         (head_b1),
+    .head_b2         (head_b2),
+    .head_word       (head_word),
+    .head_word_base  (head_word_base),
+    .head_first      (head_first),
+    .head_reproject  (head_reproject),
+    .head_load       (head_load),
+    .head_slot_start (head_slot_start),
+    .head_rp         (head_rp),
+    .head_group      (head_group),
+    .head_last       (head_last),
+    .round_beam      (round_beam),
+    .round_rank      (round_rank),
+    .round_active    (round_active),
+    .word_valid      (word_valid),
+    .word_addr       (word_addr),
+    .word_first      (word_first),
+    .word_even_i     (word_even_i),
+    .word_even_q     (word_even_q),
+    .word_odd_i      (word_odd_i),
+    .word_odd_q      (word_odd_q),
+    .rp_valid        (rp_valid),
+    .rp_y_i          (rp_y_i),
+    .rp_y_q          (rp_y_q),
+    .rp_pair         (rp_pair),
+    .rp_group        (rp_group),
+    .rp_last         (rp_last)
   );
 
   bfw_energy u_energy (

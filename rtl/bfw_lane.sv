@@ -19,6 +19,7 @@ module bfw_lane
   input  logic [2:0]                     b2,
   input  logic                           reproject,
   input  logic                           load,
+  input  logic                           slot_start,
   input  logic                           word,
   input  logic [6:0]                     word_base,
   input  logic                           first,
@@ -119,7 +120,9 @@ module bfw_lane
   // BEAM REGISTERS
   // A round's beam is loaded with its first job. Stage two of a job overlaps
   // stage one of the next, and its result leaves later still, so the beam is
-  // copied once for stage two and once more for the result.
+  // copied once for stage two and once more for the result. The copy for stage
+  // two is made at the start of the next slot, which comes even where no job
+  // follows, because a round can be a single job.
   logic [4:0] beam_b1;
   logic [2:0] beam_b2;
   logic [1:0] beam_rank;
@@ -146,7 +149,7 @@ module bfw_lane
       beam_rank <= round_rank;
       beam_active <= round_active;
     end
-    if (reproject && stage_one && n1 == 3'd0 && !n2) begin
+    if (reproject && slot_start) begin
       job_b2 <= beam_b2;
       job_rank <= beam_rank;
       job_active <= beam_active;

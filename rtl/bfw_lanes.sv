@@ -8,7 +8,7 @@ module bfw_lanes
   input  logic                          lane_gate_en [LANES],
 
   // CHAIN HEADS (0 lower half, 1 upper half)
-  input  logic [31:0]                   head_sample,
+  input  logic [31:0]                   head_sample [2],
   input  logic                          head_stage_one [2],
   input  logic                          head_stage_two [2],
   input  logic [2:0]                    head_n1 [2],
@@ -19,12 +19,12 @@ module bfw_lanes
   input  logic                          head_word [2],
   input  logic [6:0]                    head_word_base [2],
   input  logic                          head_first [2],
-  input  logic                          head_reproject,
-  input  logic                          head_load,
-  input  logic                          head_rp,
-  input  logic [4:0]                    head_group,
-  input  logic                          head_pol,
-  input  logic                          head_last,
+  input  logic                          head_reproject [2],
+  input  logic                          head_load [2],
+  input  logic                          head_slot_start [2],
+  input  logic                          head_rp [2],
+  input  logic [4:0]                    head_group [2],
+  input  logic                          head_last [2],
 
   // BEAMS OF THE CURRENT ROUND
   input  logic [7:0]                    round_beam [LANES],
@@ -65,6 +65,7 @@ module bfw_lanes
     logic [2:0]                     b2;
     logic                           reproject;
     logic                           load;
+    logic                           slot_start;
     logic                           word;
     logic [6:0]                     word_base;
     logic                           first;
@@ -75,12 +76,12 @@ module bfw_lanes
   } link_t;
 
   // HEADS
-  // Re-projection runs on the lower head only and reaches the upper half through the chain.
+  // In re-projection the lower half works on the first polarization and the upper half on the second.
   link_t head [2];
 
   for (genvar h = 0; h < 2; h++) begin : heads
-    assign head[h].sample_i = head_sample[15:0];
-    assign head[h].sample_q = head_sample[31:16];
+    assign head[h].sample_i = head_sample[h][15:0];
+    assign head[h].sample_q = head_sample[h][31:16];
     assign head[h].stage_one = head_stage_one[h];
     assign head[h].stage_two = head_stage_two[h];
     assign head[h].n1 = head_n1[h];
@@ -91,21 +92,14 @@ module bfw_lanes
     assign head[h].word = head_word[h];
     assign head[h].word_base = head_word_base[h];
     assign head[h].first = head_first[h];
+    assign head[h].reproject = head_reproject[h];
+    assign head[h].load = head_load[h];
+    assign head[h].slot_start = head_slot_start[h];
+    assign head[h].rp = head_rp[h];
+    assign head[h].group = head_group[h];
+    assign head[h].pol = 1'(h);
+    assign head[h].last = head_last[h];
   end
-
-  assign head[0].reproject = head_reproject;
-  assign head[0].load = head_load;
-  assign head[0].rp = head_rp;
-  assign head[0].group = head_group;
-  assign head[0].pol = head_pol;
-  assign head[0].last = head_last;
-
-  assign head[1].reproject = 1'b0;
-  assign head[1].load = 1'b0;
-  assign head[1].rp = 1'b0;
-  assign head[1].group = '0;
-  assign head[1].pol = 1'b0;
-  assign head[1].last = 1'b0;
 
   // LANES
   link_t link [LANES];
@@ -125,7 +119,7 @@ module bfw_lanes
     if (k == 0) begin : lower_head
       assign link_in = head[0];
     end else if (k == HALF) begin : upper_head
-      assign link_in = link[k-1].reproject ? link[k-1] : head[1];
+      assign link_in = head[1];
     end else begin : follower
       assign link_in = link[k-1];
     end
@@ -137,6 +131,7 @@ module bfw_lanes
         chain.stage_two <= 1'b0;
         chain.reproject <= 1'b0;
         chain.load <= 1'b0;
+        chain.slot_start <= 1'b0;
         chain.word <= 1'b0;
         chain.rp <= 1'b0;
       end
@@ -160,6 +155,7 @@ module bfw_lanes
       .b2           (link[k].b2),
       .reproject    (link[k].reproject),
       .load         (link[k].load),
+      .slot_start   (link[k].slot_start),
       .word         (link[k].word),
       .word_base    (link[k].word_base),
       .first        (link[k].first),
@@ -212,14 +208,14 @@ module bfw_lanes
     // may appear there either.
     word_only_on_schedule: assert property (@(posedge clk)
       reset_seen && word_valid[k] |->
-        settled && $past(head_stage_two[k / HALF] && head_n2[k / HALF] && head_b2[k / HALF][0] && !head_reproject,
-                         6 + k % HALF)
+        settled && $past(head_stage_two[k / HALF] && head_n2[k / HALF] && head_b2[k / HALF][0]
+                         && !head_reproject[k / HALF], 6 + k % HALF)
         && word_addr[k] == {5'($past(head_b1[k / HALF], 6 + k % HALF) - 5'(LANES)) | 5'(k),
                             $past(head_b2[k / HALF][2:1], 6 + k % HALF)});
 
     word_on_every_step: assert property (@(posedge clk) disable iff (reset)
-      settled && $past(head_stage_two[k / HALF] && head_n2[k / HALF] && head_b2[k / HALF][0] && !head_reproject,
-                       6 + k % HALF) |-> word_valid[k]);
+      settled && $past(head_stage_two[k / HALF] && head_n2[k / HALF] && head_b2[k / HALF][0]
+                       && !head_reproject[k / HALF], 6 + k % HALF) |-> word_valid[k]);
   end
 
 endmodule

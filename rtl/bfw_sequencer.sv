@@ -10,7 +10,8 @@ module bfw_sequencer
   input  ue_desc_t     ue_desc,
   output logic         chbuf_ren,
   output logic [7:0]   chbuf_raddr,
-  input  logic [127:0] chbuf_rdata,
+  output logic         chbuf_rstream,    // 1 for a read of the upper stream
+  input  logic [127:0] chbuf_rdata [2],
   output logic         ue_release,
 
   // SEARCH
@@ -36,7 +37,7 @@ module bfw_sequencer
   output logic         coeff_gate_en,
 
   // CHAIN HEADS (0 lower half, 1 upper half)
-  output logic [31:0]  head_sample,
+  output logic [31:0]  head_sample [2],
   output logic         head_stage_one [2],
   output logic         head_stage_two [2],
   output logic [2:0]   head_n1 [2],
@@ -47,12 +48,12 @@ module bfw_sequencer
   output logic         head_word [2],
   output logic [6:0]   head_word_base [2],
   output logic         head_first [2],
-  output logic         head_reproject,
-  output logic         head_load,
-  output logic         head_rp,
-  output logic [4:0]   head_group,
-  output logic         head_pol,
-  output logic         head_last,
+  output logic         head_reproject [2],
+  output logic         head_load [2],
+  output logic         head_slot_start [2],
+  output logic         head_rp [2],
+  output logic [4:0]   head_group [2],
+  output logic         head_last [2],
 
   // BEAMS OF THE CURRENT ROUND
   output logic [7:0]   round_beam [LANES],
@@ -73,6 +74,13 @@ module bfw_sequencer
   localparam int READ_LEAD = 3;       // read request to chain head
   localparam int LAND_DELAY = 5;      // lane result to energy write landed
   localparam int DRAIN = 8;           // clock gate hold after the last step
+
+  // In re-projection the upper half repeats the lower half's steps UPPER_LAG
+  // cycles later on the second polarization. HALF + 1 puts the 2 x HALF
+  // results of a job in distinct cycles. The lower stream reads in slot cycles
+  // 1, 5, 9 and 15, so a lag of 0, 4, 6, 8, 10, 12 or 14 (mod 18) would meet
+  // one of its reads. Lags of 2, 3 and 5 do not.
+  localparam int UPPER_LAG = HALF + 1;
 
   // Search starts once the last word of the last upper lane has landed.
   // That word's final stage-two step is issued in cycle 31 of the last period.
@@ -109,6 +117,18 @@ module bfw_sequencer
     logic       valid;
     logic [7:0] addr;
   } read_t;
+
+  typedef struct packed {
+    issue_t     issue;
+    logic       reproject;
+    logic       load;
+    logic       slot_start;
+    logic       rp;
+    logic [4:0] group;
+    logic       last;
+    logic [1:0] sample;   // sample of the channel-buffer word
+    read_t      read;
+  } rp_step_t;
 
   // PROJECTION SCHEDULE
   // A position counts cycles at the lower chain head. Period p = position / 32
@@ -169,8 +189,8 @@ module bfw_sequencer
   ue_desc_t                          desc;
   logic [10:0]                       periods;         // stage-one periods of a lane
   logic signed [POSITION_WIDTH-1:0]  last_position;
-  logic [1:0]                        rounds;
-  logic [2:0]                        final_lane;      // lane of the last selected beam
+  logic [2:0]                        rounds;
+  logic [3:0]                        final_offset;    // lag of the last selected beam's lane
   logic signed [POSITION_WIDTH-1:0]  position;
 
   assign search_beams = desc.beams;
@@ -181,23 +201,21 @@ module bfw_sequencer
   // A slot of 18 cycles runs stage one of the current job in cycles 0 to 15 and
   // stage two of the previous job in 16 and 17. The next job's first word is
   // read in cycle 15, and the result of the previous job leaves in cycle 4.
+  // A job is one group of a round, on the first polarization in the lower
+  // half and on the second in the upper half.
   logic [4:0] cycle;
   logic       slot_parity;
   logic [4:0] next_group;
-  logic       next_pol;
   logic [1:0] next_round;
   logic       next_valid;
   logic [4:0] job_group;
-  logic       job_pol;
   logic [1:0] job_round;
   logic       job_valid;
   logic [4:0] previous_group;
-  logic       previous_pol;
   logic       previous_valid;
   logic [4:0] result_group;
-  logic       result_pol;
   logic       result_valid;
-  logic [2:0] finish_count;
+  logic [3:0] finish_count;
 
   // HEAD CONTENTS
   issue_t lower_issue;
@@ -205,9 +223,12 @@ module bfw_sequencer
   word_t  lower_word;
   word_t  upper_word;
   read_t  read;
-  issue_t rp_issue;
-  read_t  rp_read;
-  logic   round_start;
+  issue_t   rp_issue;
+  read_t    rp_read;
+  logic     round_start;
+  rp_step_t lower_step;
+  rp_step_t upper_step;
+  rp_step_t echo [UPPER_LAG];
 
   always_comb begin
     lower_issue = projection_issue(position, periods);
@@ -225,15 +246,47 @@ module bfw_sequencer
     rp_issue.b2 = '0;
 
     rp_read.valid = 1'b0;
-    rp_read.addr = {job_group, job_pol, cycle[3:2] + 2'd1};
+    rp_read.addr = {job_group, 1'b0, cycle[3:2] + 2'd1};
     if (cycle == 5'd15) begin
       rp_read.valid = next_valid;
-      rp_read.addr = {next_group, next_pol, 2'd0};
+      rp_read.addr = {next_group, 1'b0, 2'd0};
     end else if (cycle == 5'd1 || cycle == 5'd5 || cycle == 5'd9) begin
       rp_read.valid = job_valid;
     end
 
-    round_start = job_valid && cycle == 5'd0 && job_group == 5'd0 && !job_pol;
+    round_start = job_valid && cycle == 5'd0 && job_group == 5'd0;
+
+    lower_step = '0;
+    if (state == REPROJECT) begin
+      lower_step.issue = rp_issue;
+      lower_step.reproject = 1'b1;
+      lower_step.load = round_start;
+      lower_step.slot_start = cycle == 5'd0;
+      lower_step.rp = result_valid && cycle == 5'd4;
+      lower_step.group = result_group;
+      lower_step.last = result_group == desc.groups[4:0] - 5'd1;
+      lower_step.sample = cycle[1:0];
+      lower_step.read = rp_read;
+    end else if (state == FINISH) begin
+      lower_step.reproject = 1'b1;
+    end
+
+    upper_step = echo[UPPER_LAG-1];
+    upper_step.read.addr[2] = 1'b1;
+  end
+
+  // UPPER STREAM
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < UPPER_LAG; i++) begin
+        echo[i] <= '0;
+      end
+    end else begin
+      echo[0] <= lower_step;
+      for (int i = 1; i < UPPER_LAG; i++) begin
+        echo[i] <= echo[i-1];
+      end
+    end
   end
 
   // CONTROL
@@ -252,7 +305,9 @@ module bfw_sequencer
       previous_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      chbuf_ren <= 1'b0;
+      chbuf_ren <= upper_step.read.valid;
+      chbuf_raddr <= upper_step.read.addr;
+      chbuf_rstream <= 1'b1;
       ue_release <= 1'b0;
       search_start <= 1'b0;
       coeff_start <= 1'b0;
@@ -288,6 +343,7 @@ module bfw_sequencer
           position <= position + 1'b1;
           chbuf_ren <= read.valid;
           chbuf_raddr <= read.addr;
+          chbuf_rstream <= 1'b0;
           if (position == last_position) begin
             search_start <= 1'b1;
             state <= SEARCH;
@@ -307,7 +363,6 @@ module bfw_sequencer
             cycle <= 5'd15;
             slot_parity <= 1'b1;
             next_group <= '0;
-            next_pol <= 1'b0;
             next_round <= '0;
             next_valid <= 1'b1;
             job_valid <= 1'b0;
@@ -316,57 +371,57 @@ module bfw_sequencer
           end
         end
 
+        // The two streams never read in one cycle, so a lower read replaces
+        // an upper one only where that has no read either.
         REPROJECT: begin
-          chbuf_ren <= rp_read.valid;
-          chbuf_raddr <= rp_read.addr;
+          if (rp_read.valid) begin
+            chbuf_ren <= 1'b1;
+            chbuf_raddr <= rp_read.addr;
+            chbuf_rstream <= 1'b0;
+          end
 
           if (cycle == 5'd17) begin
             cycle <= '0;
             slot_parity <= !slot_parity;
             result_group <= previous_group;
-            result_pol <= previous_pol;
             result_valid <= previous_valid;
             previous_group <= job_group;
-            previous_pol <= job_pol;
             previous_valid <= job_valid;
             job_group <= next_group;
-            job_pol <= next_pol;
             job_round <= next_round;
             job_valid <= next_valid;
             if (next_group != desc.groups[4:0] - 5'd1) begin
               next_group <= next_group + 5'd1;
             end else begin
               next_group <= '0;
-              next_pol <= !next_pol;
-              if (next_pol) begin
-                next_round <= next_round + 2'd1;
-                if (next_round + 2'd1 == rounds) begin
-                  next_valid <= 1'b0;
-                end
+              next_round <= next_round + 2'd1;
+              if (3'(next_round) + 3'd1 == rounds) begin
+                next_valid <= 1'b0;
               end
             end
           end else begin
             cycle <= cycle + 5'd1;
           end
 
-          // The last channel-buffer word of the UE was used in the cycle before.
+          // The last channel-buffer word of the UE was read in cycle 9 of the
+          // slot before by the lower stream and UPPER_LAG cycles later by the upper.
           if (cycle == 5'd0 && !job_valid && previous_valid) begin
             ue_release <= 1'b1;
           end
 
           if (cycle == 5'd4 && result_valid && !previous_valid && !job_valid) begin
             state <= FINISH;
-            finish_count <= final_lane + 3'd1;
+            finish_count <= final_offset + 4'd1;
           end
         end
 
-        // Wait for the result of the last selected beam's lane
+        // Wait for the result of the last selected beam's lane, in the upper half
         FINISH: begin
           if (finish_count == '0) begin
             coeff_done <= 1'b1;
             state <= IDLE;
           end else begin
-            finish_count <= finish_count - 3'd1;
+            finish_count <= finish_count - 4'd1;
           end
         end
 
@@ -382,72 +437,76 @@ module bfw_sequencer
       desc <= ue_desc;
       periods <= 11'(ue_desc.groups) << (PASS_SHIFT + 1);
       last_position <= (POSITION_WIDTH'(ue_desc.groups) << (PASS_SHIFT + 6)) + POSITION_WIDTH'(PROJECTION_TAIL);
-      rounds <= 2'((int'(ue_desc.beams) + LANES - 1) / LANES);
-      final_lane <= 3'((ue_desc.beams - 3'd1) & 3'(LANES - 1));
+      rounds <= 3'((int'(ue_desc.beams) + HALF - 1) / HALF);
+      final_offset <= 4'(UPPER_LAG) + 4'((ue_desc.beams - 3'd1) & 3'(HALF - 1));
     end
   end
 
   // CHAIN HEADS
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_stage_one[0] <= 1'b0;
-      head_stage_one[1] <= 1'b0;
-      head_stage_two[0] <= 1'b0;
-      head_stage_two[1] <= 1'b0;
-      head_word[0] <= 1'b0;
-      head_word[1] <= 1'b0;
-      head_reproject <= 1'b0;
-      head_load <= 1'b0;
-      head_rp <= 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        head_stage_one[h] <= 1'b0;
+        head_stage_two[h] <= 1'b0;
+        head_word[h] <= 1'b0;
+        head_reproject[h] <= 1'b0;
+        head_load[h] <= 1'b0;
+        head_slot_start[h] <= 1'b0;
+        head_rp[h] <= 1'b0;
+      end
     end else if (state == PROJECT) begin
       {head_stage_one[0], head_stage_two[0], head_n1[0], head_n2[0], head_x_set[0], head_b1[0], head_b2[0]} <= lower_issue;
       {head_stage_one[1], head_stage_two[1], head_n1[1], head_n2[1], head_x_set[1], head_b1[1], head_b2[1]} <= upper_issue;
       {head_word[0], head_word_base[0], head_first[0]} <= lower_word;
       {head_word[1], head_word_base[1], head_first[1]} <= upper_word;
-      head_reproject <= 1'b0;
-      head_load <= 1'b0;
-      head_rp <= 1'b0;
-    end else if (state == REPROJECT) begin
-      {head_stage_one[0], head_stage_two[0], head_n1[0], head_n2[0], head_x_set[0], head_b1[0], head_b2[0]} <= rp_issue;
-      head_stage_one[1] <= 1'b0;
-      head_stage_two[1] <= 1'b0;
-      head_word[0] <= 1'b0;
-      head_word[1] <= 1'b0;
-      head_reproject <= 1'b1;
-      head_load <= round_start;
-      head_rp <= result_valid && cycle == 5'd4;
-      head_group <= result_group;
-      head_pol <= result_pol;
-      head_last <= result_group == desc.groups[4:0] - 5'd1;
+      for (int h = 0; h < 2; h++) begin
+        head_reproject[h] <= 1'b0;
+        head_load[h] <= 1'b0;
+        head_slot_start[h] <= 1'b0;
+        head_rp[h] <= 1'b0;
+      end
     end else begin
-      head_stage_one[0] <= 1'b0;
-      head_stage_one[1] <= 1'b0;
-      head_stage_two[0] <= 1'b0;
-      head_stage_two[1] <= 1'b0;
+      {head_stage_one[0], head_stage_two[0], head_n1[0], head_n2[0], head_x_set[0], head_b1[0], head_b2[0]}
+        <= lower_step.issue;
+      {head_stage_one[1], head_stage_two[1], head_n1[1], head_n2[1], head_x_set[1], head_b1[1], head_b2[1]}
+        <= upper_step.issue;
       head_word[0] <= 1'b0;
       head_word[1] <= 1'b0;
-      head_reproject <= state == FINISH;
-      head_load <= 1'b0;
-      head_rp <= 1'b0;
+      head_reproject[0] <= lower_step.reproject;
+      head_reproject[1] <= upper_step.reproject;
+      head_load[0] <= lower_step.load;
+      head_load[1] <= upper_step.load;
+      head_slot_start[0] <= lower_step.slot_start;
+      head_slot_start[1] <= upper_step.slot_start;
+      head_rp[0] <= lower_step.rp;
+      head_rp[1] <= upper_step.rp;
+      head_group[0] <= lower_step.group;
+      head_group[1] <= upper_step.group;
+      head_last[0] <= lower_step.last;
+      head_last[1] <= upper_step.last;
     end
   end
 
-  // SAMPLE STREAM
+  // SAMPLE STREAMS
+  // In projection both halves take the one stream, the upper half 16 cycles
+  // later, when it repeats.
   always_ff @(posedge clk) begin
     if (state == PROJECT) begin
-      head_sample <= chbuf_rdata[32*position[1:0] +: 32];
-    end else if (state == REPROJECT) begin
-      head_sample <= chbuf_rdata[32*cycle[1:0] +: 32];
+      head_sample[0] <= chbuf_rdata[0][32*position[1:0] +: 32];
+      head_sample[1] <= chbuf_rdata[0][32*position[1:0] +: 32];
+    end else begin
+      head_sample[0] <= chbuf_rdata[0][32*lower_step.sample +: 32];
+      head_sample[1] <= chbuf_rdata[1][32*upper_step.sample +: 32];
     end
   end
 
   // ROUND BEAMS
-  // Lane k takes beam l = k + LANES * round, and idles where l >= L.
+  // Lane k of either half takes beam l = k + HALF * round, and idles where l >= L.
   logic [3:0] lane_rank [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lane_rank[k] = 4'(k) + 4'(LANES) * 4'(job_round);
+      lane_rank[k] = 4'(k % HALF) + 4'(HALF) * 4'(job_round);
     end
   end
 
@@ -487,7 +546,7 @@ module bfw_sequencer
     end else begin
       for (int k = 0; k < LANES; k++) begin
         lane_gate_en[k] <= state == PROJECT
-                           || ((state == REPROJECT || state == FINISH) && k < int'(desc.beams))
+                           || ((state == REPROJECT || state == FINISH) && k % HALF < int'(desc.beams))
                            || (lane_gate_en[k] && lane_drain != '0);
       end
       lane_drain <= lanes_running ? 4'(DRAIN) : lane_drain - 4'(lane_drain != '0);
@@ -525,7 +584,7 @@ module bfw_sequencer
     lane_gate_on_schedule: assert property (@(posedge clk) disable iff (reset)
       settled |-> lane_gate_en[k] == ran_recently(state == PROJECT
                                                   || ((state == REPROJECT || state == FINISH)
-                                                      && k < int'(desc.beams))));
+                                                      && k % HALF < int'(desc.beams))));
   end
 
   search_gate_on_schedule: assert property (@(posedge clk) disable iff (reset)
@@ -535,5 +594,9 @@ module bfw_sequencer
 
   coeff_gate_on_schedule: assert property (@(posedge clk) disable iff (reset)
     settled |-> coeff_gate_en == ran_recently(coeff_running));
+
+  streams_read_apart: assert property (@(posedge clk) disable iff (reset)
+    reset_seen |-> !(state == REPROJECT && rp_read.valid && upper_step.read.valid))
+    else $error("both sample streams read the channel buffer in one cycle");
 
 endmodule
