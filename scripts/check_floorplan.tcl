@@ -6,6 +6,10 @@ set placed_def [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) :
 # TARGETS
 set target_utilization 0.54
 set utilization_tolerance 0.01
+# The outline stays fixed after RTL freeze, so later RTL raises the placed
+# utilization. The second sample stream of re-projection added 1.5% of the
+# core, and more growth than 2% must come back to the floorplan.
+set utilization_growth 0.02
 set target_aspect 1.5
 set target_chains {clk 7 pclk 1}
 set target_sides {
@@ -78,7 +82,8 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set utilization_found [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
-verdict floorplan/utilization [expr {abs($utilization_found - $target_utilization) <= $utilization_tolerance}] \
+verdict floorplan/utilization [expr {$utilization_found >= $target_utilization - $utilization_tolerance
+                                      && $utilization_found <= $target_utilization + $utilization_growth}] \
     "([format %.3f $utilization_found] of the core)"
 
 # CELL FLAVOURS
