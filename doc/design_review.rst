@@ -211,15 +211,15 @@ state, both resets together and two APB resets within one echo round trip.
        window lost the second error.
      - ``rst_n`` must stay low for 4 ``pclk`` cycles plus 5 ``clk`` cycles,
        so that the acknowledge has come and gone before the reset ends.
-     - Not yet a trial of its own (see below).
+     - ``short_resets``, sixteen phases at each of the four periods. It fails
+       with ``rst_n`` held for 4 ``clk`` cycles (Verification, Reset and error
+       trials).
    * - C5
      - SYNCED read 1 during a core reset and for about three ``pclk`` edges
        after it, while the core's copy was invalid.
      - The specification states the lag; SYNCED reads 0 from the core's ask
        until the core holds CONFIG again.
-     - Every STATUS read is checked not to show 1 before a write's transfer
-       can have ended. That SYNCED reads 0 after the core's ask is not
-       checked on its own.
+     - ``short_resets``, STATUS polled through a core reset at each period.
    * - C6
      - A second APB reset within the echo round trip of the first let the
        first send start earlier than the specification stated.
@@ -230,7 +230,7 @@ state, both resets together and two APB resets within one echo round trip.
      - The first send after an APB reset carries CONFIG as it then stands,
        not always the reset word.
      - Reworded.
-     - Not run as a separate trial.
+     - ``apb_reset``, a CONFIG write set up as ``presetn`` rises.
    * - C8
      - After an APB reset the core could keep the word of the dropped send,
        not its previous copy.
@@ -240,24 +240,23 @@ state, both resets together and two APB resets within one echo round trip.
    * - C9
      - An error already reported before an APB reset set ERROR.FRAME again
        when the core still held its request.
-     - Stated in the specification; a repeated report is safer than a lost
+     - Stated in the specification. A repeated report is safer than a lost
        one.
-     - Not run as a separate trial.
+     - ``crossing`` at 16.3 ns, the only period at which the core surely
+       still holds its request when the APB reset ends.
    * - C10
      - The loss window of a frame error under a core reset was stated too
        narrowly: errors waiting behind an earlier request are lost as well.
      - Reworded.
-     - Not run as a separate trial.
+     - ``framing``, an error waiting behind another when a core reset comes.
    * - C11
      - A write whose last access cycle ends on the edge where the APB side
        enters reset completes on the bus and is then discarded.
-     - Stated in the specification: the reset takes precedence.
-     - Not run as a separate trial.
+     - Stated in the specification. The reset takes precedence.
+     - ``apb_reset``, a CONFIG write set up as ``presetn`` falls.
 
-C4 has no trial of its own in the testbench yet. The framing run's errors
-after core resets use the new minimum length, but none puts a W1C of ERROR
-between two errors right after a reset, so the fix rests on the review's
-worked case and its scratch simulation.
+Each of these trials was seen to fail once, C4 with the short reset and the
+others on copies of the RTL with one fault each (Verification, Fault runs).
 
 Re-projection review
 --------------------

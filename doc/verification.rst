@@ -94,7 +94,9 @@ run                case       what it adds
                               normalization for the report buffer and the
                               next for re-projection, then random
                               back-pressure
-``framing``        framing    malformed UEs, error reports, ERROR.FRAME
+``framing``        framing    malformed UEs, error reports, ERROR.FRAME, and
+                              two UEs dropped back to back just before a
+                              core reset
 ``fullscale``      fullscale  largest energies, extreme values in each quadrant
 ``ties``           ties       every tie rule
 ``core_reset``     small      core reset in mid-UE and mid-report, a beat
@@ -103,19 +105,25 @@ run                case       what it adds
                               UE, resets at nine points of its processing,
                               each followed at once by the same UE
 ``apb_reset``      small      APB reset in mid-UE, an access set up as
-                              ``presetn`` rises, ENABLE = 0 afterwards
+                              ``presetn`` rises, ENABLE = 0 afterwards, and
+                              CONFIG writes set up as ``presetn`` rises and
+                              as it falls
 ``short_resets``   small      resets of the minimum length, alone and
-                              together, at each offset of a transfer, then
-                              the offsets again at three more ``clk`` periods
+                              together, at each offset of a transfer, STATUS
+                              polled through a core reset, frame errors on
+                              both sides of a core reset, then all of it
+                              again at three more ``clk`` periods
 ``workload``       workload   sustained G = 32, L = 4, 8-PSK; prints
-                              ``FIGURE ue_cycles`` and ``FIGURE lanes``
+                              ``FIGURE ue_cycles`` and ``FIGURE lanes``, and
+                              fails above 74,000/LANES cycles
 ``crossing``       crossing   CONFIG writes against the first beat of a UE at
                               each ``clk`` edge of the transfer, ENABLE rising
                               and falling under a waiting beat, and an APB
                               reset at each ``pclk`` edge of a transfer while
                               a UE loads, with the next UE offered at once,
                               and all of it again at three more ``clk``
-                              periods
+                              periods; at 16.3 ns also an APB reset that
+                              ends while the core holds an error request
 ``sweep``          sweep      every G from 1 to 6, L and alphabet, the
                               configuration written between UEs or while the
                               previous one loads, and ``rpt_tready`` held low
@@ -233,16 +241,149 @@ period_ns, Tc is 40 and Tp is 8, the fixed counts of the earlier testbench.
 In ``short_resets`` some trials at each of the four periods see
 ``srs_tready`` rise at exactly the sixth edge after ``rst_n``.
 
-In the simulator used by sign-off, the twelve runs take 8.6 s one after
-another on an idle machine, of which ``short_resets`` takes 2.8 s,
-``crossing`` 2.1 s and ``core_reset`` 1.1 s. The sign-off bench check, which
-runs them side by side, counts 14.4 s of simulation. They reach 99.8% of the
-RTL's lines and 99.7% of its branches. What is left is the default arm of the
-normalization state machine, which no state code reaches. ``make
-bench-lanes`` runs the data runs again at LANES = 2 and 8, where the design is
-bit-exact too. The workload gives 35,503
-cycles at two lanes (bound 37,000), 17,970 at four (bound 18,500) and 9,780 at
-eight, over its bound of 9,250 as the specification states.
+Reset and error trials
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of the crossing review (Design review, Crossing review) that were
+not run on their own each have a trial now. Every outcome is the one that the
+interface specification states, and where a rule holds only for some timing,
+the testbench measures the edges and fails the trial as a testbench fault if
+they do not give that timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 45 35
+
+   * - case
+     - run
+     - trial
+     - check
+   * - C4
+     - ``short_resets``, each period
+     - A UE is dropped about one ``pclk`` period before ``rst_n`` falls, so
+       that its error request is crossing. ``rst_n`` stays low for the
+       minimum length in whole ``clk`` cycles. A CONFIG write completes at
+       the first ``pclk`` edge after the first ``clk`` edge after ``rst_n``
+       rises, so that the core can take the word at once and accept the next
+       UE at the sixth ``clk`` edge. That UE is dropped too, and a W1C of
+       ERROR follows the write at once. Sixteen trials put that ``pclk`` edge
+       in each sixteenth of a ``pclk`` period.
+     - ERROR.FRAME reads 1 after the second error, and again after a third
+       error that follows another W1C.
+   * - C5
+     - ``short_resets``, each period
+     - STATUS read back to back through a core reset, with ENABLE = 1 and
+       nothing in flight, twice.
+     - SYNCED reads 0 at every read sampled after the window of the reset
+       and more than two ``clk`` edges before ``srs_tready`` rises, and 1 at
+       the first read sampled after the fetch's transfer has ended (four
+       edges a leg).
+   * - C7
+     - ``apb_reset``
+     - A UE waits with ENABLE = 0 through an APB reset, and a CONFIG write
+       with ENABLE = 1 is set up as ``presetn`` rises. It completes at the
+       second ``pclk`` edge out of reset, before the link can be up.
+     - The UE starts within the bound of the reset word.
+   * - C9
+     - ``crossing``, 16.3 ns
+     - A UE is dropped with its error request 0.5 to 2.5 ns ahead of a
+       ``pclk`` edge, so FRAME is set at the third ``pclk`` edge, and an APB
+       reset of four cycles enters at the fifth. The core cannot drop the
+       request before the third ``clk`` edge after the second ``pclk`` edge,
+       which comes after the reset has ended only where three ``clk``
+       cycles outlast 9.5 ``pclk`` cycles.
+     - ERROR.FRAME reads 1 after the reset, and 0 after a W1C.
+   * - C10
+     - ``framing``
+     - Two UEs dropped back to back, then a core reset at once and a W1C
+       that completes at the fifth ``pclk`` edge after the first request.
+       The reset must enter before the fourth ``pclk`` edge after that
+       request, before which the second request cannot rise.
+     - ERROR.FRAME reads 0 after the reset.
+   * - C11
+     - ``apb_reset``
+     - A CONFIG write is set up at the falling ``pclk`` edge where
+       ``presetn`` falls, so its last access cycle ends at the third rising
+       edge, where the APB side enters reset.
+     - The access ends at that edge, CONFIG reads its reset value, and a UE
+       offered with the written value waits until CONFIG is written again.
+
+C9 is run only where its timing holds. At the faster periods the core may
+have seen the acknowledge before the APB reset ends, and the specification
+then allows FRAME to read either value.
+
+``+short_error_reset`` holds ``rst_n`` low for only four ``clk`` cycles in the
+C4 trials, as in the review's worked case. It is off by default, so the runs of
+sign-off use the minimum length.
+
+The figures below are from the RTL of commit d516495. Built as sign-off
+builds it, the simulator used by sign-off runs the twelve runs in 12.1 s one
+after another, against 11.2 s before the reset and error trials, of which
+``short_resets`` takes 3.8 s, ``crossing`` 3.0 s and ``core_reset`` 2.0 s. That simulator compiles each process of the testbench
+into one function, and the build time of that function grows much faster than
+its size. With the trials inside the main process the build took 14 minutes
+instead of 4, so they run in a process of their own. On the RTL of commit
+cdb725a the sign-off bench check passes, with 18.1 s of simulation counted
+against its limit of 40 s.
+
+In the simulator of the Makefile the twelve runs take 31.6 s one after
+another before the trials and 31.3 s after, the least of three runs each.
+Single runs on the shared machine spread by up to half, so the difference is
+within the noise.
+
+================  ==========  ==========
+run               before (s)   after (s)
+================  ==========  ==========
+``directed``            0.30        0.29
+``random1``             1.21        1.16
+``random2``             1.48        1.27
+``framing``             0.90        1.36
+``fullscale``           1.74        1.68
+``ties``                1.19        1.75
+``core_reset``          5.22        5.09
+``apb_reset``           0.37        0.55
+``short_resets``        8.96        9.12
+``workload``            1.90        1.82
+``crossing``            5.91        5.03
+``sweep``               2.43        2.21
+total                   31.6        31.3
+================  ==========  ==========
+
+Before these trials the runs reached 99.8% of the RTL's lines and 99.7% of
+its branches. What is left is the default arm of the normalization state
+machine, which no state code reaches.
+
+``make bench-lanes`` runs the data runs again at LANES = 2 and 8, where the
+design is bit-exact too, and the workload at 2, 4 and 8 lanes. The workload run
+fails at any lane count where a UE takes more than 74,000/LANES cycles.
+
+Re-projection runs one sample stream in each half of the lanes (specification,
+Re-projection). The ``sweep`` run covers every G from 1 to 6 with L = 2, 3 and
+4, so both streams run at odd and even G, at one and several rounds, at the
+built count in the sign-off bench and at eight lanes in ``make bench-lanes``
+(at two lanes as well). ``directed`` and ``sweep`` caught the first version of
+the change at G = 1, where a round is a single job. The RTL asserts in every run
+that the two streams never read the channel buffer in one cycle and that the
+coefficient store takes one write a cycle. ``core_reset`` resets the core at
+nine points of each UE's processing, some of them in re-projection, at the
+built count only.
+
+===========  ===========  =========================  =========================
+lanes        bound        workload, commit d516495   workload, commit cdb725a
+===========  ===========  =========================  =========================
+2            37,000       35,503                     35,504
+4            18,500       17,970                     17,971
+8            9,250        9,780 (fails)              9,209
+===========  ===========  =========================  =========================
+
+With one re-projection sample stream (commit d516495) the target fails at
+eight lanes::
+
+    LANES=8 workload failed
+    BENCH FAIL: 1 errors, the first: [test=workload, clk cycle 38989] a UE took 9780 cycles, over the bound of 9250 at 8 lanes
+
+With a stream for each polarization (commit cdb725a) every run passes at 2, 4
+and 8 lanes, the reset and error trials included.
 
 Fault runs
 ~~~~~~~~~~
@@ -310,6 +451,45 @@ decoy's word at its first edge out of reset, so the UE offered at once ran
 with the decoy's alphabet::
 
     [test=short_resets, clk cycle 155399] report of UE 6 of case small (number 0), beat 0: expected 8001f800be7e9e3a last 0, seen 8001b800be7e9e3a last 0
+
+Each reset and error trial was seen to fail once. The C4 trials fail with
+``+short_error_reset`` at 0.889 ns in six of their sixteen phases. At the other
+periods four ``clk`` cycles already outlast the acknowledge. The other trials
+were shown on copies of the RTL of commit d516495 outside the project, each
+with one fault:
+
+======  ====================================================  ==============
+case    fault                                                 run
+======  ====================================================  ==============
+C5      the core's ask does not clear SYNCED                  short_resets
+C7      the first send after an APB reset always carries the  apb_reset
+        reset word, and the written value follows
+C9      the APB reset does not clear the frame-error          crossing
+        acknowledge
+C10     the core reset does not clear an error that waits     framing
+        behind a request
+C11     ``apb_pready`` is masked by the APB reset, so the     apb_reset
+        write waits and completes after it
+======  ====================================================  ==============
+
+The first error of each trial, in the simulator of the Makefile::
+
+    [test=short_resets, clk cycle 2495] ERROR reads 00000000 after a UE dropped at once after a core reset of 4 clk cycles, its frame error was lost
+    [test=short_resets, clk cycle 192246] STATUS.SYNCED read 1 45.888 ns after rst_n rose, before the core held CONFIG again
+    [test=apb_reset, clk cycle 5726] a UE waiting through an APB reset did not start with the CONFIG written before the first send
+    [test=crossing, clk cycle 242328] ERROR.FRAME after an APB reset that ended while the core held an error request: read of 008 gave 00000000 with apb_pslverr 0, expected 00000001 with 0
+    [test=framing, clk cycle 36308] ERROR.FRAME after a core reset that drops an error waiting behind another: read of 008 gave 00000001 with apb_pslverr 0, expected 00000000 with 0
+    [test=apb_reset, clk cycle 7730] CONFIG after a write that ended as the APB side entered reset: read of 000 gave 00000421 with apb_pslverr 0, expected 00002042 with 0
+
+The C5 copy fails at 7.3 and 16.3 ns. At 0.889 ns the core takes its word
+within the margins of the window of the reset, so no read is judged there. The
+C11 copy also fails the wait state check first. The testbench before these
+trials passes the C7, C10 and C11 copies in all twelve runs and catches the C5
+copy only at 16.3 ns, through ``srs_tready``. A copy of the testbench whose
+bound for the end of the fetch's transfer stops at the ask fails the second
+check of C5::
+
+    [test=short_resets, clk cycle 1162] STATUS.SYNCED read 0 26.894 ns after rst_n rose, after the transfer that fetches CONFIG has ended
 
 RTL assertions and random starts
 --------------------------------

@@ -79,6 +79,7 @@ module bfw_engine_tb;
   real phase_periods [$];
   real pclk_phase;
   bit verbose = 1'b0;
+  bit short_error_reset = 1'b0; // rst_n low for only four clk cycles in the error trials of short_resets
   longint unsigned cycle = 0;
   realtime clk_rise_time = -1.0;
   realtime clk_fall_time = -1.0;
@@ -210,6 +211,7 @@ module bfw_engine_tb;
   bit sample_busy = 1'b0;
   int sample_fetch_gen = 0;
   int sample_quiet_gen = 0;
+  realtime sample_time = 0.0;
 
   function automatic logic [31:0] ue_config(int ue);
     return ue_mem[1 + ue][63:32];
@@ -734,6 +736,7 @@ module bfw_engine_tb;
 
     // register sample
     if (access_cycles == 1) begin
+      sample_time = $realtime;
       sample_window = ask_window || !access_clean;
       sample_fetch_gen = fetch_gen;
       sample_quiet_gen = quiet_gen;
@@ -961,9 +964,14 @@ module bfw_engine_tb;
   // A UE whose beat count does not fit the configuration that the core holds.
   task automatic send_dropped_ue(int first, int count, int gap_percent = 0);
     if (!core_config_known) fail("a dropped UE is sent before the core configuration is known");
+    send_misfit_ue(first, count, config_model, gap_percent);
+  endtask
+
+  // The same, where the testbench knows the configuration that the UE will take but not yet the core.
+  task automatic send_misfit_ue(int first, int count, logic [31:0] config_word, int gap_percent = 0);
     sending.from_case = 1'b0;
     sending.ue = -1;
-    sending.config_word = config_model;
+    sending.config_word = config_word;
     sending.number = 8'd0;
     sending.late_ue = -1;
     send_beats(first, count, gap_percent);
@@ -982,6 +990,19 @@ module bfw_engine_tb;
   endtask
 
   // RESETS
+  // Whole clk cycles of the specification's minimum rst_n pulse, four pclk
+  // cycles plus five clk cycles
+  function automatic int minimum_reset_cycles();
+    int cycles = 5;
+    while (cycles * clk_period < 4.0 * PCLK_PERIOD + 5.0 * clk_period) cycles++;
+    return cycles;
+  endfunction
+
+  // Time of the first rising pclk edge after a time
+  function automatic realtime pclk_rise_after(realtime edge_time);
+    return pclk_phase + PCLK_PERIOD * ($floor((edge_time - pclk_phase) / PCLK_PERIOD + 1.0e-6) + 1.0);
+  endfunction
+
   // rst_n stays low for the given clk cycles, and at least for the
   // specification's minimum of four pclk cycles plus five clk cycles.
   task automatic pulse_core_reset(int cycles);
@@ -1106,6 +1127,39 @@ module bfw_engine_tb;
     expect_read(ADDR_ERROR, 32'h0, 1'b0, "ERROR after a clear");
   endtask
 
+  // TRIAL PROCESS
+  // The trials of the crossing review run in a process of their own. The
+  // simulator used by sign-off builds each process into one function, and
+  // inside the main process they made it large enough to slow the build of
+  // the testbench about fourfold.
+  typedef enum {TRIAL_IDLE, TRIAL_RESET_ERRORS, TRIAL_WAITING_ERROR, TRIAL_FIRST_SEND, TRIAL_LOST_WRITE,
+                TRIAL_HELD_ERROR} trial_t;
+  trial_t trial = TRIAL_IDLE;
+  int trial_ue_a = 0;
+  int trial_ue_b = 0;
+
+  task automatic run_trial(trial_t kind, int ue_a = 0, int ue_b = 0);
+    trial_ue_a = ue_a;
+    trial_ue_b = ue_b;
+    trial = kind;
+    wait (trial == TRIAL_IDLE);
+  endtask
+
+  initial begin : trials
+    forever begin
+      wait (trial != TRIAL_IDLE);
+      case (trial)
+        TRIAL_RESET_ERRORS: reset_error_trials(trial_ue_a, trial_ue_b);
+        TRIAL_WAITING_ERROR: waiting_error_trial();
+        TRIAL_FIRST_SEND: first_send_trial(trial_ue_a);
+        TRIAL_LOST_WRITE: lost_write_trial(trial_ue_a);
+        TRIAL_HELD_ERROR: held_error_trial(trial_ue_a);
+        default: ;
+      endcase
+      trial = TRIAL_IDLE;
+    end
+  end
+
   // TESTS
   task automatic test_directed();
     load_case("directed");
@@ -1197,6 +1251,50 @@ module bfw_engine_tb;
     end_run();
   endtask
 
+  // Two UEs dropped back to back and a core reset at once. The second error
+  // waits behind the first one's request, whose acknowledge cannot have
+  // fallen before the fourth pclk edge after that request rose, so the reset
+  // drops it. A W1C after the first error's FRAME must leave ERROR clear.
+  task automatic waiting_error_trial();
+    realtime entered = 0.0;
+    realtime earliest = 0.0;
+    int started = ue_started;
+    wait_reports();
+    fork
+      begin
+        send_dropped_ue(0, 1);
+        send_dropped_ue(0, 1);
+        fork
+          pulse_core_reset(4);
+          begin
+            @(negedge clk);
+            repeat (RESET_EDGES) @(posedge clk);
+            entered = $realtime;
+          end
+        join
+      end
+      begin
+        wait (ue_started == started + 1 && !srs_in_ue);
+        @(posedge clk);
+        repeat (4) @(posedge pclk);
+        earliest = $realtime;
+      end
+      begin
+        wait (ue_started == started + 1 && !srs_in_ue);
+        @(posedge clk);
+        repeat (2) @(posedge pclk);
+        apb_write(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME clear while a core reset drops an error");
+      end
+    join
+    wait_ready();
+    repeat (LEG_EDGES) @(posedge clk);
+    repeat (2 * LEG_EDGES) @(posedge pclk);
+    if (earliest == 0.0 || entered >= earliest)
+      fail("testbench: the core reset may have entered after the second error rose");
+    expect_read(ADDR_ERROR, 32'h0, 1'b0, "ERROR.FRAME after a core reset that drops an error waiting behind another");
+    wait_synced();
+  endtask
+
   task automatic test_framing();
     int short_ue = -1;
     logic [31:0] value;
@@ -1221,6 +1319,7 @@ module bfw_engine_tb;
     send_dropped_ue(0, 512 + 8 * int'(value[13:8]), 5);
     send_dropped_ue(0, 256 + 8 * int'(value[13:8]));
     check_frame_error();
+    run_trial(TRIAL_WAITING_ERROR);
 
     configure(short_ue);
     send_ue(short_ue);
@@ -1321,6 +1420,71 @@ module bfw_engine_tb;
     end_run();
   endtask
 
+  // After an APB reset the first send carries CONFIG as it then stands. A
+  // write set up as presetn rises completes before the link is up, so its
+  // ENABLE = 1 must release a waiting UE within the bound of the reset word.
+  task automatic first_send_trial(int ue);
+    int started;
+    wait_reports();
+    write_config(ue_config(ue) & ~32'h1);
+    wait_synced();
+    started = ue_started;
+    fork
+      send_ue(ue);
+      begin
+        repeat (20) @(posedge clk);
+        pulse_apb_reset(4);
+        write_config(ue_config(ue), 1'b1);
+        wait (reset_word_gen == apb_gen);
+        repeat (3) @(posedge clk);
+        if (ue_started == started)
+          fail("a UE waiting through an APB reset did not start with the CONFIG written before the first send");
+        wait_synced();
+      end
+    join
+  endtask
+
+  // A CONFIG write set up as presetn falls ends at the third pclk edge,
+  // where the APB side enters reset, and is lost. CONFIG then reads its
+  // reset value and the core takes the reset word, so a UE offered with the
+  // written value waits until software writes CONFIG again.
+  task automatic lost_write_trial(int ue);
+    logic [31:0] value = ue_config(ue);
+    realtime fall;
+    int started;
+    wait_reports();
+    if (config_model == value) begin
+      write_config(decoy_config(value));
+      wait_synced();
+    end
+    @(negedge pclk);
+    fall = $realtime;
+    fork
+      begin
+        presetn <= 1'b0;
+        repeat (4) @(negedge pclk);
+        presetn <= 1'b1;
+      end
+      begin
+        write_config(value, 1'b1);
+        if ($realtime - fall > 3.0 * PCLK_PERIOD + 0.001)
+          fail("a CONFIG write set up as presetn fell did not end at the edge where the APB side enters reset");
+      end
+    join
+    wait_ready();
+    expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after a write that ended as the APB side entered reset");
+    wait_reset_word();
+    started = ue_started;
+    fork
+      send_ue(ue);
+      begin
+        repeat (100) @(posedge clk);
+        if (ue_started != started) fail("a UE started with a CONFIG write that ended as the APB side entered reset");
+        configure(ue);
+      end
+    join
+  endtask
+
   task automatic test_apb_reset();
     load_case("small");
     start_run();
@@ -1376,6 +1540,8 @@ module bfw_engine_tb;
     wait_synced();
     check_frame_error();
     expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after the APB reset");
+    run_trial(TRIAL_FIRST_SEND, 4);
+    run_trial(TRIAL_LOST_WRITE, 5);
 
     for (int ue = 4; ue < ue_count; ue++) begin
       configure(ue);
@@ -1510,6 +1676,156 @@ module bfw_engine_tb;
     end
   endtask
 
+  // STATUS is read back to back from before a core reset until SYNCED has
+  // read 1 after it. From the core's ask until the core holds CONFIG again
+  // SYNCED must read 0, and it must read 1 once the transfer that fetches
+  // CONFIG has surely ended. With ENABLE = 1 and nothing in flight, the
+  // core holds CONFIG from two clk edges before srs_tready is seen high.
+  task automatic synced_reset_trial(int delay);
+    realtime rise_time = 0.0;
+    realtime ready_time = 0.0;
+    realtime ended_time = 0.0;
+    realtime times [$];
+    bit judged [$];
+    logic values [$];
+    bit polling = 1'b1;
+    int seen = -1;
+    wait_reports();
+    write_config(config_model | 32'h1);
+    wait_synced();
+    fork
+      begin
+        repeat (delay) @(negedge clk);
+        pulse_core_reset(4);
+        rise_time = $realtime;
+        // the ask, the word taken and the transfer's end
+        repeat (RESET_EDGES) @(posedge clk);
+        repeat (LEG_EDGES) @(posedge pclk);
+        repeat (LEG_EDGES) @(posedge clk);
+        repeat (LEG_EDGES) @(posedge pclk);
+        repeat (LEG_EDGES) @(posedge clk);
+        repeat (LEG_EDGES) @(posedge pclk);
+        ended_time = $realtime;
+      end
+      begin
+        wait (rise_time > 0.0);
+        while (polling && ready_time == 0.0) begin
+          @(posedge clk);
+          if (srs_tready === 1'b1) ready_time = $realtime;
+        end
+      end
+      begin
+        logic [31:0] data;
+        logic slverr;
+        for (int poll = 0; poll < SYNC_POLLS && seen < 0; poll++) begin
+          apb_access(1'b0, ADDR_STATUS, 32'h0, data, slverr, 1'b1);
+          times.push_back(sample_time);
+          judged.push_back(!sample_window && sample_fetch_gen == fetch_gen && rise_time > 0.0);
+          values.push_back(data[0]);
+          if (ended_time > 0.0 && sample_time > ended_time) seen = times.size() - 1;
+        end
+        polling = 1'b0;
+      end
+    join
+
+    foreach (times[i]) begin
+      if (judged[i] && values[i] === 1'b1
+          && (ready_time == 0.0 || times[i] < ready_time - 2.0 * clk_period - 0.002))
+        fail($sformatf("STATUS.SYNCED read 1 %0.3f ns after rst_n rose, before the core held CONFIG again",
+                       times[i] - rise_time));
+    end
+    if (seen < 0) fail("STATUS was not read after the transfer that fetches CONFIG after a core reset");
+    else if (values[seen] !== 1'b1)
+      fail($sformatf("STATUS.SYNCED read 0 %0.3f ns after rst_n rose, after the transfer that fetches CONFIG has ended",
+                     times[seen] - rise_time));
+    wait_synced();
+  endtask
+
+  // A UE dropped just before rst_n falls, so that its error request may be
+  // crossing, then a CONFIG write timed to complete at the first pclk edge
+  // after the first clk edge after rst_n rises, so that the core can take
+  // the word at once and accept the next UE at the sixth clk edge. That UE
+  // is dropped too, and a W1C of ERROR follows the write at once. Its error
+  // must still set FRAME, and so must that of a third UE after another W1C.
+  // Each trial places that pclk edge in another sixteenth of a pclk period
+  // after the clk edge, the first one still open in phases.
+  task automatic error_reset_trial(ref bit [15:0] phases, input logic [31:0] value);
+    int lead = int'($floor(PCLK_PERIOD / clk_period + 0.5)) - 1;   // clk cycles from the first UE to the fall
+    int length = short_error_reset ? 4 : minimum_reset_cycles();
+    int first;
+    int edges = -1;
+    int started;
+    realtime write_done;
+    logic [31:0] held;
+    logic [31:0] data;
+    logic slverr;
+    if (lead < 1) lead = 1;
+    first = lead + int'($ceil(3.0 * PCLK_PERIOD / clk_period)) + 1;
+    wait_reports();
+    wait_quiet();
+    if (!core_config_known) wait_synced();
+    held = config_model;
+
+    // the fall of rst_n
+    @(negedge clk);
+    for (int candidate = first; candidate < first + 4000 && edges < 0; candidate++) begin
+      realtime clk_rise = $realtime + (candidate + length) * clk_period + clk_low;
+      int sixteenth = int'($floor(16.0 * (pclk_rise_after(clk_rise) - clk_rise) / PCLK_PERIOD)) % 16;
+      if (!phases[sixteenth]) begin
+        phases[sixteenth] = 1'b1;
+        edges = candidate;
+      end
+    end
+    if (edges < 0) begin
+      fail("testbench: no clk edge puts the CONFIG write in an open phase");
+      return;
+    end
+    write_done = pclk_rise_after($realtime + (edges + length) * clk_period + clk_low);
+    started = ue_started;
+    if (verbose) $display("error trial at clk cycle %0d: rst_n falls in %0d cycles for %0d, write %0.3f ns after",
+                          cycle, edges, length, write_done - $realtime);
+
+    fork
+      begin
+        repeat (edges - lead) @(negedge clk);
+        send_misfit_ue(0, 1, held);
+      end
+      begin
+        repeat (edges) @(negedge clk);
+        rst_n <= 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n <= 1'b1;
+        send_misfit_ue(0, 1, value);
+      end
+      begin
+        #(write_done - 2.5 * PCLK_PERIOD - 1.0 - $realtime);
+        @(negedge pclk);
+        write_config(value, 1'b1);
+        apb_write(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME clear after a core reset", 1'b1);
+        wait (ue_started == started + 2 && !srs_in_ue);
+        @(posedge clk);
+        repeat (LEG_EDGES) @(posedge pclk);
+        apb_access(1'b0, ADDR_ERROR, 32'h0, data, slverr);
+        if (data !== 32'h1 || slverr !== 1'b0)
+          fail($sformatf("ERROR reads %h after a UE dropped at once after a core reset of %0d clk cycles, %s", data,
+                         length, "its frame error was lost"));
+      end
+    join
+
+    // a W1C, then another dropped UE
+    apb_write(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME clear");
+    wait_synced();
+    send_dropped_ue(0, 1);
+    check_frame_error();
+  endtask
+
+  task automatic reset_error_trials(int ue_a, int ue_b);
+    bit [15:0] phases = '0;
+    synced_reset_trial(0);
+    synced_reset_trial(7);
+    repeat (16) error_reset_trial(phases, ue_config(config_model == ue_config(ue_a) ? ue_b : ue_a));
+  endtask
+
   task automatic test_short_resets();
     int ue_a = -1;
     int ue_b = -1;
@@ -1543,9 +1859,11 @@ module bfw_engine_tb;
     end
     wait_reports();
 
+    run_trial(TRIAL_RESET_ERRORS, ue_a, ue_b);
     transfer_trials(ue_a, ue_b);
     foreach (phase_periods[i]) begin
       change_clock(phase_periods[i]);
+      run_trial(TRIAL_RESET_ERRORS, ue_a, ue_b);
       transfer_trials(ue_a, ue_b);
     end
     end_run();
@@ -1662,6 +1980,62 @@ module bfw_engine_tb;
                      "neither at the fifth nor after ENABLE was written again"));
   endtask
 
+  // A UE is dropped with its error request 0.5 to 2.5 ns ahead of a pclk
+  // edge, so FRAME is set at the third pclk edge, and an APB reset of the
+  // minimum length enters at the fifth. The core cannot drop its request
+  // before the third clk edge after the second pclk edge, which here comes
+  // after the APB reset has ended, so FRAME must be set again after it.
+  task automatic held_error_trial(int ue);
+    realtime base;
+    realtime dropped = 0.0;      // earliest edge at which the core can drop its request
+    realtime ended = 0.0;
+    int edges = -1;
+    int started;
+    wait_reports();
+    configure(ue);
+    started = ue_started;
+    @(negedge clk);
+    base = $realtime;
+    for (int candidate = 1; candidate < 1000 && edges < 0; candidate++) begin
+      realtime request = base + (candidate + 1) * clk_period + clk_low;
+      real ahead = pclk_rise_after(request) - request;
+      if (ahead > 0.5 && ahead < 2.5) edges = candidate;
+    end
+    if (edges < 0) fail("testbench: no clk edge puts the error request ahead of a pclk edge");
+    fork
+      begin
+        repeat (edges) @(negedge clk);
+        send_dropped_ue(0, 1);
+      end
+      begin
+        wait (ue_started == started + 1 && !srs_in_ue);
+        @(posedge clk);
+        repeat (2) @(posedge pclk);
+        repeat (3) @(posedge clk);
+        dropped = $realtime;
+      end
+      begin
+        wait (ue_started == started + 1 && !srs_in_ue);
+        @(posedge clk);
+        repeat (2) @(posedge pclk);
+        pulse_apb_reset(4);
+        repeat (RESET_EDGES) @(posedge pclk);
+        ended = $realtime;
+      end
+    join
+    wait_ready();
+    repeat (LEG_EDGES) @(posedge pclk);
+    if (dropped == 0.0 || ended >= dropped)
+      fail("testbench: the APB reset may have ended after the core dropped its error request");
+    expect_read(ADDR_ERROR, 32'h1, 1'b0,
+                "ERROR.FRAME after an APB reset that ended while the core held an error request");
+    apb_write(ADDR_ERROR, 32'h1, 1'b0, "ERROR.FRAME clear");
+    expect_read(ADDR_ERROR, 32'h0, 1'b0, "ERROR.FRAME after its clear");
+    wait_reset_word();
+    configure(ue);
+    wait_reports();
+  endtask
+
   task automatic crossing_trials(int longest, int shortest);
     int started;
     int loading = longest;
@@ -1718,6 +2092,10 @@ module bfw_engine_tb;
     if (3.0 * clk_period > 5.0 * PCLK_PERIOD)
       for (int length = 4; length <= 8; length++)
         for (int slot = 0; slot < 4; slot++) enable_reset_trial(shortest, 0, length, (2 * slot + 1) / 8.0);
+
+    // where three clk cycles outlast nine and a half pclk cycles, an APB
+    // reset of the minimum length ends while the core holds an error request
+    if (3.0 * clk_period > 9.5 * PCLK_PERIOD) run_trial(TRIAL_HELD_ERROR, shortest);
   endtask
 
   task automatic test_crossing();
@@ -1805,6 +2183,7 @@ module bfw_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", base_period)) base_period = 0.889;
     verbose = $test$plusargs("verbose");
+    short_error_reset = $test$plusargs("short_error_reset");
     void'($urandom(seed));
     if (test_name == "crossing" || test_name == "short_resets")
       foreach (PHASE_PERIODS[i]) phase_periods.push_back(PHASE_PERIODS[i]);
