@@ -127,6 +127,24 @@ column.
      - 0
      - 0
      - 7,186
+   * - ``014_two_streams``
+     - b7555d4, cdb725a
+     - lane sweep at 2, 4, 8; synthesis at 4 and 8; flow to GDS without sign-off
+     - +26.4 (flow)
+     - 0
+     - +11.0 (flow)
+     - 0
+     - 0
+     - n/a
+   * - ``015_release``
+     - cdb725a
+     - GDS, clean clone beside the lock, sign-off FAIL, release run
+     - +38.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 7,375
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
