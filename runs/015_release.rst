@@ -104,7 +104,7 @@ stands in for it (``make equivalence EQ_STAGE=final``: EQUIVALENT, with ``scan_e
    SIGNOFF FAIL bfw_engine (not signed off): 26 passed; failed: mutants, rtl, record; ...
 
 runs/signoff.csv was then renewed by ``signoff run --only
-placement,routing,constrained,slack --record`` on the same clone (RECORD_RESULT).
+placement,routing,constrained,slack --record`` on the same clone (9 min 13 s, 8 figures written: die and core area, cell area, wire length, period, setup and hold slack and timed endpoints).
 
 Not run or not checked here: the reset trials of the crossing review (commit
 92582a6) came after the release commit, so the release runs used the

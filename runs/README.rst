@@ -149,4 +149,8 @@ column.
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
 check ``record`` holds later runs to it within 2%. The ``make signoff`` of run 013
-(commit afd42ff, ``SIGNOFF_FLAGS=--record``) wrote all 16 figures.
+(commit afd42ff, ``SIGNOFF_FLAGS=--record``) wrote all 16 figures, and after
+the release run of run 015 ``signoff run --only
+placement,routing,constrained,slack --record`` on the clone of commit cdb725a
+renewed the 8 figures of those checks. The other 8 (bench, size and power
+figures among them) passed their comparison in run 015.
