@@ -108,5 +108,6 @@ placement,routing,constrained,slack --record`` on the same clone (9 min 13 s, 8 
 
 Not run or not checked here: the reset trials of the crossing review (commit
 92582a6) came after the release commit, so the release runs used the
-testbench of commit b7555d4. They were run with the simulator at four lanes
-and in the sign-off bench check of CI on the later commit.
+testbench of commit b7555d4. They were run with the simulator at four lanes,
+and CI from a clean clone of commit ab00634 passed with them in 12.0 minutes
+(bench 16 of 16, coverage passed, mutants 25 of 30 with the same survivors).
