@@ -61,7 +61,7 @@ module bfw_coeff
   logic [3:0] last_subband;     // S - 1
   logic [2:0] last_pair;        // 2L - 1
   logic [4:0] beat_total;       // 2 + S
-  logic [7:0] beam_index [4];
+  logic [3:0][7:0] beam_index;  // packed, see the search trackers
   logic [1:0] group_q1;
   logic [1:0] group_q2;
   logic [4:0] start_subbands;
@@ -78,7 +78,7 @@ module bfw_coeff
       last_subband <= 4'(start_subbands - 5'd1);
       last_pair <= 3'({coeff_desc.beams, 1'b0} - 4'd1);
       beat_total <= 5'd2 + start_subbands;
-      beam_index <= search_beam;
+      beam_index <= {search_beam[3], search_beam[2], search_beam[1], search_beam[0]};
       group_q1 <= search_q1;
       group_q2 <= search_q2;
     end

@@ -18,8 +18,10 @@ module bfw_coeff_dot
   // SLICE PRODUCTS
   // Each b is cut into a signed top part and two unsigned parts of six
   // bits, b = 2^12 * top + 2^6 * middle + bottom, so that one slice
-  // product fits a cycle at the slow corner.
-  logic signed [SLICE_WIDTH-1:0] slice [2][3];
+  // product fits a cycle at the slow corner. The three slices of a term
+  // are packed, as the search's trackers are, so a slice reads as unsigned
+  // and is cast back to signed where it is used.
+  logic [2:0][SLICE_WIDTH-1:0] slice [2];
 
   always_ff @(posedge clk) begin
     slice[0][0] <= a0 * $signed({1'b0, b0[PART_WIDTH-1:0]});
@@ -38,9 +40,9 @@ module bfw_coeff_dot
     logic signed [PRODUCT_WIDTH-1:0] middle;
     logic signed [PRODUCT_WIDTH-1:0] top;
 
-    assign bottom = PRODUCT_WIDTH'(slice[term][0]);
-    assign middle = PRODUCT_WIDTH'(slice[term][1]);
-    assign top = PRODUCT_WIDTH'(slice[term][2]);
+    assign bottom = PRODUCT_WIDTH'($signed(slice[term][0]));
+    assign middle = PRODUCT_WIDTH'($signed(slice[term][1]));
+    assign top = PRODUCT_WIDTH'($signed(slice[term][2]));
 
     always_ff @(posedge clk) begin
       product[term] <= (top <<< (2 * PART_WIDTH)) + (middle <<< PART_WIDTH) + bottom;

@@ -86,10 +86,12 @@ module bfw_search
 
   // TOP-FOUR TRACKERS
   // Both trackers keep the four strongest beams of their group in order.
-  // The top L is a prefix of that list, so L only enters the sums.
-  logic [ENERGY_WIDTH-1:0] top_energy [2][4];
-  logic [3:0]              top_position [2][4];
-  logic [3:0]              top_valid [2];
+  // The top L is a prefix of that list, so L only enters the sums. The
+  // four entries are a packed dimension so that synthesis and the RTL
+  // equivalence check name each register bit the same way.
+  logic [3:0][ENERGY_WIDTH-1:0] top_energy [2];
+  logic [3:0][3:0]              top_position [2];
+  logic [3:0]                   top_valid [2];
 
   for (genvar half = 0; half < 2; half++) begin : g_tracker
     logic [ENERGY_WIDTH-1:0] energy;
