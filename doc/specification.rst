@@ -189,15 +189,15 @@ Lane count
 the count whose synthesized size came nearest the planned 50,000 cells (see
 runs/). Lane k owns the b1 values k, k + LANES, k + 2·LANES and so on.
 
-The synthesized size of release 1.2's RTL is below, counted without the four
+The synthesized size of release 1.3's RTL is below, counted without the four
 macros and with buffers. Eight lanes were synthesized only, for a later
 derivative, and neither their timing nor their layout was examined.
 
 =====  ======  ==========  ==========  ===========
 LANES  cells   flip-flops  area (um2)  clock gates
 =====  ======  ==========  ==========  ===========
-4      45,348  7,963       6,399.9     6
-8      63,228  10,987      9,020.6     10
+4      45,255  7,963       6,388.5     6
+8      63,644  10,987      9,048.6     10
 =====  ======  ==========  ==========  ===========
 
 Projection

@@ -532,7 +532,7 @@ were not run again.
 =======  ================  =====================  =========================
 draw     all (bar 26)      control (bar 14)       result
 =======  ================  =====================  =========================
-default  25 of 30 (83%)    17 of 20 (85%)         all-module bar missed
+default  25 of 30 (83%)    18 of 20 (90%)         all-module bar missed
 seed 2   28 of 30 (93%)    17 of 20 (85%)         both bars met
 seed 3   27 of 30 (90%)    19 of 20 (95%)         both bars met
 =======  ================  =====================  =========================
@@ -543,17 +543,23 @@ takes a new value two ``clk`` edges early, and a UE whose first beat arrives at
 the third or fourth edge after the write reports the new configuration instead
 of the old one.
 
-The default figures are those of the RTL and testbench of commit afd42ff (run
-013), whose draw no longer holds mutant 15 of release 1.0 (the capture
-condition changed). Every survivor below was also made as a hand-edited copy
-of the RTL of release 1.0 and run through its twelve runs, with the same
-outcome. These copies were not run again with the testbench of run 011. None
-of the survivors changes any port in any cycle for an input sequence that the
-interface specification allows, so no better test exists for them. Two of
-them are held by the check itself (run 012): the prover shows 27 equivalent
-when given 865 s instead of the 20 s it gets, and 6 shows only through a
+The default figures are those of release 1.3's RTL and testbench (run 016).
+Its draw is the one of release 1.2, with the survivors 0, 1, 5, 27 and 29 and
+the control survivors 94 and 95. The check ran each of them through every run
+of the testbench, the reset trials included, and every run passed. The changes
+in the table are read from the check's own mutated netlist
+(``mutants/mutated.v`` in its folder), where each mutant is an exclusive OR on
+one net. A hand-edited copy of the RTL can differ from it: our copy of 94
+inverted only the loaded value and was caught, while the check's mutant
+inverts the register's next state, hold path included.
+
+None of the survivors changes any port in any cycle for an input sequence
+that the interface specification allows, so no better test exists for them.
+Two are held by the check itself (run 012): the prover shows 27 equivalent
+when given 865 s instead of the 20 s it gets, and 5 shows only through a
 clock gate's test enable, which the check's rule should set aside but never
-reaches.
+reaches. Rows marked with an earlier release are survivors of that release's
+draw that the present draw no longer holds.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +584,7 @@ reaches.
      - ``lane_y`` and ``lane_group`` change only at the edges that raise
        ``lane_valid``, so every extra load with an even group writes the
        value that the hold register already holds.
-   * - default 6
+   * - default 5
      - lane 3 clock gate, test enable held at 1
      - Lane 3 is clocked while its enable is low. Its chain register then
        follows lane 2's, which carries no stage, word or result flag, except
@@ -598,21 +604,32 @@ reaches.
        registers before it reads it (x of set 1 in period 1, y at every
        stage-two step before a word completes), and the word flag itself
        comes from the chain register, which is reset.
-   * - default 92 (control)
+   * - release 1.1, 92 (control)
      - sequencer, ``head_n2`` follows its input during a reset
      - ``head_n2`` matters only together with the stage flags, which the
        reset clears and which are issued with a fresh ``head_n2`` in every
        projection and re-projection cycle.
-   * - default 97 (control)
-     - lane 1, ``beam_active`` loaded and held inverted
-     - As default 0: the bit toggles on every lane edge from an inverted load
-       and is taken every 18 cycles, so every taken value is the true one.
-   * - default 98 (control)
-     - coefficient unit, lane 1's hold register loaded when ``lane_valid``
-       is low
-     - The register takes the even group's value one cycle later than
-       designed. A lane delivers one result every 18 cycles, so the value is
-       in place long before the odd group arrives.
+   * - default 94 (control)
+     - lane 1, next state of ``beam_active`` inverted, so a load stores the
+       inverse of ``round_active`` and every other lane edge inverts the bit
+     - The bit is read only at slot starts, when ``job_active`` takes it,
+       and loads fall on slot starts too. In re-projection slot starts come
+       every 18 edges, so a read comes 18·m edges after the last load and
+       sees the inverted load inverted 18·m - 1 more times, which is the
+       true value. The count never slips, because lane 1's gate enable
+       (k mod LANES/2 < L) is true at every L and lane count, so its clock
+       runs in every cycle of re-projection. The first read of a UE falls on
+       its first load, where the design also reads a stale value, and no
+       stage two uses it.
+   * - default 95 (control)
+     - coefficient unit, ``lane_valid[1]`` inverted in the hold enable, so
+       lane 1's hold register loads when ``lane_valid`` is low and the group
+       is even, and never in the cycle that brings an even group's y
+     - ``lane_y`` and ``lane_group`` change only at the edges that raise
+       ``lane_valid``, and a lane delivers one y every 18 cycles, so in the
+       next cycle ``lane_valid`` is low and the hold register takes the even
+       y. It is read only when the odd group of the same pair completes, 18
+       cycles later, and a last even group of an odd G completes without it.
    * - seed 2 1, seed 3 18
      - search clock gate never closes (drain counter stuck, enable at 1)
      - The search unit changes state only on ``search_start``, its read and
@@ -636,7 +653,7 @@ reaches.
    * - seed 2 108 (control)
      - ``lanes_running`` stuck at 1
      - The lane clock gates stay open after the first projection, and idle
-       lanes change nothing that is read, as for default 6.
+       lanes change nothing that is read, as for default 5.
    * - seed 3 4
      - ``arriving[1]`` reads lane 0's ``lane_valid``
      - ``arriving`` serves only the drain test, which runs in DRAIN. That
@@ -651,4 +668,4 @@ reaches.
    * - seed 3 93 (control)
      - ``head_n2`` takes the re-projection value outside projection and
        re-projection
-     - As default 92: the stage flags are low in those states.
+     - As release 1.1's 92: the stage flags are low in those states.

@@ -145,6 +145,15 @@ column.
      - 0
      - 0
      - 7,375
+   * - ``016_rtl_names``
+     - afd42ff, e9c4233, 26c6f49
+     - rtl check on release 1.1 and 1.2 again; RTL names; flow to GDS, rtl check
+     - +29.0 (flow)
+     - 0
+     - +11.2 (flow)
+     - 0
+     - not run
+     - n/a
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
