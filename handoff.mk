@@ -108,7 +108,8 @@ $(HANDOFF)/slice/README.rst: scripts/handoff/slice.rst
 	cp $< $@
 
 # READ TEST
-# A top with two instances reads the hand-off set with the open tools and the kit's own views.
+# A top with a copy of the block in each released orientation reads the hand-off set with the open tools and the
+# kit's own views.
 read-test: $(HANDOFF)/manifest.txt
 	$(PYTHON_EXE) scripts/handoff/read_test.py --design $(DESIGN) --handoff $(HANDOFF) --case tests/cases/top_read \
 	  --klayout-tech $(KLAYOUT_TECH) --work $(OUT)/read_test

@@ -47,10 +47,11 @@ sign-off command's procedures (``/opt/signoff/sdc.tcl``) picked, and they read
 in OpenSTA without those procedures.
 
 ``make read-test`` proves that a top reads the set as it stands. It builds a
-small top with both instances (tests/cases/top_read), the second mirrored, and
-a top register on each of the 274 ports that the views time in each copy (top.v
-is written by make_top.py from the set). It links the top with the kit's views
-and the block's LEF and Liberty, places both copies, times the top's registers
+small top with four copies of the block (tests/cases/top_read), one in each
+orientation that the block is released for, and a top register on each of the
+274 ports that the views time in each copy (top.v is written by make_top.py
+from the set). It links the top with the kit's views
+and the block's LEF and Liberty, places the copies, times the top's registers
 on the block's ports at both corners, routes them to the pins and holds the
 routed wires against the abstract placed by its own hand. It then times the
 same top flat from the hand-off netlist and SPEF and compares every port arc
@@ -69,33 +70,63 @@ edge, the report pins y = 87.1 to 105.8 um on the east edge, and the clocks,
 resets and APB pins x = 74.5 to 88.6 um on the north edge. The unread APB bits
 are spread along the north edge and the scan pins along the south edge.
 
-The origin of each copy must lie on a multiple of 0.048 um in x and of
-0.064 um in y, with the kit's track pattern at the top, so that the M5 and M6
-pins sit on the top's tracks. A copy mirrored about the y axis (MY, DEF FN) has
-its M5 pins at x0 + 173.34 - x from its lower left corner x0, and 173.34 um is
-3611.25 pitches of 0.048 um, so its x0 must lie 0.012 um past such a multiple;
-y keeps its rule. Its supply straps then stand at x0 + 167.68 - 10.8·k um (VDD)
-and x0 + 168.48 - 10.8·k um (VSS).
+The block is released for the four orientations that the read test places,
+R0, MY, MX and R180 (DEF N, FN, FS and S), and only for those. It is not
+released rotated by 90 degrees. The origin of each copy, its lower left
+corner (x0, y0) as placed, must follow the rule of its orientation below, with
+the kit's track pattern at the top, so that the M5 and M6 pins sit on the top's
+tracks. The block was routed on the same pattern laid from its own origin, so
+its M5 pins are centred at x = 0.012 + 0.048·k um and its M6 pins at
+y = 0.016 + 0.064·k um. A copy mirrored about the y axis (MY, R180) has its
+M5 pins at x0 + 173.34 - x, on a track when x0 = 2·0.012 - 173.34 (mod 0.048):
+173.34 um is 3611.25 pitches of 0.048 um, so x0 lies 0.012 um past a multiple
+of 0.048 um. A copy mirrored about the x axis (MX, R180) has its M6 pins at
+y0 + 115.56 - y, on a track when y0 = 2·0.016 - 115.56 (mod 0.064): 115.56 um
+is 1805.625 pitches of 0.064 um, so y0 lies 0.056 um past a multiple of
+0.064 um.
 
-The read test tests two orientations:
+===========  =====================================  =====================================
+orientation  x0                                     y0
+===========  =====================================  =====================================
+R0 (N)       multiple of 0.048 um                   multiple of 0.064 um
+MY (FN)      0.012 um past a multiple of 0.048 um   multiple of 0.064 um
+MX (FS)      multiple of 0.048 um                   0.056 um past a multiple of 0.064 um
+R180 (S)     0.012 um past a multiple of 0.048 um   0.056 um past a multiple of 0.064 um
+===========  =====================================  =====================================
+
+OpenROAD's ``place_macro`` moves a copy given off these origins onto one of
+them: asked for an MX copy at y0 = 168.0 um, it placed it at 168.056 um, which
+the read test's place step reports as a misplaced copy. The supply straps
+of an R0 or MX copy stand at x0 + 5.66 + 10.8·k um (VDD) and
+x0 + 4.86 + 10.8·k um (VSS), and those of an MY or R180 copy at
+x0 + 167.68 - 10.8·k um (VDD) and x0 + 168.48 - 10.8·k um (VSS). They run from
+2.151 to 113.409 um of the block's height, the same span in every orientation.
+
+The read test places one copy in each orientation, in two rows that face each
+other with their north edges (``read_test_top.tcl`` works the origins out from
+the abstract's size and the top's tracks):
 
 =========  ===========  ==========================  ==================================
 instance   orientation  lower left corner (um)      checked
 =========  ===========  ==========================  ==================================
 u_bfw0     R0 (N)       (30.0, 21.76)               pins on tracks, timing, routing
 u_bfw1     MY (FN)      (240.012, 21.76)            pins on tracks, timing, routing
+u_bfw2     MX (FS)      (30.0, 168.056)             pins on tracks, timing, routing
+u_bfw3     R180 (S)     (240.012, 168.056)          pins on tracks, timing, routing
 =========  ===========  ==========================  ==================================
 
-In both, every signal pin's centre lies on a top track, the router's pin shapes
-are where the abstract puts them, all 278 nets of each copy route to their pin
-shapes with no DRC violation, and no routed metal lies over the copy's 120
-metal obstruction rectangles or its 32 M7 straps. Each copy's 274 port arcs are
-timed, through the view and flat. MX and R180 are untested.
+In all four, every signal pin's centre lies on a top track (1204 pins), the
+router's pin shapes are where the abstract puts them, all 278 nets of each copy
+route to their pin shapes with no DRC violation, and no routed metal lies over
+the copy's 123 metal obstruction rectangles or its 32 M7 straps. Each copy's
+274 port arcs are timed, through the view and flat (2192 arc checks at each
+corner over the four copies). The counts are those of the read test of
+release 1.3 (run 017).
 
 The abstract closes M1 to M7 over the whole block but for a notch of two
 routing pitches round each pin, so the top routes over the block only on M8
 and M9. A cover without the notches leaves the router no access point on any
-pin (DRT-0073), which the read test rules out by routing to both copies.
+pin (DRT-0073), which the read test rules out by routing to all four copies.
 
 Budgets are the input or output delay that the block's constraints leave to
 the top, counted from the mean clock arrival at the block's registers. The
@@ -178,7 +209,8 @@ own limit is 350 ps at the slow corner (specification, Timing budgets).
 
 With ideal clocks the timer leaves the insertion delay out and takes the
 block's registers at the ideal edge. This is how the read test's timing step
-times the top, and both corners meet setup and hold on its 548 register paths.
+times the top, and both corners meet setup and hold on its 1,096 register
+paths.
 Once the top's tree is built and the clocks are propagated, the timer adds the
 insertion delay at each block's clock pin. The top's tree must therefore reach
 each copy's ``clk`` pin earlier than the top's registers that talk to it by the
@@ -195,8 +227,8 @@ Flat timing against the views
 
 The read test times the same top twice at each corner, one corner a session:
 through the timing views (the Liberty session, in OpenROAD) and flat (OpenSTA),
-with the kit's cells at the corner, the SRAMs' views, ``bfw_engine.v`` for both
-copies and the corner's SPEF read once a copy (``read_spef -path``). Both read
+with the kit's cells at the corner, the SRAMs' views, ``bfw_engine.v`` for every
+copy and the corner's SPEF read once a copy (``read_spef -path``). Both read
 the top's wires from one file, the Liberty session's placement estimate, and
 both take ``top.sdc``: the same clocks, uncertainty and derates. For each top
 register and its block pin, it takes the worst slack of the paths from the

@@ -19,6 +19,9 @@ SESSION_SECONDS = 1800
 # adds to every arc, so that such a view fails.
 FLAT_BOUND_PS = 18.0
 ARC_KINDS = ("input setup", "input hold", "output max", "output min")
+# The copies of the block that the top places (read_test_top.tcl), one in each orientation that the block is
+# released for, by their DEF names: R0 (N), MY (FN), MX (FS) and R180 (S).
+ORIENTATIONS = {"u_bfw0": "N", "u_bfw1": "FN", "u_bfw2": "FS", "u_bfw3": "S"}
 
 
 def run_session(name, command, env, work, cwd=None):
@@ -187,10 +190,11 @@ def check_mirror(handoff, design, work, corner):
         return [f"FAIL mirror: {def_file} is not in the abstract's {abstract.dbu} units"]
     blocks = {name: (orientation, int(x), int(y)) for name, x, y, orientation in re.findall(
         rf"^\s*- (\S+) {re.escape(design)}\s+\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text, re.M)}
-    if len(blocks) != 2:
-        return [f"FAIL mirror: {len(blocks)} copies of {design} in {def_file}"]
-    if any(orientation not in ("N", "FN", "FS", "S") for orientation, _, _ in blocks.values()):
-        return [f"FAIL mirror: orientations {sorted(set(o for o, _, _ in blocks.values()))} not handled"]
+    found = {name: orientation for name, (orientation, _, _) in blocks.items()}
+    if found != ORIENTATIONS:
+        return [f"FAIL mirror: copies of {design} in {def_file}: "
+                f"{', '.join(f'{name} {o}' for name, o in sorted(found.items())) or 'none'}, "
+                f"expected {', '.join(f'{name} {o}' for name, o in sorted(ORIENTATIONS.items()))}"]
 
     # The router's view of the pins, and the nets on them.
     router_pins = {}
@@ -291,7 +295,7 @@ def read_arcs(path):
 def compare_flat(work, corner, bound=FLAT_BOUND_PS):
     """Each port arc's slack in flat timing against the same arc through the Liberty view, in the same top. Returns
     the verdict and the table's rows: the worst absolute difference must stay within the bound, and an arc of the
-    view that either session misses in either copy, or found without a path or on other clocks, fails."""
+    view that either session misses in any copy, or found without a path or on other clocks, fails."""
     files = {side: os.path.join(work, f"arcs_{side}_{corner}.tsv") for side in ("liberty", "flat")}
     files["view"] = os.path.join(work, f"view_arcs_{corner}.txt")
     missing = [path for path in files.values() if not os.path.exists(path)]
@@ -306,8 +310,9 @@ def compare_flat(work, corner, bound=FLAT_BOUND_PS):
         view_arcs.update((words[0], kind) for kind in kinds)
     copies = sorted({key[1] for key in set(liberty) | set(flat)})
     timed = {(key[1], key[2], key[3]) for key in set(liberty) & set(flat)}
-    if len(copies) != 2 or not view_arcs:
-        return f"FAIL compare {corner}: arcs of {len(copies)} copies, {len(view_arcs)} arcs in the view", []
+    if copies != sorted(ORIENTATIONS) or not view_arcs:
+        return (f"FAIL compare {corner}: arcs of {len(copies)} copies ({' '.join(copies)}), "
+                f"{len(view_arcs)} arcs in the view", [])
     for inst in copies:
         for port, kind in sorted(view_arcs):
             if (inst, port, kind) not in timed:
@@ -348,7 +353,8 @@ def compare_flat(work, corner, bound=FLAT_BOUND_PS):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reads the hand-off set into a top with two instances.")
+    parser = argparse.ArgumentParser(description="Reads the hand-off set into a top with a copy of the block in each "
+                                                 "orientation that it is released for.")
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--case", required=True, help="folder with the top's netlist and constraints")
     parser.add_argument("--work", required=True)
@@ -364,7 +370,8 @@ def main():
 
     # TOP AND NETLIST
     # Each session prints one verdict a step. A step that a session never reports has failed.
-    base = {"READ_HANDOFF": handoff, "READ_CASE": os.path.abspath(args.case), "READ_WORK": os.path.abspath(args.work)}
+    base = {"READ_HANDOFF": handoff, "READ_CASE": os.path.abspath(args.case), "READ_WORK": os.path.abspath(args.work),
+            "READ_COPIES": str(len(ORIENTATIONS))}
     sessions = [
         ("top_SS", ["openroad", "-threads", "4", "-no_splash", "-exit", f"{here}/read_test_top.tcl"],
          {"READ_CORNER": "SS", "READ_ROUTE": "1"}, ["link SS", "place SS", "timing SS", "route SS"]),
@@ -394,7 +401,7 @@ def main():
             if not any(re.match(rf"(PASS|FAIL) {re.escape(step)}:", line) for line in lines):
                 verdicts.append(f"FAIL {step}: no verdict ({status})")
 
-    # MIRRORED COPY
+    # ORIENTED COPIES
     try:
         verdicts += check_mirror(handoff, args.design, work, "SS")
     except Exception as error:

@@ -10,7 +10,7 @@ proc verdict {step ok detail} {
 }
 
 # FLAT NETLIST
-# The top times both copies through the hand-off netlist, with the kit's cells at this corner and the SRAMs by
+# The top times every copy through the hand-off netlist, with the kit's cells at this corner and the SRAMs by
 # their own views. One corner a session: with several loaded, the fast corner takes the slow delays.
 set top_spef $work/top_$corner.spef
 if {[catch {
@@ -52,7 +52,7 @@ write_arc_rows $work/arcs_flat_$corner.tsv $rows
 set missing [lmap row $rows { expr {[lindex $row 4] eq "none" ? "[lindex $row 0] [lindex $row 3]" : [continue]} }]
 set cells [llength [get_cells *_reg]]
 # 378 drivers of the hand-off netlist drive nets without a load, and so have no wire (read_test_netlist.tcl).
-set ok [expr {[llength $blocks] == 2 && [llength $registers] == $cells && $cells > 0 && ![llength $missing]
+set ok [expr {[llength $blocks] == $::env(READ_COPIES) && [llength $registers] == $cells && $cells > 0 && ![llength $missing]
               && [info exists partial] && $partial == 0}]
 set detail "[llength $blocks] copies of $design flat, [llength $rows] arc checks from [llength $registers] top registers\
     ([expr {$cells - [llength $registers]}] on no block pin), [expr {[info exists unannotated] ? $unannotated : "?"}] drivers\

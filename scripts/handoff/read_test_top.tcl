@@ -56,7 +56,7 @@ foreach inst $blocks {
         if {[$iterm getNet] ne "NULL" && [get_pins -quiet $pin] eq ""} { lappend unlinked $pin }
     }
 }
-set ok [expr {[llength $blocks] == 2 && ![llength $only_lef] && ![llength $only_lib] && ![llength $unlinked]}]
+set ok [expr {[llength $blocks] == $::env(READ_COPIES) && ![llength $only_lef] && ![llength $only_lib] && ![llength $unlinked]}]
 set detail "[llength $blocks] instances of [lsort -unique [lmap inst $blocks { [$inst getMaster] getName }]],\
     [llength $lef_pins] LEF pins, [llength $lib_pins] Liberty pins"
 if {[llength $only_lef]} { append detail ", only in the LEF: [lrange $only_lef 0 4]" }
@@ -65,7 +65,7 @@ if {[llength $unlinked]} { append detail ", connected but not timed: [lrange $un
 verdict link $ok $detail
 if {!$ok} stop
 
-# The view's port arcs, which the comparison with flat timing must find, every one, in both copies.
+# The view's port arcs, which the comparison with flat timing must find, every one, in every copy.
 set stream [open $::env(READ_WORK)/view_arcs_$corner.txt w]
 foreach arc_set [[lindex [get_lib_cells ${design}_$corner/$design] 0] timing_arc_sets] {
     set role [$arc_set role]
@@ -78,14 +78,47 @@ foreach arc_set [[lindex [get_lib_cells ${design}_$corner/$design] 0] timing_arc
 close $stream
 
 # FLOORPLAN
-# Each block's origin sits on the M5 pitch in x and the M6 pitch in y, so that its pins lie on the top's tracks.
-# The second copy is mirrored about the y axis, as a two-carrier top is likely to place it. Its M5 pins then
-# stand at x0 + 173.34 - x, and since 173.34 um is no multiple of the 0.048 um pitch, its lower left corner x0
-# moves by 0.012 um off the pitch to put them back on the tracks.
-set placements {u_bfw0 {30.0 21.76 R0} u_bfw1 {240.012 21.76 MY}}
+# One copy in each orientation that the block is released for, in two rows: R0 and MY (mirrored about the y axis,
+# as a two-carrier top is likely to place its second copy) below, and above them their mirror images about the
+# x axis, MX over R0 and R180 over MY, so that the rows face each other with their north (APB and clock) edges.
+# The grid points below are multiples of the M5 pitch in x and the M6 pitch in y.
+set grid_points {u_bfw0 {30.0 21.76 R0} u_bfw1 {240.0 21.76 MY} u_bfw2 {30.0 168.0 MX} u_bfw3 {240.0 168.0 R180}}
+
+# ORIGIN RULES
+# The block was routed on the kit's tracks laid from its own origin, so the centres of its M5 (vertical) pins stand
+# at x = t + k p in its own frame, with the M5 tracks' offset t and pitch p (0.012 and 0.048 um), and those of its
+# M6 (horizontal) pins at y = t + k p with the M6 tracks' (0.016 and 0.064 um). Unmirrored, a pin stands at x0 + x,
+# on a top track when x0 is a multiple of p. Mirrored about the y axis (MY, R180) it stands at x0 + W - x, on a
+# track when x0 = 2 t - W (mod p): with W = 173.34 um, 0.012 um past a multiple of 0.048 um. Mirrored about the x
+# axis (MX, R180) an M6 pin stands at y0 + H - y, on a track when y0 = 2 t - H (mod p): with H = 115.56 um,
+# 0.056 um past a multiple of 0.064 um. The shifts are worked out here from the abstract's size and the top's
+# tracks, and the pin check below holds every pin against the tracks. place_macro itself moves a copy given off
+# these origins onto one of them (an MX copy asked for at y0 = 168.0 um went to 168.056 um), which the placement
+# check below reports as a misplaced copy.
+proc track_rule {layer} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set lines [lsort -integer -unique [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"
+                                             ? [$grid getGridX] : [$grid getGridY]}]]
+    list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]
+}
+proc origin_shift {offset pitch size} { expr {(2 * $offset - $size) % $pitch} }
+
+set dbu [$block getDbUnitsPerMicron]
+set placements {}
 if {[catch {
-    initialize_floorplan -die_area {0 0 444.0 160.0} -core_area {2.16 2.16 441.84 157.84} -site $site
+    initialize_floorplan -die_area {0 0 444.0 306.0} -core_area {2.16 2.16 441.84 303.84} -site $site
     source $platform/openRoad/make_tracks.tcl
+    set master [[lindex $blocks 0] getMaster]
+    lassign [track_rule M5] x_offset x_pitch
+    lassign [track_rule M6] y_offset y_pitch
+    set shift_x [origin_shift $x_offset $x_pitch [$master getWidth]]
+    set shift_y [origin_shift $y_offset $y_pitch [$master getHeight]]
+    dict for {name point} $grid_points {
+        lassign $point x y orientation
+        set x [expr {round($x * $dbu) + ($orientation in {MY R180} ? $shift_x : 0)}]
+        set y [expr {round($y * $dbu) + ($orientation in {MX R180} ? $shift_y : 0)}]
+        dict set placements $name [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orientation]
+    }
     dict for {name placement} $placements {
         lassign $placement x y orientation
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -95,8 +128,12 @@ if {[catch {
     verdict place 0 $message
     stop
 }
-set dbu [$block getDbUnitsPerMicron]
 set misplaced {}
+set unplanned [lmap inst $blocks { expr {[dict exists $placements [$inst getName]] ? [continue] : [$inst getName]} }]
+if {[llength $unplanned]} {
+    verdict place 0 "no placement for [join $unplanned {, }]"
+    stop
+}
 foreach inst $blocks {
     lassign [$inst getLocation] x y
     lassign [dict get $placements [$inst getName]] want_x want_y want_orientation
@@ -106,9 +143,16 @@ foreach inst $blocks {
             [$inst getOrient] [$inst getPlacementStatus]"
     }
 }
-set first [[lindex $blocks 0] getBBox]
-set second [[lindex $blocks 1] getBBox]
-if {[$first xMax] > [$second xMin] && [$second xMax] > [$first xMin]} { lappend misplaced "the blocks overlap" }
+foreach first $blocks {
+    foreach second [lrange $blocks [expr {[lsearch -exact $blocks $first] + 1}] end] {
+        set one [$first getBBox]
+        set other [$second getBBox]
+        if {[$one xMax] > [$other xMin] && [$other xMax] > [$one xMin] && [$one yMax] > [$other yMin]
+            && [$other yMax] > [$one yMin]} {
+            lappend misplaced "[$first getName] and [$second getName] overlap"
+        }
+    }
+}
 
 # Every signal pin's centre lies on a track of its layer: M5 pins on the vertical tracks in x, M6 pins on the
 # horizontal tracks in y.
@@ -236,7 +280,7 @@ set_propagated_clock [all_clocks]
 write_arc_rows $::env(READ_WORK)/arcs_liberty_$corner.tsv [port_arc_rows $registers]
 
 # PIN ACCESS
-# Routing the top's nets to both blocks shows that the router reaches every pin through the abstract's notches.
+# Routing the top's nets to every block shows that the router reaches every pin through the abstract's notches.
 if {[info exists ::env(READ_ROUTE)] && $::env(READ_ROUTE)} {
     set drc $::env(READ_WORK)/route_drc_$corner.rpt
     if {[catch {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes top.v, the read test's radio unit top: two bfw_engine copies, each with a top register on every port
-that the timing views time, so that each port arc is timed register to register at the top.
+"""Writes top.v, the read test's top: four bfw_engine copies, one for each orientation that the read test places
+(read_test_top.tcl), each with a top register on every port that the timing views time, so that each port arc is
+timed register to register at the top.
 
 The ports, their directions and their clocks come from the hand-off set (the abstract and port_timing.txt), so
 the top follows the block's interface. scan_en and scan_mode are tied low as in functional use, and the inputs
@@ -17,7 +18,9 @@ REGISTER = "DFFHQNx1_ASAP7_75t_R"
 TIE_LOW = "TIELOx1_ASAP7_75t_R"
 TIED_LOW = ("scan_en", "scan_mode")
 CLOCKS = ("clk", "pclk")
-CARRIERS = 2
+# The radio unit carries two copies, one a carrier; the read test places four, to cover every orientation that a
+# top may give the block (R0, MY, MX, R180).
+COPIES = 4
 
 
 def block_ports(handoff, design):
@@ -55,8 +58,8 @@ def main():
 
     top_ports = [("input", name) for name in CLOCKS]
     body = []
-    for carrier in range(CARRIERS):
-        prefix = f"c{carrier}"
+    for copy in range(COPIES):
+        prefix = f"c{copy}"
         wires, registers, connections = [], [], []
         for name, (direction, width) in ports.items():
             if name in CLOCKS:
@@ -81,16 +84,16 @@ def main():
                 else:
                     top_ports.append(("output", f"{stem}_out"))
                     registers.append(f"  {REGISTER} {stem}_reg (.CLK({clock}), .D({net}), .QN({stem}_out));")
-        body.append(f"  // CARRIER {carrier}")
+        body.append(f"  // COPY {copy}")
         body += wires
         body.append("")
         body += registers
         body.append("")
-        body.append(f"  {args.design} u_bfw{carrier} (")
+        body.append(f"  {args.design} u_bfw{copy} (")
         body.append(",\n".join(f"      {connection}" for connection in connections) + ");")
         body.append("")
-    out = ["// Radio unit top of the hand-off read test: one bfw_engine a carrier, with a top register on every",
-           "// port that the timing views time. Written by make_top.py from the hand-off set; do not edit by hand.",
+    out = [f"// Top of the hand-off read test: {COPIES} bfw_engine copies, one an orientation, with a top register on",
+           "// every port that the timing views time. Written by make_top.py from the hand-off set; do not edit by hand.",
            "module bfw_top ("]
     out.append(",\n".join(f"    {direction} {name}" for direction, name in top_ports))
     out.append(");")
