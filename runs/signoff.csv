@@ -1,17 +1,17 @@
 name,figure,value
 bfw_engine,bench_lanes,4
-bfw_engine,bench_ue_cycles,17970
-bfw_engine,cell_area_um2,7374.83
+bfw_engine,bench_ue_cycles,17971
+bfw_engine,cell_area_um2,7346.66
 bfw_engine,core_area_um2,18801.8
 bfw_engine,die_area_um2,20031.2
 bfw_engine,excepted_endpoints,40
 bfw_engine,exceptions,11
-bfw_engine,hold_slack_ns,0.010443
+bfw_engine,hold_slack_ns,0.010898
 bfw_engine,max_delays_ns,5.889
 bfw_engine,period_ns,0.889
-bfw_engine,power_mw,48.7395
-bfw_engine,setup_slack_ns,0.038572
-bfw_engine,synth_cells,44620
+bfw_engine,power_mw,49.2628
+bfw_engine,setup_slack_ns,0.03406
+bfw_engine,synth_cells,45255
 bfw_engine,timed_endpoints,40757
 bfw_engine,ue_lane_cycles,71880
-bfw_engine,wire_length_um,258533
+bfw_engine,wire_length_um,251337
