@@ -118,7 +118,7 @@ u_bfw3     R180 (S)     (240.012, 168.056)          pins on tracks, timing, rout
 In all four, every signal pin's centre lies on a top track (1204 pins), the
 router's pin shapes are where the abstract puts them, all 278 nets of each copy
 route to their pin shapes with no DRC violation, and no routed metal lies over
-the copy's 123 metal obstruction rectangles or its 32 M7 straps. Each copy's
+the copy's 127 metal obstruction rectangles or its 32 M7 straps. Each copy's
 274 port arcs are timed, through the view and flat (2192 arc checks at each
 corner over the four copies). The counts are those of the read test of
 release 1.3 (run 017).
@@ -193,14 +193,14 @@ Clock insertion delay
 ---------------------
 
 The views carry the delay from each clock pin to the block's registers and
-SRAM clock pins as clock tree path arcs. ``port_timing.txt`` gives it at zero
-slew on the clock pin.
+SRAM clock pins as clock tree path arcs. ``port_timing.txt`` of release 1.3
+(run 017) gives it at zero slew on the clock pin.
 
 =======  ===============  ===============
 clock    SS (ps)          FF (ps)
 =======  ===============  ===============
-clk      164.1 to 201.2   102.8 to 127.0
-pclk     36.5 to 43.2     23.9 to 27.6
+clk      160.5 to 191.9   99.2 to 125.2
+pclk     37.2 to 43.2     24.9 to 27.4
 =======  ===============  ===============
 
 At 40 ps of slew on the clock pin the latest ``clk`` figure at SS rises by
@@ -214,8 +214,8 @@ paths.
 Once the top's tree is built and the clocks are propagated, the timer adds the
 insertion delay at each block's clock pin. The top's tree must therefore reach
 each copy's ``clk`` pin earlier than the top's registers that talk to it by the
-mean insertion delay, which the sign-off run gives as 193 ps at SS and 120 ps
-at FF for ``clk`` and 53 ps and 33 ps for ``pclk``. Because the port budgets
+mean insertion delay, which the sign-off run of release 1.3 gives as 187 ps at
+SS and 117 ps at FF for ``clk`` and 59 ps and 35 ps for ``pclk``. Because the port budgets
 count from the mean arrival at the block's registers, the spread inside the
 block is already covered. OpenROAD's ``clock_tree_synthesis`` takes a macro's
 insertion delay from these arcs unless it is given ``-no_insertion_delay``.
@@ -278,7 +278,9 @@ are APB and handshake inputs (``apb_pwdata[5:6]``, ``apb_paddr[3:2]``,
 view is nowhere more optimistic than flat by more than 3.2 ps. On the release
 1.1 set (run 013) the worst differences were smaller: at SS +7.5 ps (input
 setup, ``apb_pwdata[5]``), +7.0 ps (input hold, ``apb_paddr[2]``) and +0.4 ps
-on outputs, and at FF +3.3 ps.
+on outputs, and at FF +3.3 ps. On the release 1.3 set (run 017), with four copies, they are
++6.3 ps (input setup, ``apb_pwdata[5]``), +7.0 ps (input hold,
+``apb_paddr[2]``) and +0.2 ps on outputs at SS, and +3.3 ps at FF.
 
 The read test fails a corner whose worst absolute difference exceeds 18 ps
 (``FLAT_BOUND_PS`` in ``read_test.py``): the worst measured, 12.0 ps, plus 6 ps
@@ -298,16 +300,20 @@ its clock after the pin falls and leaves it at the same count after the pin
 rises. The behaviour of each reset alone is in the interface specification
 (Resets).
 
-===========  =======  ==================  =====================================
-reset        clock    minimum low time    in scan mode
-===========  =======  ==================  =====================================
-``rst_n``    clk      4 ``clk`` cycles    synchronous reset, synchronizer
-                                          bypassed
-``presetn``  pclk     4 ``pclk`` cycles   synchronous reset, synchronizer
-                                          bypassed
-===========  =======  ==================  =====================================
+===========  =======  ======================  =====================================
+reset        clock    minimum low time        in scan mode
+===========  =======  ======================  =====================================
+``rst_n``    clk      4 ``pclk`` cycles plus  synchronous reset, synchronizer
+                      5 ``clk`` cycles        bypassed
+``presetn``  pclk     4 ``pclk`` cycles       synchronous reset, synchronizer
+                                              bypassed
+===========  =======  ======================  =====================================
 
-A shorter pulse may be missed. The block's constraints bound each pin's wire
+When both are applied, as at power-up, they must be low together for at least
+the minimum of ``rst_n``. The core's minimum counts ``pclk`` cycles because a
+frame-error acknowledge that the APB side was already sending must arrive
+within the reset (interface specification, Resets). A shorter pulse may be
+missed. The block's constraints bound each pin's wire
 to one period of its domain and check no hold on it, and the top should time
 the pins the same way.
 
@@ -325,9 +331,9 @@ every M7 strap at y = 20, 40, 60, 80 and 100 um to stand for them (the sign-off
 configuration, [power]), so a coarser pitch voids the block's figure.
 
 The requirement is a static drop under 3% per rail in total, and the drops of
-the two levels add. The block's own drop in the release's sign-off run is
-2.09% (14.6 mV) on VDD and 1.98% (13.9 mV) on VSS, both at the energy store,
-at 48.7 mW for the workload (30.9 mW of it in the SRAMs, taken at the
+the two levels add. The block's own drop in the sign-off run of release 1.3
+(run 017) is 2.09% (14.6 mV) on VDD and 1.98% (13.9 mV) on VSS, both at the
+energy store, at 49.3 mW for the workload (30.9 mW of it in the SRAMs, taken at the
 specification's 6 mW and 3 mW). The top's grid, from the bumps to the landing
 points on the M7 straps, must therefore stay under 0.91% on VDD and 1.02% on
 VSS.

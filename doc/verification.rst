@@ -555,10 +555,12 @@ inverts the register's next state, hold path included.
 
 None of the survivors changes any port in any cycle for an input sequence
 that the interface specification allows, so no better test exists for them.
-Two are held by the check itself (run 012): the prover shows 27 equivalent
-when given 865 s instead of the 20 s it gets, and 5 shows only through a
-clock gate's test enable, which the check's rule should set aside but never
-reaches. Rows marked with an earlier release are survivors of that release's
+Two are held by the check itself. Its proof of each survivor stops at a
+limit of 8 time frames, and in run 012 the proof of that release gave 27 as
+equivalent when given 865 s instead of the 20 s it had. Mutant 5 shows only
+through a clock gate's test enable, which the check's rule should set aside,
+but its analysis for that rule is cut at 14 s of CPU time without an answer
+(run 017). Rows marked with an earlier release are survivors of that release's
 draw that the present draw no longer holds.
 
 .. list-table::

@@ -154,6 +154,15 @@ column.
      - 0
      - not run
      - n/a
+   * - ``017_release``
+     - b988e8d, dd10c09
+     - GDS, clean clone beside the lock, sign-off OPEN, release run
+     - +34.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,347
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -162,4 +171,7 @@ check ``record`` holds later runs to it within 2%. The ``make signoff`` of run 0
 the release run of run 015 ``signoff run --only
 placement,routing,constrained,slack --record`` on the clone of commit cdb725a
 renewed the 8 figures of those checks. The other 8 (bench, size and power
-figures among them) passed their comparison in run 015.
+figures among them) passed their comparison in run 015. In run 017 ``signoff run --only
+bench,size,power,placement,routing,constrained,slack --record`` on a clone of
+commit b988e8d renewed 12 figures for the layout of release 1.3, and the
+release runs of commit dd10c09 pass record with all 18.
