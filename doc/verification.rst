@@ -547,11 +547,12 @@ The default figures are those of release 1.3's RTL and testbench (run 016).
 Its draw is the one of release 1.2, with the survivors 0, 1, 5, 27 and 29 and
 the control survivors 94 and 95. The check ran each of them through every run
 of the testbench, the reset trials included, and every run passed. The changes
-in the table are read from the check's own mutated netlist
-(``mutants/mutated.v`` in its folder), where each mutant is an exclusive OR on
-one net. A hand-edited copy of the RTL can differ from it: our copy of 94
-inverted only the loaded value and was caught, while the check's mutant
-inverts the register's next state, hold path included.
+in the table follow the check's notes, and those of 94 and 95 were read from
+its own mutated netlist (``mutants/mutated.v`` in its folder), where each is an
+exclusive OR on one net. A hand-edited copy of the RTL can differ from the
+check's mutant: our copy of 94 inverted only the loaded value and was caught,
+while the check's mutant inverts the register's next state, hold path
+included.
 
 None of the survivors changes any port in any cycle for an input sequence
 that the interface specification allows, so no better test exists for them.

@@ -35,32 +35,32 @@ bench,size,power,placement,routing,constrained,slack --record`` on that clone
 pass record with 18 of 18 figures. The two layouts are the same: every figure
 and the layout picture are identical.
 
-==========================================  =================  =================
-figure                                      run 015 (cdb725a)  run 017 (dd10c09)
-==========================================  =================  =================
-setup slack, SS (ps)                        +38.6              +34.1
-hold slack, worst over modes (ps)           +10.4              +10.9
-synthesized cells                           45,348             45,255
-flip-flops                                  7,963              7,963
-cell area (um2)                             7,375              7,347
-wire length (um)                            258,533            251,337
-timed endpoints                             40,757             40,757
-timing exceptions (endpoints)               11 (40)            11 (40)
-power, workload at TT (mW)                  49.4               49.3
-IR drop VDD / VSS                           2.09% / 1.98%      2.09% / 1.98%
-port skew, clk (ps)                         6.6                5.4
-clock slew (ps)                             33.5               39.5
-insertion delay SS / FF (ps, own check)     225.1 / 141.4      215.8 / 138.9
-SLVT share (own check)                      11.6%              11.6%
-slice registers within 1 um                 2,548 of 2,548     2,548 of 2,548
-scan shift, 8 chains                        pass               pass
-DRC violations, LVS                         0, pass            0, pass
-coverage, lines / branches                  99.8% / 99.7%      99.8% / 99.7%
-mutants all / control                       25 of 30 / 18/20   25 of 30 / 18/20
-workload at 4 lanes (cycles)                17,971             17,971
-rtl                                         FAIL               PASS
-read test                                   20 of 20, 2 copies 20 of 20, 4 copies
-==========================================  =================  =================
+==========================================  ===================  ===================
+figure                                      run 015 (cdb725a)    run 017 (dd10c09)
+==========================================  ===================  ===================
+setup slack, SS (ps)                        +38.6                +34.1
+hold slack, worst over modes (ps)           +10.4                +10.9
+synthesized cells                           45,348               45,255
+flip-flops                                  7,963                7,963
+cell area (um2)                             7,375                7,347
+wire length (um)                            258,533              251,337
+timed endpoints                             40,757               40,757
+timing exceptions (endpoints)               11 (40)              11 (40)
+power, workload at TT (mW)                  49.4                 49.3
+IR drop VDD / VSS                           2.09% / 1.98%        2.09% / 1.98%
+port skew, clk (ps)                         6.6                  5.4
+clock slew (ps)                             33.5                 39.5
+insertion delay SS / FF (ps, own check)     225.1 / 141.4        215.8 / 138.9
+SLVT share (own check)                      11.6%                11.6%
+slice registers within 1 um                 2,548 of 2,548       2,548 of 2,548
+scan shift, 8 chains                        pass                 pass
+DRC violations, LVS                         0, pass              0, pass
+coverage, lines / branches                  99.8% / 99.7%        99.8% / 99.7%
+mutants all / control                       25 of 30 / 18/20     25 of 30 / 18/20
+workload at 4 lanes (cycles)                17,971               17,971
+rtl                                         FAIL                 PASS
+read test                                   20 of 20, 2 copies   20 of 20, 4 copies
+==========================================  ===================  ===================
 
 The worst setup path moved from the lanes to the coefficient unit's imaginary
 product (``u_coeff.anchor_q_negated[10]`` to ``u_coeff.u_imag.slice[1][38]``,
