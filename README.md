@@ -119,8 +119,8 @@ checks, the testbench at LANES 2 and 8 with the per-UE bound held at 2, 4
 and 8 lanes, the flow through global placement and scan stitching, the
 equivalence proof of that netlist against the RTL, the early sign-off on the
 placed layout and the floorplan and scan check. From a clean clone with an
-empty HOME it passed in 7.8 minutes at commit 0ad4100, which holds release
-1.3's RTL and testbench, with the mutant draw and survivors of release 1.3.
+empty HOME it passed in 7.9 minutes at commit cfef427, which holds release
+1.3's design and records, with the mutant draw and survivors of release 1.3.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the ECO
 stage included, runs the project's own checks, lists the endpoints of every
