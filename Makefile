@@ -2,15 +2,26 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# SPEED GRADES
+# Both grades build the module bfw_engine from the same RTL. GRADE picks the sign-off configuration, the design
+# description, the period and the flow settings, and names the build and hand-off folders.
 DESIGN := bfw_engine
-OUT := build/$(DESIGN)
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+GRADES := bfw_engine bfw_engine_1g25
+GRADE ?= bfw_engine
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+OUT := build/$(GRADE)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+DESIGN_JSON := designs/$(GRADE).json
+GRADE_FILES := constraints/grades/$(GRADE).sdc flow/grades/$(GRADE).tcl
+export FLOW_GRADE := $(GRADE)
 export FLOW_HOME ?= /opt/orfs/flow
 
 comma := ,
 space := $(subst ,, )
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SLOW_LIBS := $(shell tclsh <<< 'source flow/settings.tcl; puts $$slow_libs')
 MACRO_LIBS := $(shell tclsh <<< 'source flow/settings.tcl; puts $$macro_libs')
 
@@ -27,7 +38,7 @@ $(STAMPS)/%.sha256: % FORCE
 	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth outline floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan \
-	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions signoff signoff-quick bench-lanes bench-random-start ci clean
+	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
 all: finish
 
 # SYNTHESIS
@@ -35,7 +46,7 @@ all: finish
 LANES ?=
 SYNTH_DIR := $(OUT)$(if $(LANES),/lanes$(LANES))
 
-$(SYNTH_DIR)/synth.v: $(call stamp,$(RTL_FILES) design.json tools/synth.tcl flow/settings.tcl constraints/func.sdc)
+$(SYNTH_DIR)/synth.v: $(call stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl constraints/func.sdc $(GRADE_FILES))
 	$(call run_synthesis,$(SYNTH_DIR),$(LANES))
 
 synth: $(SYNTH_DIR)/synth.v
@@ -46,7 +57,7 @@ outline: $(OUT)/synth.v
 	python3 scripts/cell_stats.py --outline $(OUT)/synth.v
 
 # LAYOUT
-FLOW_COMMON := flow/settings.tcl flow/open.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/open.tcl constraints/func.sdc $(GRADE_FILES)
 
 $(OUT)/2_1_floorplan.odb: $(call stamp,$(OUT)/synth.v flow/floorplan.tcl $(FLOW_COMMON))
 	$(call run_layout,floorplan)
@@ -187,13 +198,26 @@ exceptions: $(OUT)/final.odb
 	done
 
 # SIGN-OFF
-# The whole flow, the own checks and then every check of the sign-off command. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from the run.
+# Both grades are built and checked side by side, and then signed off one at a time, since a sign-off run takes
+# most of the memory. SIGNOFF_FLAGS=--record renews each grade's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS ?=
-signoff: finish checks exceptions bench-random-start handoff read-test
+.PHONY: signoff-inputs signoff-run
+signoff-inputs: finish checks exceptions bench-random-start handoff read-test
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  python3 scripts/worst_paths.py build/signoff/$(DESIGN)/timing | tee $(OUT)/reports/worst_paths.txt; \
+	  python3 scripts/worst_paths.py build/signoff/$(GRADE)/timing | tee $(OUT)/reports/worst_paths.txt; \
 	  exit $$status
+
+signoff-inputs-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-inputs
+
+signoff:
+	$(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(GRADES)); inputs=$$?; \
+	  status=0; \
+	  $(MAKE) --no-print-directory compare-grades || status=1; \
+	  for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
+	  [ $$inputs = 0 ] && [ $$status = 0 ]
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(OUT)/signoff_quick
@@ -226,21 +250,51 @@ bench-lanes:
 # Every bench run from the normal start and from three random start states of the design. The simulator exits
 # non-zero on a failed assertion even where the bench ends with BENCH PASS, so a run needs both.
 RANDOM_STARTS := 1 2 3
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 bench-random-start:
 	mkdir -p $(OUT)/random_start
 	for run in $(BENCH_RUNS); do \
 	  for start in normal $(RANDOM_STARTS); do \
 	    options=$$([ $$start = normal ] || echo "$(call random_start,$$start,$(DESIGN))"); \
 	    log=$(OUT)/random_start/$${run#+test=}.$$start.log; \
-	    $(call run_simulation,tb/bench.f,bfw_engine_tb,$$options $$run) > $$log 2>&1 \
+	    $(call run_simulation,tb/bench.f,bfw_engine_tb,$$options $$run +period_ns=$(CLK_PERIOD_NS)) > $$log 2>&1 \
 	      && tail -1 $$log | grep -q "BENCH PASS" \
 	      || { echo "$$run from start $$start failed"; grep -m 5 -E "ERROR|BENCH" $$log; exit 1; }; \
 	    echo "$$run from start $$start: BENCH PASS"; \
 	  done; \
 	done
 
-ci: signoff-quick bench-lanes place equivalence early check-floorplan
+# CROSSINGS AT EVERY PHASE
+# At 800 ps pclk meets clk at only four offsets a cycle, so the reset, APB and crossing runs are repeated with
+# seeds whose pclk phases together put a pclk edge at every offset into the clk cycle that the testbench gives.
+PHASE_RUNS := core_reset apb_reset short_resets crossing
+PHASE_JOBS := 8
+CLK_PERIOD_PS := $(shell python3 -c 'print(round($(CLK_PERIOD_NS) * 1000))')
+crossing-phases:
+	rm -rf $(OUT)/phases && mkdir -p $(OUT)/phases
+	python3 scripts/phase_seeds.py --period-ps $(CLK_PERIOD_PS) > $(OUT)/phases/seeds.txt
+	awk '!/^#/ { print $$1 }' $(OUT)/phases/seeds.txt \
+	  | while read seed; do for run in $(PHASE_RUNS); do echo "$$run $$seed"; done; done \
+	  | xargs -P $(PHASE_JOBS) -L 1 sh -c '$(call run_simulation,tb/bench.f,bfw_engine_tb,+test=$$0 +seed=$$1 \
+	    +period_ns=$(CLK_PERIOD_NS)) > $(OUT)/phases/$$0.$$1.log 2>&1; echo "$$0 $$1 $$?"' > $(OUT)/phases/status.txt
+	python3 scripts/phase_seeds.py --period-ps $(CLK_PERIOD_PS) --report $(OUT)/phases --runs $(PHASE_RUNS) \
+	  | tee $(OUT)/phases/report.txt
+
+# GRADES
+# Every grade runs the same sources, bench and runs, at its own period.
+check-grades:
+	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(GRADES)))
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(OUT)/signoff_bench
+
+# The first grade runs the whole list, and each other grade its bench, flow, early sign-off and phase runs.
+ci: signoff-quick bench-lanes place equivalence early check-floorplan check-grades
+	for grade in $(filter-out $(firstword $(GRADES)),$(GRADES)); do \
+	  $(MAKE) --no-print-directory -k GRADE=$$grade signoff-bench place equivalence early check-floorplan crossing-phases \
+	    || exit 1; \
+	done
 
 clean:
 	rm -rf $(OUT)

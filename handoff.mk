@@ -5,7 +5,8 @@ HANDOFF_WORK := $(OUT)/handoff_work
 VIEW_CORNERS := SS FF
 SPEF_CORNERS := SS TT FF
 MODES := func shift
-SLICE_FILES := flow/bit_slice.tcl flow/open.tcl flow/settings.tcl constraints/func.sdc slice_registers.tcl README.rst
+SLICE_FILES := flow/bit_slice.tcl flow/open.tcl flow/settings.tcl $(GRADE_FILES) constraints/func.sdc slice_registers.tcl \
+	README.rst
 
 TECH_LEF := $(shell tclsh <<< 'source flow/settings.tcl; puts $$tech_lef')
 PIN_LAYERS := $(shell tclsh <<< 'source flow/settings.tcl; puts "$$vertical_pin_layer $$horizontal_pin_layer"')
@@ -18,7 +19,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v
 	$(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) \
 	port_timing.txt displacement.txt scan_chains.txt $(addprefix slice/,$(SLICE_FILES)))
 
-.PHONY: handoff read-test
+.PHONY: handoff read-test compare-grades
 
 handoff: $(HANDOFF)/manifest.txt
 	cat $<
@@ -55,9 +56,9 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/extracted.spef
 
 # TIMING VIEWS
 # The timing model counts a port's driving cell into every arc, so the views are written without them.
-$(HANDOFF_WORK)/view.sdc: constraints/func.sdc
+$(HANDOFF_WORK)/view.sdc: constraints/grades/$(GRADE).sdc constraints/func.sdc
 	mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+	cat $^ | grep -v '^\s*set_driving_cell' > $@
 	! grep -n set_driving_cell $@
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(OUT)/final.odb $(HANDOFF_WORK)/extracted.spef $(HANDOFF_WORK)/view.sdc \
@@ -78,7 +79,8 @@ $(HANDOFF)/port_timing.txt: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/vie
 # CONSTRAINTS
 # Each mode's constraints are read on the routed layout and written back resolved, so that they no longer
 # source the sign-off command's procedures.
-$(HANDOFF)/$(DESIGN)_%.sdc: $(OUT)/final.odb $(HANDOFF_WORK)/extracted.spef constraints/%.sdc scripts/handoff/mode_sdc.tcl
+$(HANDOFF)/$(DESIGN)_%.sdc: $(OUT)/final.odb $(HANDOFF_WORK)/extracted.spef constraints/%.sdc $(GRADE_FILES) \
+		scripts/handoff/mode_sdc.tcl
 	mkdir -p $(@D)
 	$(call run_view,mode_sdc,sdc_$*,VIEW_MODE=$* VIEW_FILE=$@ VIEW_SPEF=$(HANDOFF_WORK)/extracted.spef)
 	! grep -nE '^\s*source\b|mean_arrival|mean_clock_arrival' $@
@@ -113,3 +115,9 @@ $(HANDOFF)/slice/README.rst: scripts/handoff/slice.rst
 read-test: $(HANDOFF)/manifest.txt
 	$(PYTHON_EXE) scripts/handoff/read_test.py --design $(DESIGN) --handoff $(HANDOFF) --case tests/cases/top_read \
 	  --klayout-tech $(KLAYOUT_TECH) --work $(OUT)/read_test
+
+# GRADES
+# A top takes either grade by its view paths alone, so both abstracts must have the same outline, pins and supply
+# straps. Each grade's hand-off must be built first.
+compare-grades:
+	cd scripts/handoff && $(PYTHON_EXE) compare_grades.py $(foreach grade,$(GRADES),$(abspath build/$(grade)/handoff/$(DESIGN).lef))

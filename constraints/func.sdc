@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 889 [get_ports clk]
+# clk_period comes from the speed grade's file in constraints/grades, which is read ahead of this one.
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -63,11 +64,12 @@ set_output_delay {*}$apb -max 2500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan ports, chains 0 to 6 on clk and chain 7 on pclk
+set core_scan_budget [expr {round($clk_period / 5.0)}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 178 $core_scan_in
+set_input_delay {*}$core -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 178 $core_scan_out
+set_output_delay {*}$core -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 1000 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
@@ -82,7 +84,7 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 # rst_n and presetn are asynchronous at the pins, and each reaches only the first stage of its own synchronizer. That wire is bounded to one period of the domain and has no hold check.
 set core_reset_stage [get_cells u_core_reset_sync.stage1*]
 set apb_reset_stage [get_cells u_apb_reset_sync.stage1*]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage 889
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage $clk_period
 set_max_delay -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stage 5000
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_stage
@@ -91,7 +93,7 @@ set_false_path -hold -from [get_ports presetn] -to $apb_reset_stage
 # The configuration word crosses as a held word behind four-phase request and acknowledge levels, and the frame error as a request and acknowledge pair. After an APB reset a link level makes a round trip through the core. Only the held word's capture registers and the synchronizers' first stages take paths from the other clock. Each such path is bounded to one clk period, well inside the two cycles that its qualifier takes, and has no hold check.
 set core_captures [get_cells {u_cfg_core.cfg[* u_cfg_core.u_cfg_req_sync.stage1* u_cfg_core.u_err_ack_sync.stage1* u_cfg_core.u_link_down_sync.stage1*}]
 set apb_captures [get_cells {u_apb_regs.u_cfg_ack_sync.stage1* u_apb_regs.u_cfg_want_sync.stage1* u_apb_regs.u_err_req_sync.stage1* u_apb_regs.u_link_echo_sync.stage1*}]
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $core_captures 889
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $apb_captures 889
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $core_captures $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $apb_captures $clk_period
 set_false_path -hold -from [get_clocks pclk] -to $core_captures
 set_false_path -hold -from [get_clocks clk] -to $apb_captures

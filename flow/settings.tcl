@@ -98,11 +98,6 @@ set clock_max_skew 30
 set clock_max_slew 60
 set insertion_limit 350
 
-# REPAIR
-# Margins cover the difference between the flow's extraction and sign-off's, and the top's crosstalk on hold.
-set setup_margin 15
-set hold_margin 10
-
 # FILL
 # Each flavour has its own fillers, because a gap takes only fillers of the implant beside it.
 set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
@@ -113,9 +108,10 @@ set klayout_tech $platform/KLayout/asap7.lyt
 set cell_gds [lmap vt $vt_flavours { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 set gds_allow_empty {fake.*}
 
-# ECO
-# Sign-off read setup 7.6 ps over the flow's extraction on the run 006 layout, so the post-route repair keeps no
-# setup margin. Its hold on the scan_in[0] port path read 5.5 ps under the flow's (+1.7 against +7.2 ps) in run
-# 011, because sign-off drives the port through a buffer, so the repair keeps 8 ps of hold in hand.
-set eco_setup_margin 0
-set eco_hold_margin 8
+# SPEED GRADE
+# The grade's period, Vt use and repair margins. Its constraints file sets clk_period, which the mode constraints
+# read, so every session that takes these settings has it.
+set grade $::env(FLOW_GRADE)
+set project_root [file dirname [file dirname [file normalize [info script]]]]
+source $project_root/flow/grades/$grade.tcl
+source $project_root/$grade_sdc

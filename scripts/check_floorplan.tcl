@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$design"}]
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$grade"}]
 set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$out/2_6_scan_swap.def"}]
 set placed_def [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) : "$out/3_3_scan_stitch.def"}]
 

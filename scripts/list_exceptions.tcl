@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$design"}]
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$grade"}]
 set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "$out/final.def"}]
 set mode $::env(EXCEPTION_MODE)
 set report [open $::env(EXCEPTION_REPORT) w]

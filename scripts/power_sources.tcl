@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$design"}]
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$grade"}]
 
 # Feed points stand for the top's M8 straps, which cross the block's M7 straps every source_pitch_y.
 read_lef $tech_lef

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 889 [get_ports clk]
+# The core clock runs at the period of the block grade under test, which the slice folder's settings give.
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

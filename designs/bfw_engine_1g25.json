@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",
@@ -84,6 +84,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/grades/bfw_engine_1g25.sdc",
       "constraints/func.sdc"
     ]
   },
