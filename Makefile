@@ -37,7 +37,7 @@ $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth outline floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan \
+.PHONY: all synth outline floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes \
 	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
 all: finish
 
@@ -151,6 +151,15 @@ early: $(OUT)/3_3_scan_stitch.odb
 # Prints the feed points of the [power] table in the sign-off configuration.
 power-sources: $(OUT)/2_5_power.odb
 	openroad -threads 4 -no_splash -exit scripts/power_sources.tcl | grep -v '^\[INFO\|^read '
+
+# Sorts the worst setup paths of a stage (PATH_STAGE, default final) by unit and by cause.
+PATH_STAGE ?= final
+PATH_COUNT ?= 100
+path-causes: $(OUT)/$(PATH_STAGE).odb
+	$(call run_layout_script,scripts/path_causes.tcl,$(OUT)/logs/path_causes.log,PATH_STAGE=$(PATH_STAGE) \
+	  PATH_COUNT=$(PATH_COUNT) PATH_REPORT=$(OUT)/reports/paths_$(PATH_STAGE).rpt)
+	python3 scripts/path_causes.py $(OUT)/reports/paths_$(PATH_STAGE).rpt --period $(CLK_PERIOD_PS) --count $(PATH_COUNT) \
+	  | tee $(OUT)/reports/paths_$(PATH_STAGE).txt
 
 check-floorplan: $(OUT)/3_3_scan_stitch.odb
 	openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
