@@ -113,15 +113,19 @@ def main():
     print()
     print('slack  data   launch capture skew  wire  RVT  LVT  SLVT  cause      unit               end point')
     for path in paths:
-        capture = path['capture'] if path['capture'] is not None else float('nan')
-        skew = path['launch'] - capture
+        if path['capture'] is None:
+            capture = skew = '     -'
+        else:
+            capture = f'{path["capture"]:6.1f}'
+            skew = f'{path["launch"] - path["capture"]:6.1f}'
         cells = path['cells']
-        print(f'{path["slack"]:6.1f} {path["data"]:6.1f} {path["launch"]:6.1f} {capture:6.1f} {skew:6.1f} '
+        print(f'{path["slack"]:6.1f} {path["data"]:6.1f} {path["launch"]:6.1f} {capture} {skew} '
               f'{path["wire"]:5.1f} {cells.get("RVT", 0):5.1f} {cells.get("LVT", 0):5.1f} {cells.get("SLVT", 0):5.1f}  '
               f'{cause_of(path):10s} {path["unit"]:18s} {path["end"]}')
 
     print()
-    print('by unit: paths, worst slack, mean data path, mean skew (launch - capture), mean wire share, RVT/LVT/SLVT share of cell delay')
+    print('by unit: paths, worst slack, mean data path, mean skew (launch - capture, 0 with ideal clocks), mean wire share, '
+          'RVT/LVT/SLVT share of cell delay')
     units = defaultdict(list)
     for path in paths:
         units[path['unit']].append(path)
@@ -134,7 +138,7 @@ def main():
         cell_total = sum(totals.values()) or 1.0
         print(f'  {unit:20s} {len(group):4d} {min(path["slack"] for path in group):7.1f} '
               f'{sum(path["data"] for path in group) / len(group):7.1f} '
-              f'{(sum(skews) / len(skews)) if skews else float("nan"):7.1f} '
+              f'{(sum(skews) / len(skews)) if skews else 0.0:7.1f} '
               f'{sum(path["wire"] / path["data"] for path in group if path["data"] > 0) / len(group):6.2f} '
               f'{totals["RVT"] / cell_total:5.2f} {totals["LVT"] / cell_total:5.2f} {totals["SLVT"] / cell_total:5.2f}')
 

@@ -5,6 +5,7 @@ from math import gcd
 # The testbench starts pclk at (1 + 2 * ((seed * 7919) % 2400)) ps, and clk at 0 with its first rising edge
 # half a period later (rounded up to 1 ps).
 PCLK_PS = 5000
+PHASE_LINE = 'pclk_phase = (1 + 2 * ((seed * 7919) % 2400)) / 1000.0;'
 
 
 def pclk_phase_ps(seed):
@@ -48,7 +49,10 @@ def main():
     parser.add_argument('--report', metavar='FOLDER', help='sum up the runs of the seeds listed in FOLDER/seeds.txt, '
                         'whose logs are FOLDER/RUN.SEED.log and exit codes FOLDER/status.txt, and fail on any miss')
     parser.add_argument('--runs', nargs='*', default=[])
+    parser.add_argument('--bench', default='tb/bfw_engine_tb.sv', help='the testbench, which must set the phase as above')
     arguments = parser.parse_args()
+    if PHASE_LINE not in open(arguments.bench).read():
+        raise SystemExit(f'{arguments.bench} does not set pclk_phase as this script assumes: {PHASE_LINE}')
     if arguments.report:
         raise SystemExit(report(arguments.report, arguments.runs))
     period = arguments.period_ps
