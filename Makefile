@@ -37,7 +37,7 @@ $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth outline floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes \
+.PHONY: all synth outline floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes pin-table \
 	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
 all: finish
 
@@ -63,7 +63,7 @@ $(OUT)/2_1_floorplan.odb: $(call stamp,$(OUT)/synth.v flow/floorplan.tcl $(FLOW_
 	$(call run_layout,floorplan)
 $(OUT)/2_2_macros.odb: $(call stamp,$(OUT)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON))
 	$(call run_layout,macros)
-$(OUT)/2_3_pins.odb: $(call stamp,$(OUT)/2_2_macros.odb flow/pins.tcl $(FLOW_COMMON))
+$(OUT)/2_3_pins.odb: $(call stamp,$(OUT)/2_2_macros.odb flow/pins.tcl flow/pin_table.tcl $(FLOW_COMMON))
 	$(call run_layout,pins)
 $(OUT)/2_4_taps.odb: $(call stamp,$(OUT)/2_3_pins.odb flow/taps.tcl $(FLOW_COMMON))
 	$(call run_layout,taps)
@@ -115,6 +115,12 @@ $(OUT)/final.gds: $(call stamp,$(OUT)/final.odb flow/stream.py)
 $(OUT)/layout.png: $(call stamp,$(OUT)/final.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(OUT) openroad -threads 4 -no_splash -exit flow/picture.tcl \
 	  > $(OUT)/logs/picture.log 2>&1 || { tail -20 $(OUT)/logs/picture.log; exit 1; }
+
+# The 1.125 GHz grade's pin placer sets the block's pins, and the other grade takes them from flow/pin_table.tcl,
+# which this writes from that grade's placed pins.
+pin-table:
+	$(MAKE) --no-print-directory GRADE=bfw_engine build/bfw_engine/2_3_pins.odb
+	python3 scripts/pin_table.py build/bfw_engine/2_3_pins.def flow/pin_table.tcl
 
 floorplan: $(OUT)/2_6_scan_swap.odb
 place: $(OUT)/3_3_scan_stitch.odb

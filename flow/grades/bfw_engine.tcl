@@ -1,6 +1,10 @@
 # CONSTRAINTS
 set grade_sdc constraints/grades/bfw_engine.sdc
 
+# PINS
+# This grade's pin placer sets the block's pins, and flow/pin_table.tcl records them for the other grade.
+set pin_table ""
+
 # REPAIR
 # Margins cover the difference between the flow's extraction and sign-off's, and the top's crosstalk on hold.
 set setup_margin 15

@@ -1,6 +1,10 @@
 # CONSTRAINTS
 set grade_sdc constraints/grades/bfw_engine_1g25.sdc
 
+# PINS
+# The pins of the 1.125 GHz grade, so that a top takes either grade at the same pins.
+set pin_table flow/pin_table.tcl
+
 # REPAIR
 # Margins cover the difference between the flow's extraction and sign-off's, and the top's crosstalk on hold.
 set setup_margin 15
