@@ -329,3 +329,59 @@ RTL and found them exact (2,334, 1,184 and 612 cycles at 2, 4 and 8 lanes).
 The other rows are estimates. Normalization and report take 198 cycles against
 180 in the table, which with smaller differences in the projection offsets
 makes up the 19 cycles that the workload measures above the table.
+
+Speed grade review
+------------------
+
+The 1.25 GHz grade (``bfw_engine_1g25``, Specification, Speed grades) was
+reviewed in the same way, by a reader given the requirements and the whole
+plan, who worked the grade's section against its budgets and at limits and
+mode changes. The grade needed no RTL change, so there was no RTL change to
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - A grade whose views carry the name ``bfw_engine_1g25`` makes the top
+       edit both instance lines and its lists of views to change grade.
+     - The module, netlist, LEF macro, Liberty library and cell, and GDS
+       structure stay ``bfw_engine`` in both grades. Only the sign-off
+       configuration, the design description, the period and flow settings
+       and the build and hand-off folders carry the grade's name.
+     - The read test on the grade's hand-off set with the top's netlist
+       unchanged, in four orientations. ``make compare-grades`` (outline,
+       pins, supply straps), seen to fail on a moved pin.
+   * - G2
+     - An RTL change for the faster grade gives ``bfw_engine`` a new
+       netlist and per-UE figure, so release 1.3's records no longer describe
+       what make builds.
+     - Clock and Vt first. An RTL change makes a new release of both grades.
+       None was needed, since the grade closes on release 1.3's RTL.
+     - Run 018: the 1.125 GHz grade rebuilt in the new structure gives
+       release 1.3's netlist and final DEF bit for bit. ``make signoff`` of
+       both grades at the release, with the check record on each.
+   * - G3
+     - The period drops by 89 ps, so +34.1 ps becomes about -55 ps, not
+       -90 ps, and the larger figure pushed toward the RTL lever.
+     - Each path is budgeted from its own slack at 889 ps less 89 ps.
+     - Run 018: release 1.3's layout timed at 800 ps, its 100 worst setup
+       paths listed by unit and cause before any change.
+   * - G4
+     - The lock held the bench but not its run list, so a grade that drops
+       a run also passes. At 800 ps ``pclk`` meets ``clk`` at only four
+       offsets a cycle, and each reset run used one seed.
+     - Both grades run the same twelve runs. The reset, APB and crossing
+       runs are repeated at 800 ps over seeds that reach every offset.
+     - ``make check-grades`` (seen to fail on a dropped run) and
+       ``make crossing-phases``, both in CI.
+   * - G5
+     - 3 x 1.25 / 1.125 = 3.333 mW was written as 3.33 mW for the 128x64
+       macros.
+     - 3.34 mW in the grade's locked limits.
+     - The grade's drop analysis at 6.67 and 3.34 mW (run 018).

@@ -361,13 +361,13 @@ have the wrong ports, so rtl/models holds our own, written from the LEF pins.
 Memories
 ~~~~~~~~
 
-=============================  ======================  ============  =================================
-instance                       macro                   size (um)     contents
-=============================  ======================  ============  =================================
-``u_chbuf/u_ram0``, ``u_ram1`` ``fakeram_256x128``     16.72 x 84.0  one UE each, word 8g + j
-``u_energy/u_ram``             ``fakeregfile_128x64``  8.36 x 33.6   energies E[2m] (low) and E[2m+1]
-``u_coeff/u_ram``              ``fakeram7_128x64``     16.72 x 21.6  coefficient of (s, k) at 8s + k
-=============================  ======================  ============  =================================
+===============================  ======================  ============  =================================
+instance                         macro                   size (um)     contents
+===============================  ======================  ============  =================================
+``u_chbuf/u_ram0``, ``u_ram1``   ``fakeram_256x128``     16.72 x 84.0  one UE each, word 8g + j
+``u_energy/u_ram``               ``fakeregfile_128x64``  8.36 x 33.6   energies E[2m] (low) and E[2m+1]
+``u_coeff/u_ram``                ``fakeram7_128x64``     16.72 x 21.6  coefficient of (s, k) at 8s + k
+===============================  ======================  ============  =================================
 
 The macros have typical timing views only, so every figure that rests on them
 is an estimate and carries a 10% derate. Read data appears 218 ps after the
@@ -574,3 +574,49 @@ APB            2.5 ns on pclk  ample
 Insertion delay stays at or under 350 ps to every flip-flop and SRAM clock pin.
 The tree root sits at the die's centre line, clock wiring is on M5 and M6, and
 the SRAM clock pins hang on the register tree.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, function, outline,
+pins, memories, modes, corners, OCV, uncertainty, insertion cap, port budgets
+in absolute time, Vt cap and IR limit. Each grade synthesizes the RTL at its
+own period and is laid out, signed off and handed off on its own.
+
+====================  ========  ===============
+grade                 ``clk``   UE at 4 lanes
+====================  ========  ===============
+``bfw_engine``        889 ps    16.0 us
+``bfw_engine_1g25``   800 ps    14.4 us
+====================  ========  ===============
+
+The UE times are the workload's 17,971 cycles at each period. The grade's name
+names its sign-off configuration (``signoff/GRADE.toml``), design description
+(``designs/GRADE.json``), period (``constraints/grades/GRADE.sdc``), flow
+settings (``flow/grades/GRADE.tcl``) and build folder (``build/GRADE``). The module,
+netlist, LEF macro, Liberty cell and GDS structure are ``bfw_engine`` in both
+grades, so a top changes grade by its view paths alone. The period file sets
+``clk_period``, which the mode constraints read, so it is the one place where a
+grade's period is given. The flow settings that may differ between grades
+(repair margins, and any Vt restriction) are in ``flow/grades/GRADE.tcl``.
+Today both grades use the same margins and all three Vt flavours.
+
+At 800 ps the port budgets leave less time inside the block.
+
+=============  ==============  ==================================================
+interface      budget          internal time at the slow corner, 800 ps
+=============  ==============  ==================================================
+SRS            356 ps          800 - 356 - 27 = 417 ps less setup, with the
+                               first flip-flop in the channel as released
+report         445 ps          800 - 445 - 27 = 328 ps, outputs straight from
+                               flip-flops
+APB            2.5 ns on pclk  unchanged
+scan ports     160 ps          a fifth of the period, as 178 ps at 889 ps
+=============  ==============  ==================================================
+
+Power rises with the clock, so the drop analysis of the 1.25 GHz grade takes
+each ``fakeram_256x128`` at 6.67 mW and each 128x64 macro at 3.34 mW, the
+1.125 GHz figures scaled by 1.25/1.125 and rounded up. The limit stays 3% per
+rail. At 800 ps ``pclk`` meets ``clk`` at only four offsets a cycle, so the
+crossings are also run over seeds that move the ``pclk`` phase (Verification,
+Clock ratios).

@@ -152,6 +152,8 @@ transfer is in flight.
 ==========  ==================  ========================================
 clk (ns)    clk / pclk period   runs
 ==========  ==================  ========================================
+0.8         0.16                all twelve in the 1.25 GHz grade, and the
+                                first phase of the two below
 0.889       0.178               all twelve, and the first phase of the two
                                 below
 4.97        0.994               ``crossing``, ``short_resets``
@@ -163,6 +165,18 @@ The periods near 1 and far from an integer ratio make the edges of the two
 clocks slide past each other from trial to trial, so the trials meet every
 phase. ``+clk_phases=`` gives another list of periods, or ``none``, for a run
 by hand.
+
+At 0.889 ns a rising ``pclk`` edge lands at every picosecond offset into the
+``clk`` cycle in turn, because 5,000 and 889 have no common factor. At 0.8 ns
+it meets ``clk`` at only four offsets, 200 ps apart, since 5 ns is 6.25 cycles.
+The testbench starts ``pclk`` at an odd picosecond that the seed sets, so one
+seed reaches 4 of the 400 offsets that its 1 ps grid allows.
+``make GRADE=bfw_engine_1g25 crossing-phases`` therefore repeats
+``core_reset``, ``apb_reset``, ``short_resets`` and ``crossing`` with seeds 1
+to 100, whose phases cover all 400 offsets (scripts/phase_seeds.py lists them
+and checks that the testbench still sets the phase by the same formula). It
+passes only if each of the 400 runs exits 0 and ends in BENCH PASS. CI runs it.
+The seed also changes each run's random traffic. Run 018 gives the result.
 
 The testbench's waits and bounds count edges as the specification does. Where
 it waits for a rule to have acted, it takes four edges of the receiving clock

@@ -15,20 +15,20 @@ was rebuilt from synthesis and signed off again.
 Sign-off on that layout (RTL de8b572) passed every check but mutants and
 rtl, with crossings and the record listed as open:
 
-================================  ==========  ==========
-figure                            run 003     run 004
-================================  ==========  ==========
-setup slack, func SS              +37.3 ps    +36.6 ps
-hold slack, worst mode and corner -10.1 ps    +9.86 ps
-clock-pin slew at TT              104 ps      43.9 ps
-clock latency, mean at SS         n/a         190 ps
-clock skew                        n/a         16 ps
-port skew                         n/a         10 ps
-IR drop, worst rail               n/a         2.09%
-power at the workload             48.7 mW     48.5 mW
-cell area                         7,163 um2   7,107 um2
-router violations, DRC markers    0, 1        0, 0
-================================  ==========  ==========
+==================================  ==========  ==========
+figure                              run 003     run 004
+==================================  ==========  ==========
+setup slack, func SS                +37.3 ps    +36.6 ps
+hold slack, worst mode and corner   -10.1 ps    +9.86 ps
+clock-pin slew at TT                104 ps      43.9 ps
+clock latency, mean at SS           n/a         190 ps
+clock skew                          n/a         16 ps
+port skew                           n/a         10 ps
+IR drop, worst rail                 n/a         2.09%
+power at the workload               48.7 mW     48.5 mW
+cell area                           7,163 um2   7,107 um2
+router violations, DRC markers      0, 1        0, 0
+==================================  ==========  ==========
 
 - rtl failed with 430 of 6,893 registers reported as differing, all through
   788 registers that the check could not pair between the RTL and the
