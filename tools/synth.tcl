@@ -30,6 +30,9 @@ read_rtl -top $design {*}$defines {*}$::env(SYNTH_FILES)
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
 # CONSTRAINTS
+# A grade may be synthesized at another grade's period (synthesis_grade in its flow settings), so that both
+# start from one netlist.
+source $project_root/constraints/grades/$synthesis_grade.sdc
 set scan_en_free 1
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
