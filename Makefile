@@ -46,7 +46,8 @@ all: finish
 LANES ?=
 SYNTH_DIR := $(OUT)$(if $(LANES),/lanes$(LANES))
 
-$(SYNTH_DIR)/synth.v: $(call stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl constraints/func.sdc $(GRADE_FILES))
+$(SYNTH_DIR)/synth.v: $(call stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl constraints/func.sdc \
+		$(GRADE_FILES) $(wildcard constraints/grades/*.sdc))
 	$(call run_synthesis,$(SYNTH_DIR),$(LANES))
 
 synth: $(SYNTH_DIR)/synth.v

@@ -1,6 +1,9 @@
 # CONSTRAINTS
 set grade_sdc constraints/grades/bfw_engine.sdc
 
+# SYNTHESIS
+set synthesis_grade bfw_engine
+
 # PINS
 # This grade's pin placer sets the block's pins, and flow/pin_table.tcl records them for the other grade.
 set pin_table ""

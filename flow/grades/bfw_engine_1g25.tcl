@@ -1,6 +1,11 @@
 # CONSTRAINTS
 set grade_sdc constraints/grades/bfw_engine_1g25.sdc
 
+# SYNTHESIS
+# The grade is synthesized at the 1.125 GHz grade's period, so both grades share one netlist, and the layout
+# closes 800 ps by Vt and sizing. A netlist synthesized at 800 ps took 2.3 points more of the fixed core (run 018).
+set synthesis_grade bfw_engine
+
 # PINS
 # The pins of the 1.125 GHz grade, so that a top takes either grade at the same pins.
 set pin_table flow/pin_table.tcl
