@@ -15,3 +15,19 @@ bfw_engine,synth_cells,45255
 bfw_engine,timed_endpoints,40757
 bfw_engine,ue_lane_cycles,71880
 bfw_engine,wire_length_um,251337
+bfw_engine_1g25,bench_lanes,4
+bfw_engine_1g25,bench_ue_cycles,17971
+bfw_engine_1g25,cell_area_um2,7418.26
+bfw_engine_1g25,core_area_um2,18801.8
+bfw_engine_1g25,die_area_um2,20031.2
+bfw_engine_1g25,excepted_endpoints,40
+bfw_engine_1g25,exceptions,11
+bfw_engine_1g25,hold_slack_ns,0.010007
+bfw_engine_1g25,max_delays_ns,5.8
+bfw_engine_1g25,period_ns,0.8
+bfw_engine_1g25,power_mw,55.2021
+bfw_engine_1g25,setup_slack_ns,0.021875
+bfw_engine_1g25,synth_cells,45255
+bfw_engine_1g25,timed_endpoints,40757
+bfw_engine_1g25,ue_lane_cycles,71884
+bfw_engine_1g25,wire_length_um,256185
