@@ -580,8 +580,10 @@ Speed grades
 
 The block is built in two speed grades from the same RTL, function, outline,
 pins, memories, modes, corners, OCV, uncertainty, insertion cap, port budgets
-in absolute time, Vt cap and IR limit. Each grade synthesizes the RTL at its
-own period and is laid out, signed off and handed off on its own.
+in absolute time, Vt cap and IR limit. Both grades are synthesized at 889 ps,
+so they share one netlist, and each is laid out at its own period, signed off
+and handed off on its own. The faster grade closes its 89 ps by Vt and sizing
+in the layout (run 018).
 
 ====================  ========  ===============
 grade                 ``clk``   UE at 4 lanes
@@ -598,8 +600,10 @@ netlist, LEF macro, Liberty cell and GDS structure are ``bfw_engine`` in both
 grades, so a top changes grade by its view paths alone. The period file sets
 ``clk_period``, which the mode constraints read, so it is the one place where a
 grade's period is given. The flow settings that may differ between grades
-(repair margins, and any Vt restriction) are in ``flow/grades/GRADE.tcl``.
-Today both grades use the same margins and all three Vt flavours.
+(the synthesis period, the pin source, repair margins and any Vt restriction)
+are in ``flow/grades/GRADE.tcl``. Today both grades use the same margins and
+all three Vt flavours, and the 1.25 GHz grade takes its pins from
+``flow/pin_table.tcl``, which records the 1.125 GHz grade's placed pins.
 
 At 800 ps the port budgets leave less time inside the block.
 
