@@ -163,6 +163,15 @@ column.
      - 0
      - 0
      - 7,347
+   * - ``018_speed_grade``
+     - 2c98c2d to 87a3ebd
+     - 1.25 GHz grade: GDS, sign-off of 16 checks PASS (release 1.3 at 800 ps: -54.9)
+     - +21.9
+     - 0
+     - +10.0
+     - 4 tracks (global route)
+     - 0
+     - 7,418
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -175,3 +184,6 @@ figures among them) passed their comparison in run 015. In run 017 ``signoff run
 bench,size,power,placement,routing,constrained,slack --record`` on a clone of
 commit b988e8d renewed 12 figures for the layout of release 1.3, and the
 release runs of commit dd10c09 pass record with all 18.
+The rows of the 1.25 GHz grade (name ``bfw_engine_1g25``) were written in run
+018 by ``signoff run signoff/bfw_engine_1g25.toml --only ... --record`` on
+commit 87a3ebd, 16 figures.
