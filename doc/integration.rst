@@ -373,6 +373,53 @@ to list the registers that it places. ``displacement.txt`` lists 2,548 such
 registers, each at 0.000 um from its scripted site, and the read test finds
 exactly these with the script's query on the hand-off netlist.
 
+1.25 GHz grade
+--------------
+
+The block also comes as the grade ``bfw_engine_1g25``, for ``clk`` at 800 ps.
+It is the same module, built from the same RTL and synthesized netlist, and
+laid out again at 800 ps. ``make GRADE=bfw_engine_1g25 handoff`` writes its
+set into ``build/bfw_engine_1g25/handoff`` with the same file names. A top
+changes grade by its view paths and its ``clk`` period alone, since the cell,
+the Liberty libraries (``bfw_engine_SS``, ``bfw_engine_FF``), the GDS
+structure and every port keep their names. ``make compare-grades`` finds the
+two abstracts equal in outline, macro header, every pin's shapes and the
+supply straps.
+
+These stay the same:
+
+- Outline, pins (positions, layers, widths), supply straps, orientation rules
+  and the top's routing layers.
+- Port budgets in absolute time (SRS 356 ps, report 445 ps, APB 2.5 ns), the
+  resets' minimum low times, the scan ports and modes, and the 2,548 slice
+  registers with their sites.
+- The function, the per-UE cycle count (17,971 at four lanes, so 14.4 us in
+  place of 16.0 us), and the testbench runs.
+
+These differ, each from the grade's own run 018 unless named:
+
+- Timing views. The setup, hold and clock-to-output figures of each port are
+  in the grade's ``port_timing.txt``. Insertion delay in the views is 162.8 to
+  205.4 ps at SS and 101.2 to 126.5 ps at FF for ``clk``, and 36.5 to 43.4 ps
+  and 23.3 to 28.1 ps for ``pclk``. The mean arrivals for the top's tree are
+  189.7 ps (SS) and 115.4 ps (FF) for ``clk``, and 52.3 ps and 32.2 ps for
+  ``pclk``.
+- Vt mix. 21.6% of the logic cells are SLVT (10,836 of 50,171), against 11.6%
+  at 1.125 GHz and a cap of 35%, because the layout's repair closes the
+  shorter period by Vt and sizing.
+- Power. 55.2 mW on the workload at TT (49.3 mW at 1.125 GHz), 0.63 mW of it
+  leakage. The drop analysis takes each ``fakeram_256x128`` at 6.67 mW and
+  each 128x64 macro at 3.34 mW, and gives 2.32% on VDD and 2.20% on VSS, so
+  the top's grid must stay under 0.68% and 0.80% for this grade.
+- Scan chains are stitched by location, so their lengths differ by a register
+  or two between grades (``scan_chains.txt`` of each set).
+- Slack at sign-off: setup +21.9 ps and hold +10.0 ps, against +34.1 ps and
+  +10.9 ps at 1.125 GHz.
+
+The read test ran on the grade's set with the same top netlist and copies in
+R0, MY, MX and R180 (run 018): 20 of 20 steps passed, and flat timing stayed
+within 6.9 ps of the views at SS and 3.2 ps at FF.
+
 Limits of the views
 -------------------
 
