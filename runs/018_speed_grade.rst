@@ -134,6 +134,24 @@ The drop takes the grade's locked macro power, 6.67 mW for each 256x128 and
 3.34 mW for each 128x64 macro. Clocks: mean arrival 189.7 ps at SS and
 115.4 ps at FF, port skew 6.8 ps, clock-pin slew 41.0 ps.
 
+The project's own checks of the grade's final layout (``make GRADE=bfw_engine_1g25
+checks check-floorplan exceptions handoff read-test``) all passed:
+
+===============================  ==================================================
+check                            result
+===============================  ==================================================
+insertion delay                  231.2 ps slow, 140.2 ps fast, limit 350 ps
+SLVT share                       21.6% (10,836 of 50,171 logic cells), cap 35%
+slice displacement               2,548 of 2,548 registers at 0.000 um
+scan shift                       8 chains, every bit through
+four-state reset                 no control output unknown in 400 cycles
+floorplan and scan               61 of 61 items
+exceptions (func)                8 path exceptions cover 20 endpoints, bounds 800 ps
+hand-off and read test           20 of 20 steps in R0, MY, MX and R180; flat within
+                                 6.9 ps (SS) and 3.2 ps (FF) of the views
+abstracts of both grades         equal (``make compare-grades``)
+===============================  ==================================================
+
 Crossings at 800 ps: ``make GRADE=bfw_engine_1g25 crossing-phases`` ran
 ``core_reset``, ``apb_reset``, ``short_resets`` and ``crossing`` with seeds 1
 to 100, whose ``pclk`` phases put a rising edge at each of the 400 offsets
@@ -166,7 +184,9 @@ the 1.125 GHz grade): 25 of 30 and 18 of 20, with the same survivors 0, 1, 5,
 27 and 29. The proof logs of 0, 1, 27 and 29 were empty this time, where run
 017's ended with 'Reached limit on the number of timeframes (8)'. The check
 deletes each mutant's proof input afterwards, so the proofs could not be
-repeated by hand. The row stays.
+repeated by hand. The row stays, and now reads ``bfw_engine*:mutants:all``,
+because ``--only mutants`` on the 1.25 GHz grade's configuration gives the
+same draw and result.
 
 Not run here
 ------------

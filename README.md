@@ -4,9 +4,10 @@ harlequin-BFW is the uplink Type-II beamforming-weight engine of a 32T32R
 O-RAN radio unit. For each UE it projects the SRS channel estimates of 32
 antenna ports onto the 4x oversampled 2D DFT beam grid, selects the strongest
 orthogonal beam group and its L beams, and reports quantized Type-II
-coefficients. It is hardened as one flat ASAP7 block, `bfw_engine`, at
-1.125 GHz with four SRAM macros and four projection lanes. The radio unit
-carries two instances, one per carrier.
+coefficients. It is hardened as one flat ASAP7 block, `bfw_engine`, with four
+SRAM macros and four projection lanes, in two speed grades from the same RTL
+and netlist: `bfw_engine` at 1.125 GHz and `bfw_engine_1g25` at 1.25 GHz. The
+radio unit carries two instances, one per carrier.
 
 ![Layout of bfw_engine](doc/layout.png)
 
@@ -16,35 +17,36 @@ and the coefficient store in the south-east.
 
 ## Targets and results
 
-Figures come from run 017, `make signoff` from a clean clone of commit
-dd10c09, release 1.3 (runs/017_release.rst), except where a row names another
-source.
+Figures of the 1.125 GHz grade come from run 017, `make signoff` from a clean
+clone of commit dd10c09, release 1.3 (runs/017_release.rst), whose layout the
+grade still builds bit for bit. Figures of the 1.25 GHz grade come from run
+018 on commit 87a3ebd (runs/018_speed_grade.rst). A row that names another
+source says so.
 
-| target | requirement | measured | state |
-|---|---|---|---|
-| clock `clk` | 1.125 GHz (889 ps), SS 0.63 V 100 C, 5% OCV | setup slack +34.1 ps | met |
-| hold, FF | 10 ps uncertainty | +10.9 ps worst over modes and corners | met |
-| `pclk`, scan shift | 200 MHz; 100 MHz | met in both modes | met |
-| insertion delay | at most 350 ps | 215.8 ps slow, 138.9 ps fast (own check) | met |
-| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | met |
-| per-UE bound at 4 lanes (built) | 18,500 cycles | 17,971 (`workload` run) | met |
-| per-UE bound at 2 lanes | 37,000 cycles | 35,504 (`make bench-lanes`, CI of commit 0ad4100) | met |
-| per-UE bound at 8 lanes | 9,250 cycles | 9,209 (`make bench-lanes`, CI of commit 0ad4100) | met |
-| function | bit-exact against the model | 12 runs pass, also from three random starts and at LANES 2 and 8 | met |
-| layout equal to the RTL | sign-off check rtl | 101 of 101 outputs and 6,904 of 7,964 registers proved; the other 1,060 points, in multipliers, show no difference in 64 random runs of 20,000 cycles | met |
-| resets | each at its minimum, alone and together, in each cycle of a transfer | trials of the crossing review's cases C4, C5, C7, C9, C10, C11 in the release testbench; C4 fails with a 4-cycle `rst_n`, below the specified minimum | met |
-| clock ratios | `pclk` asynchronous to the core | crossings tested at `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | met |
-| static IR drop | under 3% per rail | 2.09% (VDD), 1.98% (VSS) | met |
-| SLVT share | at most 35% of cells | 11.6% (own check) | met |
-| slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um (own check) | met |
-| outline | 3:2 at 54% start, fixed at RTL freeze | 173.34 x 115.56 um (20,031 um2) | met |
-| routing layers | M1 to M7 | M2 to M7 used, none above | met |
-| cells | about 50,000 (estimate) | 45,255 synthesized (63,644 at 8 lanes, synthesis only) | - |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | met |
-| coverage | 90% lines and branches | 99.8%, 99.7% | met |
-| mutants | 85% all, 70% control | 83% (25 of 30), 90% (18 of 20) | open |
-| hand-off read by a top | without change | 20 of 20 read-test steps with copies in R0, MY, MX and R180; flat timing within 7.0 ps of the views | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants); the release run fails on mutants alone | open |
+| target | requirement | 1.125 GHz grade | 1.25 GHz grade | state |
+|---|---|---|---|---|
+| clock `clk`, SS 0.63 V 100 C, 5% OCV | 889 ps; 800 ps | setup slack +34.1 ps | setup slack +21.9 ps | met |
+| hold, FF | 10 ps uncertainty | +10.9 ps | +10.0 ps | met |
+| `pclk`, scan shift | 200 MHz; 100 MHz | met in both modes | met in both modes | met |
+| insertion delay | at most 350 ps | 215.8 ps slow, 138.9 ps fast (own check) | 231.2 ps slow, 140.2 ps fast (own check) | met |
+| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | within the slack above | met |
+| per-UE bound at 4 lanes (built) | 18,500 cycles | 17,971 (`workload` run), 16.0 us | 17,971, 14.4 us | met |
+| per-UE bound at 2 and 8 lanes | 37,000; 9,250 cycles | 35,504; 9,209 (`make bench-lanes`, CI of commit 0ad4100) | same RTL | met |
+| function | bit-exact against the model | 12 runs pass, also from three random starts and at LANES 2 and 8 | the same 12 runs at 800 ps | met |
+| layout equal to the RTL | sign-off check rtl | 101 of 101 outputs, 6,904 of 7,964 registers proved, the rest on random runs | run 019 | met; open for 1.25 GHz |
+| resets and crossings | each reset at its minimum, alone and together, in each cycle of a transfer | trials of the crossing review's cases; `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | `make crossing-phases`: 400 of 400 runs over every `pclk` offset | met |
+| static IR drop | under 3% per rail | 2.09% (VDD), 1.98% (VSS) at 6 and 3 mW a macro | 2.32%, 2.20% at 6.67 and 3.34 mW | met |
+| SLVT share | at most 35% of cells | 11.6% (own check) | 21.6% (own check) | met |
+| slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um (own check) | 2,548 of 2,548 at 0.000 um | met |
+| outline, pins | 3:2 at 54% start, fixed at RTL freeze | 173.34 x 115.56 um (20,031 um2) | the same outline, pins and straps (`make compare-grades`) | met |
+| routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used | met |
+| cells | about 50,000 (estimate) | 45,255 synthesized (63,644 at 8 lanes, synthesis only) | the same netlist | - |
+| power at TT on the workload | none | 49.26 mW | 55.20 mW | - |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | run 019 | met; open for 1.25 GHz |
+| coverage | 90% lines and branches | 99.8%, 99.7% | run 019 | met |
+| mutants | 85% all, 70% control | 83% (25 of 30), 90% (18 of 20) | the same draw and result | open |
+| hand-off read by a top | without change | 20 of 20 read-test steps in R0, MY, MX and R180; flat within 7.0 ps of the views | 20 of 20; flat within 6.9 ps | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants) | 16 checks pass; whole run in run 019 | open |
 
 ## Status
 
@@ -118,15 +120,20 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the testbench at LANES 2 and 8 with the per-UE bound held at 2, 4
 and 8 lanes, the flow through global placement and scan stitching, the
 equivalence proof of that netlist against the RTL, the early sign-off on the
-placed layout and the floorplan and scan check. From a clean clone with an
-empty HOME it passed in 7.9 minutes at commit cfef427, which holds release
-1.3's design and records, with the mutant draw and survivors of release 1.3.
+placed layout and the floorplan and scan check, all for the 1.125 GHz grade.
+For the 1.25 GHz grade it then runs the bench at 800 ps, the same flow,
+proof, early sign-off and floorplan check, and the reset, APB and crossing
+runs over every `pclk` offset (`make crossing-phases`), and it holds the two
+grades' run lists equal (`make check-grades`). From a clean clone with an
+empty HOME it passed in 15.1 minutes at commit d12bb65.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, the ECO
-stage included, runs the project's own checks, lists the endpoints of every
+`make signoff` rebuilds both grades from a clean checkout to GDS, the ECO
+stage included, side by side. For each grade it runs the project's own checks, lists the endpoints of every
 timing exception (`make exceptions`), runs the testbench from random starts,
-builds and reads the hand-off set, then runs the whole sign-off and prints
-the three worst setup and hold paths of each mode. A later ECO starts from
+builds and reads the hand-off set. It then compares the two grades'
+abstracts, and runs the whole sign-off of each grade in turn, printing the
+three worst setup and hold paths of each mode. `GRADE=bfw_engine_1g25` points
+any other target at the faster grade, in `build/bfw_engine_1g25`. A later ECO starts from
 the routed database with `ECO_PATCH=script make eco`, whose edits the ECO
 stage places, routes and reports with its own repair.
 
