@@ -172,6 +172,15 @@ column.
      - 4 tracks (global route)
      - 0
      - 7,418
+   * - ``019_release``
+     - cc936bc
+     - both grades: GDS, clean clone beside the lock, sign-off OPEN, release runs
+     - +34.1 / +21.9
+     - 0
+     - +10.9 / +10.0
+     - 0
+     - 0
+     - 7,347 / 7,418
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -186,4 +195,5 @@ commit b988e8d renewed 12 figures for the layout of release 1.3, and the
 release runs of commit dd10c09 pass record with all 18.
 The rows of the 1.25 GHz grade (name ``bfw_engine_1g25``) were written in run
 018 by ``signoff run signoff/bfw_engine_1g25.toml --only ... --record`` on
-commit 87a3ebd, 16 figures.
+commit 87a3ebd, 16 figures, and the release runs of commit cc936bc pass record
+with all 18 for each grade.

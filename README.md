@@ -9,19 +9,19 @@ SRAM macros and four projection lanes, in two speed grades from the same RTL
 and netlist: `bfw_engine` at 1.125 GHz and `bfw_engine_1g25` at 1.25 GHz. The
 radio unit carries two instances, one per carrier.
 
-![Layout of bfw_engine](doc/layout.png)
+![Layout of bfw_engine, 1.125 GHz grade](doc/layout.png)
 
 The picture shows the routed block, 173.34 x 115.56 um: the two channel
 buffers in the west, the lanes in the middle, the energy store in the centre
-and the coefficient store in the south-east.
+and the coefficient store in the south-east. The 1.25 GHz grade has the same
+floorplan (doc/layout_1g25.png).
 
 ## Targets and results
 
-Figures of the 1.125 GHz grade come from run 017, `make signoff` from a clean
-clone of commit dd10c09, release 1.3 (runs/017_release.rst), whose layout the
-grade still builds bit for bit. Figures of the 1.25 GHz grade come from run
-018 on commit 87a3ebd (runs/018_speed_grade.rst). A row that names another
-source says so.
+Figures come from run 019, `make signoff` of both grades from a clean clone
+of commit cc936bc, release 1.4 (runs/019_release.rst), except where a row
+names another source. The 1.125 GHz grade's layout there equals release
+1.3's bit for bit.
 
 | target | requirement | 1.125 GHz grade | 1.25 GHz grade | state |
 |---|---|---|---|---|
@@ -30,11 +30,11 @@ source says so.
 | `pclk`, scan shift | 200 MHz; 100 MHz | met in both modes | met in both modes | met |
 | insertion delay | at most 350 ps | 215.8 ps slow, 138.9 ps fast (own check) | 231.2 ps slow, 140.2 ps fast (own check) | met |
 | SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | within the slack above | met |
-| per-UE bound at 4 lanes (built) | 18,500 cycles | 17,971 (`workload` run), 16.0 us | 17,971, 14.4 us | met |
+| per-UE bound at 4 lanes (built) | 18,500 cycles | 17,971 (`workload` run), 16.0 us | 17,971 at 800 ps, 14.4 us | met |
 | per-UE bound at 2 and 8 lanes | 37,000; 9,250 cycles | 35,504; 9,209 (`make bench-lanes`, CI of commit 0ad4100) | same RTL | met |
 | function | bit-exact against the model | 12 runs pass, also from three random starts and at LANES 2 and 8 | the same 12 runs at 800 ps | met |
-| layout equal to the RTL | sign-off check rtl | 101 of 101 outputs, 6,904 of 7,964 registers proved, the rest on random runs | run 019 | met; open for 1.25 GHz |
-| resets and crossings | each reset at its minimum, alone and together, in each cycle of a transfer | trials of the crossing review's cases; `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | `make crossing-phases`: 400 of 400 runs over every `pclk` offset | met |
+| layout equal to the RTL | sign-off check rtl | 101 of 101 outputs, 6,904 of 7,964 registers proved, the other 1,060 points without a difference in 64 random runs | 6,903 proved, 1,061 on random runs | met |
+| resets and crossings | each reset at its minimum, alone and together, in each cycle of a transfer | trials of the crossing review's cases; `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | the same, and `make crossing-phases`: 400 of 400 runs over every `pclk` offset (run 018) | met |
 | static IR drop | under 3% per rail | 2.09% (VDD), 1.98% (VSS) at 6 and 3 mW a macro | 2.32%, 2.20% at 6.67 and 3.34 mW | met |
 | SLVT share | at most 35% of cells | 11.6% (own check) | 21.6% (own check) | met |
 | slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um (own check) | 2,548 of 2,548 at 0.000 um | met |
@@ -42,46 +42,46 @@ source says so.
 | routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used | met |
 | cells | about 50,000 (estimate) | 45,255 synthesized (63,644 at 8 lanes, synthesis only) | the same netlist | - |
 | power at TT on the workload | none | 49.26 mW | 55.20 mW | - |
-| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | run 019 | met; open for 1.25 GHz |
-| coverage | 90% lines and branches | 99.8%, 99.7% | run 019 | met |
+| DRC, LVS | no class beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes | met |
+| coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% | met |
 | mutants | 85% all, 70% control | 83% (25 of 30), 90% (18 of 20) | the same draw and result | open |
-| hand-off read by a top | without change | 20 of 20 read-test steps in R0, MY, MX and R180; flat within 7.0 ps of the views | 20 of 20; flat within 6.9 ps | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants) | 16 checks pass; whole run in run 019 | open |
+| hand-off read by a top | without change | 20 of 20 read-test steps in R0, MY, MX and R180; flat within 7.0 ps of the views | 20 of 20; flat within 6.9 ps; abstracts equal to the 1.125 GHz grade's | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants); the release run fails on mutants alone | SIGNOFF OPEN (mutants); the release run fails on mutants alone | open |
 
 ## Status
 
-The design is not signed off. The whole `make signoff` of run 017, from a
-clean clone of release 1.3 beside the lock, ended SIGNOFF OPEN with 28 checks
-passed and mutants open. `signoff run --release` on the same clone ended
-SIGNOFF FAIL on mutants alone, with the same 28 checks passed.
+The design is not signed off. The whole `make signoff` of run 019, from a
+clean clone of release 1.4 (commit cc936bc) beside the lock, ended SIGNOFF
+OPEN for both grades, each with 28 checks passed and mutants open.
+`signoff run --release` on the same clone ended SIGNOFF FAIL for each grade
+on mutants alone, with the same 28 checks passed.
 
-- Closed: every other sign-off check passes on the routed layout, in both
-  modes, at the slow, typical and fast corners, among them the lock
-  comparison, rtl, gate-level simulation from random starts, equivalence,
-  crossings, timing, DRC, LVS, IR drop, power and record. The project's own
-  checks pass: insertion delay, SLVT share, displacement, scan shift through
-  all eight chains, the four-state reset simulation, the testbench from random
-  start states and the read test of the hand-off set.
-- Fixed in release 1.3: rtl. On this machine the check passes on release 1.1
-  and on release 1.2's RTL as well, so the failure of run 015 did not repeat.
-  Its reading of the RTL named the bits of four register arrays by first index
-  and bit, and synthesis by every index, so 788 registers paired only by
-  behaviour. The arrays now have their inner dimension packed, all 7,963
-  flip-flops pair by name, and the equivalence checker proves the change free
-  of any function change (runs/016_rtl_names.rst). The 'tool:' row for rtl
-  has left signoff/pending.
-- Added in release 1.3: the read test places a copy of the block in each of
-  R0, MY, MX and R180, and the integration notes release it for those four
-  orientations only, with the origin rule of each. Control survivors 94 and
-  95 are read from the check's own mutated netlist and written out in
-  Verification, Mutants.
-- Open: mutants. The all-module draw catches 25 of 30 against a bar of 26,
-  with the five survivors of release 1.1 and the same causes. None can be
-  caught by an input that the interface specification allows, and two are
-  held by the check itself: its proofs stop at 8 time frames, and its
-  analysis of the clock gate's test pin is cut at 14 s of CPU time
-  (runs/017_release.rst). The row in signoff/pending starts with 'tool:'.
-- The timing exceptions cover 40 endpoints (11 exceptions).
+- Closed, in both grades: every other sign-off check passes on the routed
+  layout, in both modes, at the slow, typical and fast corners, among them
+  the lock comparison, rtl, gate-level simulation from random starts,
+  equivalence, crossings, timing, DRC, LVS, IR drop, power and record. The
+  project's own checks pass: insertion delay, SLVT share, displacement, scan
+  shift through all eight chains, the four-state reset simulation, the
+  exception list, the testbench from random start states, the read test of
+  each hand-off set in four orientations, and the comparison of the two
+  grades' abstracts.
+- Added in release 1.4: the 1.25 GHz grade `bfw_engine_1g25`. Release 1.3's
+  layout misses 800 ps by 54.9 ps at sign-off. Its 100 worst paths are data
+  paths in the coefficient unit, the lanes and the energy squares, with at
+  most 20 ps of clock skew after the shared-tree credit, so the clock was not
+  changed. Laid out at 800 ps from the same netlist, the flow's Vt and sizing
+  repair closes it at +21.9 ps with 21.6% SLVT. No RTL changed, and the
+  1.125 GHz grade still builds release 1.3 bit for bit
+  (runs/018_speed_grade.rst, runs/019_release.rst). The reset, APB and
+  crossing runs pass at 800 ps over every `pclk` offset, in CI.
+- Open: mutants, in both grades. The all-module draw catches 25 of 30
+  against a bar of 26, with the five survivors of release 1.1 and the same
+  causes. None can be caught by an input that the interface specification
+  allows, and two are held by the check itself: its proofs stop undecided
+  (at 8 time frames in run 017, with empty logs when tried again in run 018),
+  and its analysis of the clock gate's test pin is cut at 14 s of CPU time.
+  The row in signoff/pending starts with 'tool:' and names both grades.
+- The timing exceptions cover 40 endpoints (11 exceptions) in each grade.
 - Figures that rest on the SRAMs' typical-only views are estimates with a
   10% derate.
 
@@ -89,24 +89,28 @@ Known limitations: eight lanes meet their bound by 41 cycles (0.4%), and were
 synthesized only (63,644 cells), not laid out or timed. The block is released
 in R0, MY, MX and R180 only, not rotated by 90 degrees. A core reset shorter
 than the specified minimum can lose a frame error (crossing review case C4).
+The 1.25 GHz grade has 21.9 ps of setup slack against 34.1 ps, and its scan
+chains differ in length by a register or two from the 1.125 GHz grade's.
 
 RTL freeze is declared at commit a6803a5. Since then the RTL has changed in
 its assertions (commit d9ce928, netlist unchanged), in the crossing fix of
 commit afd42ff and in the two sample streams of commit cdb725a, each with a
 failing testbench run as its reason, and in the declarations of commit
-26c6f49, which the equivalence checker proves changes no function.
+26c6f49, which the equivalence checker proves changes no function. Release
+1.4 changes no RTL.
 
 ## Releases
 
-Each release is named by its commit. The hand-off set is built by
-`make handoff` into `build/bfw_engine/handoff` (doc/integration.rst).
+Each release is named by its commit. The hand-off set of each grade is built
+by `make handoff` into `build/GRADE/handoff` (doc/integration.rst).
 
-| release | commit | `make signoff` | `signoff run --release` | record |
-|---|---|---|---|---|
-| 1.0 | 0536208 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/010_release.rst |
-| 1.1 | afd42ff | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/013_release.rst |
-| 1.2 | cdb725a | SIGNOFF FAIL (rtl, record; mutants open) | SIGNOFF FAIL (mutants, rtl, record) | runs/015_release.rst |
-| 1.3 | dd10c09 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/017_release.rst |
+| release | commit | grades | `make signoff` | `signoff run --release` | record |
+|---|---|---|---|---|---|
+| 1.0 | 0536208 | 1.125 GHz | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/010_release.rst |
+| 1.1 | afd42ff | 1.125 GHz | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/013_release.rst |
+| 1.2 | cdb725a | 1.125 GHz | SIGNOFF FAIL (rtl, record; mutants open) | SIGNOFF FAIL (mutants, rtl, record) | runs/015_release.rst |
+| 1.3 | dd10c09 | 1.125 GHz | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/017_release.rst |
+| 1.4 | cc936bc | 1.125 and 1.25 GHz | SIGNOFF OPEN (mutants), both grades | SIGNOFF FAIL (mutants), both grades | runs/019_release.rst |
 
 None is a signed-off release.
 
