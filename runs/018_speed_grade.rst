@@ -109,7 +109,11 @@ global route          +14.6       +10.1      4 tracks on 4 gcell edges
 routed, after ECO     +17.6       +10.5      0 violations
 ====================  ==========  =========  ==================================
 
-The worst 100 paths of the routed grade lie between +17.5 and +37.5 ps. The
+At the grade's first placement (detailed placement, ideal clocks) the 100
+worst paths lie between +6.0 and +23.8 ps: 52 in the lanes, 29 in the
+coefficient unit, 18 in the energy unit and one in the sequencer, 99 of them
+data paths. excerpts/018_paths.txt holds the tables of each stage. The worst
+100 paths of the routed grade lie between +17.5 and +37.5 ps. The
 worst is the coefficient unit's amplitude decision
 (``u_coeff.pair_triple[3]`` to ``u_coeff.amplitude_bit``, 724 ps of data path,
 86% of it in SLVT cells), whose capture clock arrives 16.7 ps before its
