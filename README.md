@@ -129,7 +129,8 @@ For the 1.25 GHz grade it then runs the bench at 800 ps, the same flow,
 proof, early sign-off and floorplan check, and the reset, APB and crossing
 runs over every `pclk` offset (`make crossing-phases`), and it holds the two
 grades' run lists equal (`make check-grades`). From a clean clone with an
-empty HOME it passed in 15.1 minutes at commit d12bb65.
+empty HOME it passed in 16.5 minutes at commit 9fe94d0, which holds release
+1.4 and its records.
 
 `make signoff` rebuilds both grades from a clean checkout to GDS, the ECO
 stage included, side by side. For each grade it runs the project's own checks, lists the endpoints of every
