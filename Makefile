@@ -2,20 +2,26 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# SPEED GRADES
+# SPEED GRADES AND REVISIONS
 # Both grades build the module bfw_engine from the same RTL. GRADE picks the sign-off configuration, the design
-# description, the period and the flow settings, and names the build and hand-off folders.
+# description, the period and the flow settings, and names the build and hand-off folders. Revision 2 of a grade
+# (GRADE=<grade>_eco1) is its routed layout with the functional ECO of eco/eco1, and takes the grade's period and
+# flow settings.
 DESIGN := bfw_engine
 GRADES := bfw_engine bfw_engine_1g25
+REVISIONS := $(addsuffix _eco1,$(GRADES))
 GRADE ?= bfw_engine
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE must be one of $(GRADES))
+ifeq ($(filter $(GRADE),$(GRADES) $(REVISIONS)),)
+$(error GRADE must be one of $(GRADES) $(REVISIONS))
 endif
+BASE_GRADE := $(patsubst %_eco1,%,$(GRADE))
+REVISION := $(filter $(GRADE),$(REVISIONS))
 OUT := build/$(GRADE)
+BASE_OUT := build/$(BASE_GRADE)
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 DESIGN_JSON := designs/$(GRADE).json
-GRADE_FILES := constraints/grades/$(GRADE).sdc flow/grades/$(GRADE).tcl
-export FLOW_GRADE := $(GRADE)
+GRADE_FILES := constraints/grades/$(BASE_GRADE).sdc flow/grades/$(BASE_GRADE).tcl
+export FLOW_GRADE := $(BASE_GRADE)
 export FLOW_HOME ?= /opt/orfs/flow
 
 comma := ,
@@ -98,8 +104,28 @@ $(OUT)/eco_inputs.txt: FORCE
 	  && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(OUT)/5_5_eco.odb: $(call stamp,$(OUT)/5_4_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/shift.sdc) $(OUT)/eco_inputs.txt
 	$(call run_layout,eco)
+ifeq ($(REVISION),)
 $(OUT)/final.odb: $(call stamp,$(OUT)/5_5_eco.odb flow/finish.tcl $(FLOW_COMMON))
 	$(call run_layout,finish)
+else
+# FUNCTIONAL ECO
+# The revision starts from its grade's routed and filled layout, which the grade's own make builds. Every cell
+# that the ECO script or its repair makes is named with ECO_PREFIX, but the new registers.
+export FLOW_BASE := $(BASE_OUT)
+export ECO_SCRIPT := eco/eco1/eco.tcl
+export ECO_PREFIX := eco1_
+$(BASE_OUT)/final.odb $(BASE_OUT)/final.spef: FORCE
+	$(MAKE) --no-print-directory GRADE=$(BASE_GRADE) $(BASE_OUT)/final.odb
+$(OUT)/final.odb: $(call stamp,$(BASE_OUT)/final.odb $(BASE_OUT)/final.spef $(OUT)/synth.v $(ECO_SCRIPT) \
+		flow/functional_eco.tcl $(FLOW_COMMON) constraints/shift.sdc)
+	$(call run_layout,functional_eco)
+
+# The chains are traced again on the revision, and keep the clocks of the grade's chains.
+$(OUT)/reports/scan_chains.txt: $(OUT)/final.odb scripts/trace_chains.tcl
+	$(call run_layout_script,scripts/trace_chains.tcl,$(OUT)/logs/trace_chains.log,\
+	  CHAIN_CLOCKS=$(BASE_OUT)/reports/scan_chains.txt)
+	cat $@
+endif
 
 # The layout's DEF is merged with the cells' own layouts, and the SRAMs stay black boxes.
 PYTHON_EXE ?= python3
@@ -168,8 +194,15 @@ path-causes: $(OUT)/$(PATH_STAGE).odb
 	python3 scripts/path_causes.py $(OUT)/reports/paths_$(PATH_STAGE).rpt --period $(CLK_PERIOD_PS) --count $(PATH_COUNT) \
 	  | tee $(OUT)/reports/paths_$(PATH_STAGE).txt
 
+# A revision is held to the targets on its final layout, against its grade's floorplan.
+ifeq ($(REVISION),)
 check-floorplan: $(OUT)/3_3_scan_stitch.odb
 	openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+else
+check-floorplan: $(OUT)/final.odb
+	FLOW_OUT=$(OUT) CHECK_FLOORPLAN=$(BASE_OUT)/2_6_scan_swap.def CHECK_PLACED=$(OUT)/final.def \
+	  openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+endif
 
 # OWN CHECKS OF THE FINAL LAYOUT
 check-insertion: $(OUT)/final.odb
@@ -180,8 +213,10 @@ check-insertion: $(OUT)/final.odb
 check-slvt: $(OUT)/final.odb
 	python3 scripts/check_slvt.py $(OUT)/final.def
 
+# A revision's slice registers must stay on the sites that its grade's placement gave them.
+SLICE_SITES := $(BASE_OUT)/slice_sites.txt
 check-displacement: $(OUT)/final.odb
-	python3 scripts/check_displacement.py $(OUT)/slice_sites.txt $(OUT)/final.def --report $(OUT)/reports/displacement.txt
+	python3 scripts/check_displacement.py $(SLICE_SITES) $(OUT)/final.def --report $(OUT)/reports/displacement.txt
 
 # The netlist runs with the kit's RVT models, repeated for the other flavours, and the SRAM models of rtl/models.
 SIM_DIR = $(OUT)/sim
@@ -193,7 +228,7 @@ $(SIM_DIR)/cells.v: scripts/sim_cells.py
 $(SIM_DIR)/%.f: $(SIM_DIR)/cells.v $(OUT)/final.odb scripts/%_tb.sv $(SIM_MODELS)
 	printf '%s\n' $(SIM_DIR)/cells.v $(SIM_MODELS) $(OUT)/final.v scripts/$*_tb.sv > $@
 
-scan-shift: $(SIM_DIR)/scan_shift.f
+scan-shift: $(SIM_DIR)/scan_shift.f $(OUT)/reports/scan_chains.txt
 	$(call run_simulation,$<,scan_shift_tb,-nospecify $$(awk '{ printf "+length%s=%s ", $$2, $$4 }' $(OUT)/reports/scan_chains.txt)) \
 	  > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
 	grep -E "^chain|PASS|FAIL" $(SIM_DIR)/scan_shift.log
@@ -214,11 +249,12 @@ exceptions: $(OUT)/final.odb
 	done
 
 # SIGN-OFF
-# Both grades are built and checked side by side, and then signed off one at a time, since a sign-off run takes
-# most of the memory. SIGNOFF_FLAGS=--record renews each grade's rows of runs/signoff.csv from its run.
+# Both grades are built and checked side by side, then both revisions, and then all four are signed off one at a
+# time, since a sign-off run takes most of the memory. The release bars are then run on each revision.
+# SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-inputs signoff-run
-signoff-inputs: finish checks exceptions bench-random-start handoff read-test
+.PHONY: signoff-inputs signoff-run signoff-release check-base compare-base
+signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
@@ -228,11 +264,28 @@ signoff-run:
 signoff-inputs-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-inputs
 
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/$(GRADE)
+
+# Each grade's base must rebuild bit for bit, as its final DEF of run 019, so that revision 2 starts from the
+# layout that was released and signed off.
+check-base:
+	sha256sum --check eco/eco1/base_layouts.sha256
+
+# A top swaps a grade's revision by its netlist, GDS, Liberty and SPEF alone, so its abstract must equal the base's.
+compare-base:
+	cd scripts/handoff && $(PYTHON_EXE) compare_grades.py $(abspath $(BASE_OUT)/handoff/$(DESIGN).lef) \
+	  $(abspath $(OUT)/handoff/$(DESIGN).lef)
+
 signoff:
 	$(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(GRADES)); inputs=$$?; \
+	  $(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(REVISIONS)) || inputs=1; \
 	  status=0; \
+	  $(MAKE) --no-print-directory check-base || status=1; \
 	  $(MAKE) --no-print-directory compare-grades || status=1; \
-	  for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
+	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision compare-base || status=1; done; \
+	  for grade in $(GRADES) $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
+	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision signoff-release || status=1; done; \
 	  [ $$inputs = 0 ] && [ $$status = 0 ]
 
 signoff-quick:
@@ -265,16 +318,19 @@ bench-lanes:
 # BENCH FROM RANDOM STARTS
 # Every bench run from the normal start and from three random start states of the design. The simulator exits
 # non-zero on a failed assertion even where the bench ends with BENCH PASS, so a run needs both.
+# A revision's bench runs in its patched copy, whose file list and cases are relative to it.
 RANDOM_STARTS := 1 2 3
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-bench-random-start:
+BENCH_DIR := $(if $(REVISION),$(OUT)/src,.)
+BENCH_SOURCES := $(if $(REVISION),$(OUT)/src/applied.txt)
+bench-random-start: $(BENCH_SOURCES)
 	mkdir -p $(OUT)/random_start
 	for run in $(BENCH_RUNS); do \
 	  for start in normal $(RANDOM_STARTS); do \
 	    options=$$([ $$start = normal ] || echo "$(call random_start,$$start,$(DESIGN))"); \
-	    log=$(OUT)/random_start/$${run#+test=}.$$start.log; \
-	    $(call run_simulation,tb/bench.f,bfw_engine_tb,$$options $$run +period_ns=$(CLK_PERIOD_NS)) > $$log 2>&1 \
+	    log=$(abspath $(OUT))/random_start/$${run#+test=}.$$start.log; \
+	    (cd $(BENCH_DIR) && $(call run_simulation,tb/bench.f,bfw_engine_tb,$$options $$run +period_ns=$(CLK_PERIOD_NS))) > $$log 2>&1 \
 	      && tail -1 $$log | grep -q "BENCH PASS" \
 	      || { echo "$$run from start $$start failed"; grep -m 5 -E "ERROR|BENCH" $$log; exit 1; }; \
 	    echo "$$run from start $$start: BENCH PASS"; \
@@ -301,18 +357,22 @@ crossing-phases:
 # Every grade runs the same sources, bench and runs, at its own period.
 check-grades:
 	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(GRADES)))
+	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(REVISIONS)))
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(OUT)/signoff_bench
 
-# The first grade runs the whole list, and each other grade its bench, flow, early sign-off and phase runs.
+# The first grade runs the whole list, and each other grade its bench, flow, early sign-off and phase runs. Each
+# revision applies its patches and runs its bench at every lane count, at its grade's period.
 ci: signoff-quick bench-lanes place equivalence early check-floorplan check-grades
 	for grade in $(filter-out $(firstword $(GRADES)),$(GRADES)); do \
 	  $(MAKE) --no-print-directory -k GRADE=$$grade signoff-bench place equivalence early check-floorplan crossing-phases \
 	    || exit 1; \
 	done
+	for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision eco-bench || exit 1; done
 
 clean:
 	rm -rf $(OUT)
 
 include handoff.mk
+include eco.mk

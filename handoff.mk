@@ -56,7 +56,7 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/extracted.spef
 
 # TIMING VIEWS
 # The timing model counts a port's driving cell into every arc, so the views are written without them.
-$(HANDOFF_WORK)/view.sdc: constraints/grades/$(GRADE).sdc constraints/func.sdc
+$(HANDOFF_WORK)/view.sdc: constraints/grades/$(BASE_GRADE).sdc constraints/func.sdc
 	mkdir -p $(@D)
 	cat $^ | grep -v '^\s*set_driving_cell' > $@
 	! grep -n set_driving_cell $@
@@ -87,7 +87,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(OUT)/final.odb $(HANDOFF_WORK)/extracted.spef cons
 
 # PLACEMENT AND SCAN
 $(OUT)/reports/displacement.txt: $(OUT)/final.odb scripts/check_displacement.py
-	python3 scripts/check_displacement.py $(OUT)/slice_sites.txt $(OUT)/final.def --report $@
+	python3 scripts/check_displacement.py $(SLICE_SITES) $(OUT)/final.def --report $@
 
 $(HANDOFF)/displacement.txt: $(OUT)/reports/displacement.txt
 	mkdir -p $(@D)

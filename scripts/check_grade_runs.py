@@ -1,10 +1,18 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import sys
 
 # The grades differ only in the core clock period and the constraints file that sets it.
 DIFFERING = {"clocks", "flow"}
+
+
+def load(path):
+    """A revision's description names its own build folder, which is read as a common one."""
+    name = os.path.splitext(os.path.basename(path))[0]
+    with open(path) as handle:
+        return json.loads(handle.read().replace(f"build/{name}/", "build/GRADE/"))
 
 
 def main():
@@ -14,10 +22,10 @@ def main():
     parser.add_argument("reference")
     parser.add_argument("others", nargs="+")
     arguments = parser.parse_args()
-    reference = json.load(open(arguments.reference))
+    reference = load(arguments.reference)
     failed = False
     for path in arguments.others:
-        other = json.load(open(path))
+        other = load(path)
         differences = [key for key in sorted(set(reference) | set(other))
                        if key not in DIFFERING and reference.get(key) != other.get(key)]
         ports = [clock["port"] for clock in reference["clocks"]], [clock["port"] for clock in other["clocks"]]
