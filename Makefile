@@ -318,19 +318,21 @@ bench-lanes:
 # BENCH FROM RANDOM STARTS
 # Every bench run from the normal start and from three random start states of the design. The simulator exits
 # non-zero on a failed assertion even where the bench ends with BENCH PASS, so a run needs both.
-# A revision's bench runs in its patched copy, whose file list and cases are relative to it.
+# A revision's bench is its patched copy, and its runs name the copy's cases.
 RANDOM_STARTS := 1 2 3
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split()[0] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-BENCH_DIR := $(if $(REVISION),$(OUT)/src,.)
+BENCH_FILES := $(if $(REVISION),$(OUT)/src/bench.f,tb/bench.f)
+BENCH_CASES := $(if $(REVISION),+cases=$(OUT)/src/tests/cases)
 BENCH_SOURCES := $(if $(REVISION),$(OUT)/src/applied.txt)
 bench-random-start: $(BENCH_SOURCES)
 	mkdir -p $(OUT)/random_start
 	for run in $(BENCH_RUNS); do \
 	  for start in normal $(RANDOM_STARTS); do \
 	    options=$$([ $$start = normal ] || echo "$(call random_start,$$start,$(DESIGN))"); \
-	    log=$(abspath $(OUT))/random_start/$${run#+test=}.$$start.log; \
-	    (cd $(BENCH_DIR) && $(call run_simulation,tb/bench.f,bfw_engine_tb,$$options $$run +period_ns=$(CLK_PERIOD_NS))) > $$log 2>&1 \
+	    log=$(OUT)/random_start/$${run#+test=}.$$start.log; \
+	    $(call run_simulation,$(BENCH_FILES),bfw_engine_tb,$$options $$run $(BENCH_CASES) +period_ns=$(CLK_PERIOD_NS)) \
+	      > $$log 2>&1 \
 	      && tail -1 $$log | grep -q "BENCH PASS" \
 	      || { echo "$$run from start $$start failed"; grep -m 5 -E "ERROR|BENCH" $$log; exit 1; }; \
 	    echo "$$run from start $$start: BENCH PASS"; \

@@ -19,6 +19,7 @@ $(REVISION_SRC)/applied.txt: $(call stamp,$(ECO_PATCHES) $(REVISION_FILES))
 	    echo "$$patch does not apply cleanly"; exit 1; \
 	  fi; \
 	done
+	sed -E 's#^(rtl|tb)/#$(REVISION_SRC)/\1/#' $(REVISION_SRC)/tb/bench.f > $(REVISION_SRC)/bench.f
 	python3 $(REVISION_SRC)/model/test_model.py
 	python3 $(REVISION_SRC)/model/gen_cases.py --out $(REVISION_SRC)/tests/cases > $(OUT)/logs/eco_cases.log 2>&1 \
 	  || { cat $(OUT)/logs/eco_cases.log; exit 1; }
@@ -40,14 +41,15 @@ eco-src: $(REVISION_SRC)/applied.txt
 # a zero exit and BENCH PASS.
 ECO_LANES := 2 4 8
 ECO_JOBS := 8
-ECO_RUNS := $(filter-out held_report,$(patsubst +test=%,%,$(BENCH_RUNS))) held_report
+ECO_RUNS := $(patsubst +test=%,%,$(filter +test=%,$(BENCH_RUNS)))
 ECO_BENCH := $(OUT)/eco_bench
 
 eco-bench: $(REVISION_SRC)/applied.txt
 	rm -rf $(ECO_BENCH) && mkdir -p $(ECO_BENCH)
 	for lanes in $(ECO_LANES); do for run in $(ECO_RUNS); do echo "$$lanes $$run"; done; done \
-	  | xargs -P $(ECO_JOBS) -L 1 sh -c 'cd $(REVISION_SRC) && $(call run_simulation,tb/bench.f,bfw_engine_tb, \
-	    -DBFW_LANES=$$0 +test=$$1 +period_ns=$(CLK_PERIOD_NS)) > $(abspath $(ECO_BENCH))/$$0.$$1.log 2>&1; \
+	  | xargs -P $(ECO_JOBS) -L 1 sh -c '$(call run_simulation,$(REVISION_SRC)/bench.f,bfw_engine_tb, \
+	    -DBFW_LANES=$$0 +test=$$1 +cases=$(REVISION_SRC)/tests/cases +period_ns=$(CLK_PERIOD_NS)) \
+	    > $(ECO_BENCH)/$$0.$$1.log 2>&1; \
 	    echo "$$0 $$1 $$?"' > $(ECO_BENCH)/status.txt
 	failed=0; \
 	for lanes in $(ECO_LANES); do \

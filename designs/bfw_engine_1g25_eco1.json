@@ -59,19 +59,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed",
-      "+test=random1",
-      "+test=random2",
-      "+test=framing",
-      "+test=fullscale",
-      "+test=ties",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=short_resets",
-      "+test=workload",
-      "+test=crossing",
-      "+test=sweep",
-      "+test=held_report"
+      "+test=directed +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=random1 +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=random2 +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=framing +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=fullscale +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=ties +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=core_reset +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=apb_reset +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=short_resets +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=workload +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=crossing +cases=build/bfw_engine_1g25_eco1/src/tests/cases",
+      "+test=sweep +cases=build/bfw_engine_1g25_eco1/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

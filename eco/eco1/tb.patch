@@ -10,7 +10,32 @@ diff -ru a/tb/bfw_engine_tb.sv b/tb/bfw_engine_tb.sv
  
    // PORTS
    logic clk = 1'b0;
-@@ -2144,6 +2144,49 @@
+@@ -71,6 +71,7 @@
+ 
+   // RUN SETTINGS
+   string test_name = "";
++  string case_root = "tests/cases/";     // from cases, for a copy of the cases elsewhere
+   int unsigned seed = 1;
+   real base_period = 0.889;      // from period_ns
+   real clk_period = 0.889;
+@@ -252,7 +253,7 @@
+   endfunction
+ 
+   task automatic load_case(string name);
+-    string folder = {"tests/cases/", name, "/"};
++    string folder = {case_root, name, "/"};
+     int beat = 0;
+     int entry = 1;
+     if (expected.size() != 0 || rx_active) fail($sformatf("case %s loaded while reports are still due", name));
+@@ -1248,6 +1249,7 @@
+         end
+       join
+     end
++    if (name == "random2") held_rounds();
+     end_run();
+   endtask
+ 
+@@ -2144,6 +2146,50 @@
      end_run();
    endtask
  
@@ -21,11 +46,13 @@ diff -ru a/tb/bfw_engine_tb.sv b/tb/bfw_engine_tb.sv
 +  localparam int HELD_LONG = 3;                // rounds held for UE_BOUND cycles after the last beat
 +  localparam int HELD_STEPS = 6;               // rounds released within the latency
 +
-+  task automatic test_held_report();
++  // Runs at the end of random2, after that case's reports are all checked.
++  task automatic held_rounds();
 +    longint unsigned latency;
 +    int ue = 0;
++    ready_mode = READY_ON;
++    wait_reports();
 +    load_case("held_report");
-+    start_run();
 +    for (int i = 0; i < ue_count; i++) begin
 +      logic [31:0] config_word = ue_config(i);
 +      int previous = (i + ue_count - 1) % ue_count;
@@ -54,17 +81,16 @@ diff -ru a/tb/bfw_engine_tb.sv b/tb/bfw_engine_tb.sv
 +      repeat (hold) @(posedge clk);
 +      ready_mode = READY_ON;
 +    end
-+    end_run();
 +  endtask
 +
    // CLOCK PHASES
    string phase_text = "";
  
-@@ -2240,6 +2283,7 @@
-       "apb_reset": test_apb_reset();
-       "short_resets": test_short_resets();
-       "workload": test_workload();
-+      "held_report": test_held_report();
-       default: fail($sformatf("no test named '%s'", test_name));
-     endcase
-     finish_run();
+@@ -2182,6 +2228,7 @@
+     foreach (test_name[i]) seed = seed * 31 + test_name[i];
+     void'($value$plusargs("seed=%d", seed));
+     if (!$value$plusargs("period_ns=%f", base_period)) base_period = 0.889;
++    if ($value$plusargs("cases=%s", case_root)) case_root = {case_root, "/"};
+     verbose = $test$plusargs("verbose");
+     short_error_reset = $test$plusargs("short_error_reset");
+     void'($urandom(seed));
