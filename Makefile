@@ -228,7 +228,7 @@ $(SIM_DIR)/cells.v: scripts/sim_cells.py
 $(SIM_DIR)/%.f: $(SIM_DIR)/cells.v $(OUT)/final.odb scripts/%_tb.sv $(SIM_MODELS)
 	printf '%s\n' $(SIM_DIR)/cells.v $(SIM_MODELS) $(OUT)/final.v scripts/$*_tb.sv > $@
 
-scan-shift: $(SIM_DIR)/scan_shift.f $(OUT)/reports/scan_chains.txt
+scan-shift: $(SIM_DIR)/scan_shift.f $(if $(REVISION),$(OUT)/reports/scan_chains.txt)
 	$(call run_simulation,$<,scan_shift_tb,-nospecify $$(awk '{ printf "+length%s=%s ", $$2, $$4 }' $(OUT)/reports/scan_chains.txt)) \
 	  > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
 	grep -E "^chain|PASS|FAIL" $(SIM_DIR)/scan_shift.log

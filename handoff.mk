@@ -93,7 +93,7 @@ $(HANDOFF)/displacement.txt: $(OUT)/reports/displacement.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/scan_chains.txt: $(OUT)/final.odb scripts/handoff/scan_chains.py
+$(HANDOFF)/scan_chains.txt: $(OUT)/final.odb scripts/handoff/scan_chains.py $(if $(REVISION),$(OUT)/reports/scan_chains.txt)
 	mkdir -p $(@D)
 	python3 scripts/handoff/scan_chains.py $(OUT)/reports/scan_chains.txt $@
 

@@ -385,3 +385,75 @@ review.
        macros.
      - 3.34 mW in the grade's locked limits.
      - The grade's drop analysis at 6.67 and 3.34 mW (run 018).
+
+Functional ECO review
+---------------------
+
+Revision 2 (Specification, Revision 2) was reviewed in the same way, by a
+reader given the requirements and the whole plan, who worked the ECO at
+limits, errors and mode changes and against its budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - The frozen exceptions named only fill and added flip-flops. The kit
+       has no enable flip-flop, so each bit needs a flip-flop, a hold gate
+       and an output term, and buffers, ID gates, hold buffers of the
+       repair, new fill and the new clock sinks are all changes against the
+       start database.
+     - Every instance that the ECO script or its repair makes is named
+       ``eco1_*``, the new registers keep their synthesized names, and the
+       exceptions are written as classes with their reasons. The frozen
+       check counts only cells of the base that moved or were removed and
+       leaves fill out, so the one class that it needs listed is the new
+       registers as clock sinks. Listing ``eco1_*`` or the displaced fill
+       as well fails, as names that match no change.
+     - The frozen check of both revision configurations, with its figures
+       (cells added, removed, resized and moved, nets rerouted) held to the
+       revision's own goals.
+   * - E2
+     - At eight lanes, with UE n-1's report held by ``rpt_tready``, UE n
+       cannot write word 1, while UE n+1 (G = 1) projects and searches, so
+       the sum in the search is UE n+1's when UE n's beat 1 leaves.
+     - The interlock: the sequencer starts a search only while the
+       coefficient unit is idle or has its report open, and holds a search
+       that is due earlier (``search_held``). The flag is derived from
+       ``coeff_busy`` and ``report_open``, which reset to idle, so the first
+       UE after a reset is not held.
+     - The revision's bench run ``held_report`` at LANES 2, 4 and 8 and at
+       both periods: nine rounds of three G = 1 UEs with ``rpt_tready`` low,
+       every beat checked. Seen to fail at all three lane counts on a copy
+       without the interlock. Workload cycles unchanged (17,971 at four
+       lanes).
+   * - E3
+     - 33 flip-flops on the report buffer's clock leaf would more than
+       double its sinks, so every sink on it, the report port registers
+       among them, would see a later and slower edge that a frozen tree
+       cannot mend.
+     - The new flip-flops are spread over the report area's leaves, at most
+       two a leaf and never over the 64 sinks of the tree builder's largest
+       leaves. One added leaf buffer would be allowed, and none was needed.
+     - Clock slew and arrival at the 73 ``rpt_*`` port registers before and
+       after the ECO, in the ECO report, and sign-off timing of both
+       revisions.
+   * - E4
+     - One reference DEF was named for two grades, though run 019's final
+       DEF matches only one.
+     - Each grade's base is compared with its own final DEF of run 019.
+     - The base rebuild of both grades in ``make signoff`` and its checksum
+       check.
+   * - E5
+     - A 34-bit field has a top bit that is always 0, which serves no
+       function and hides a mutant.
+     - A 33-bit field at bits 56:24, bits 63:57 zero, with the bound of
+       2^33 stated in the specification.
+     - The model's bound check and the fullscale case at L = 4. The
+       orthogonality of a group keeps every legal sum below about 2^29, so
+       bits 56:53 of the field are never 1 in any case, and no stimulus can
+       cover them.

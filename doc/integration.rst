@@ -420,6 +420,54 @@ The read test ran on the grade's set with the same top netlist and copies in
 R0, MY, MX and R180 (run 018): 20 of 20 steps passed, and flat timing stayed
 within 6.9 ps of the views at SS and 3.2 ps at FF.
 
+Revision 2
+----------
+
+Revision 2 adds the selected group's sum to report beat 1 (bits 56:24) and
+reads ID 0x4246_5702 (Interface, Report stream and Registers). It is an ECO on
+each grade's routed layout, so ``make GRADE=bfw_engine_eco1 handoff`` and
+``make GRADE=bfw_engine_1g25_eco1 handoff`` write its sets into
+``build/bfw_engine_eco1/handoff`` and ``build/bfw_engine_1g25_eco1/handoff``,
+with the same file names, cell and library names as revision 1.
+
+A top swaps revision by these views alone:
+
+- Netlist, GDS, Liberty (SS, FF) and SPEF (SS, TT, FF) of the revision, and
+  the resolved SDC of each mode. The constraints are the same, but the port
+  delays refer to another register near the mean clock arrival, which the
+  sign-off command's helper picks on each layout.
+- ``scan_chains.txt``: chains 2, 5 and 6 are longer by the 34 new flip-flops
+  (1,129, 1,140 and 1,144 at 1.125 GHz, 1,129, 1,140 and 1,144 at 1.25 GHz).
+  Chains 5 and 6 change parity, so they now deliver what entered them
+  inverted, and test patterns must be written for the revision's lengths.
+
+These stay as in revision 1:
+
+- The abstract. ``make GRADE=<grade>_eco1 compare-base`` finds the revision's
+  LEF equal to its grade's in outline, macro header, every pin's shapes and
+  the supply straps, so placement, pins, routing blockages and the top's grid
+  stay.
+- Ports, budgets, resets, scan ports and modes, the per-UE cycle count, and
+  the 2,548 slice registers on their sites (``displacement.txt``, 0.000 um).
+- The clock tree. The new flip-flops hang on existing leaves, so the
+  insertion delay in the views moves by less than a picosecond at the
+  earliest sink and 0.9 ps at the latest (1.125 GHz, 160.6 to 192.8 ps at SS
+  against 160.5 to 191.9 ps).
+
+Software tells the revisions apart by the ID register: 0x4246_5701 for
+revision 1, 0x4246_5702 for revision 2. Revision 1 gives 0 in beat 1's bits
+56:24, so software that reads the sum must check the ID first.
+
+Port timing moves a little (``port_timing.txt``, 1.125 GHz, SS, against
+revision 1):
+
+- ``rpt_tvalid``'s clock-to-output grows by 10.7 ps to 327.6 ps, because its
+  register now also drives the beat-1 select.
+- ``rpt_tdata`` grows by 1.9 to 6.7 ps and ``rpt_tlast`` by 4.0 ps, from the
+  later clock on the report area's leaves, and ``scan_out`` by up to 9.0 ps.
+- ``apb_paddr``'s hold time falls by 25.9 to 26.9 ps, since ID bits 1:0 now
+  pass one more gate. No setup time moves by more than 2.0 ps.
+
 Limits of the views
 -------------------
 

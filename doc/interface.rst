@@ -110,7 +110,20 @@ In an error report, bits 45:0 are 0, and G, L and the alphabet are those the
 UE took at its first beat.
 
 Beat 1: bits [3k+2:3k] hold the wideband amplitude a[k] of pair k, for
-k = 0..7, and are 0 for k ≥ 2L. Bits 63:24 are 0.
+k = 0..7, and are 0 for k ≥ 2L. The upper bits depend on the revision:
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+63:57      0
+56:24      revision 1: 0. Revision 2: the selected group's sum, the sum
+           of the L energies of the selected beams, exactly the value
+           that group selection compared (below 2^33)
+23:0       wideband amplitudes a[7] to a[0]
+=========  ==========================================================
+
+In revision 2 the sum in beat 1 belongs to the UE of that report, however long
+``rpt_tready`` holds the report before it or the report itself.
 
 Beat 2 + s, for s = 0..S-1, holds subband s in bits 31:0, and bits 63:32 are
 0. Within those 32 bits pair k uses bits [4k+3:4k], with the subband amplitude
@@ -137,7 +150,7 @@ address     name      access  fields
 0x000       CONFIG    RW      [0] ENABLE, [1] PSK8, [6:4] L, [13:8] G
 0x004       STATUS    RO      [0] SYNCED
 0x008       ERROR     RW1C    [0] FRAME
-0x00C       ID        RO      0x4246_5701
+0x00C       ID        RO      0x4246_5701 (revision 1), 0x4246_5702 (revision 2)
 ==========  ========  ======  =================================================
 
 - CONFIG resets to ENABLE = 0, PSK8 = 1, L = 4 and G = 32. A write whose L is

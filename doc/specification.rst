@@ -624,3 +624,74 @@ each ``fakeram_256x128`` at 6.67 mW and each 128x64 macro at 3.34 mW, the
 rail. At 800 ps ``pclk`` meets ``clk`` at only four offsets a cycle, so the
 crossings are also run over seeds that move the ``pclk`` phase (Verification,
 Clock ratios).
+
+Revision 2
+----------
+
+Revision 2 adds the selected group's sum to report beat 1, so that the weight
+generator can rank UEs for pairing without computing it again, and the ID
+register reads 0x4246_5702 (Interface, Report stream and Registers). Nothing
+else changes: ports, pins, outline, budgets and per-UE cycles stay those of
+revision 1. Both grades are frozen, so the change is a functional ECO on each
+grade's routed and filled layout, and each grade keeps its revision 1 as the
+base that make still builds.
+
+The sum is the value that group selection compared. Each energy is below
+2^31 (Energy), so the sum of at most four is below 2^33 and takes bits 56:24
+of beat 1. Bits 63:57 stay 0, so bit 63 still marks only first beats. By the
+orthogonality of a group's beams the sum stays below about 2^29 for every
+legal input (the largest in the cases is 536,330,368), so bits 56:53 are 0 in
+practice, and no case can toggle them.
+
+The report buffer takes the sum from the search with word 1, two cycles after
+the coefficient unit opens the report. The search holds its sum from the end
+of a UE's search until the next search replaces it, 22 cycles after that
+search starts. Under back-pressure the report of UE n - 1 can hold UE n in
+the coefficient unit's wait state while UE n + 1 projects (about 330 cycles
+at eight lanes and G = 1) and searches (about 140), so without an interlock
+UE n's beat 1 would carry UE n + 1's sum. The sequencer therefore starts a
+search only while the coefficient unit is idle or has its report open
+(``sum_taken = !coeff_busy || report_open``). A search that reaches its start
+earlier waits in SEARCH with ``search_held`` set, and starts in the cycle
+after ``sum_taken`` rises. Without back-pressure the previous UE's word 1 is
+written within its normalization, long before the next search is due, so the
+interlock costs no cycle (17,971 cycles at four lanes, 9,209 at eight, as in
+revision 1).
+
+The change in the design is 34 scan flip-flops (``u_report.group_sum[32:0]``
+and ``u_sequencer.search_held``), a hold gate on each sum bit for the word-1
+write enable (the kit has no flip-flop with an enable, and a new clock gate
+would change the frozen tree), 33 terms on the output register's next state,
+and a few gates for the enables, the interlock and the ID bits.
+
+====================  ===================  ===================================
+configuration         grade                base
+====================  ===================  ===================================
+``bfw_engine_eco1``   1.125 GHz            ``bfw_engine``, run 019
+``bfw_engine_1g25_    1.25 GHz             ``bfw_engine_1g25``, run 019
+eco1``
+====================  ===================  ===================================
+
+Each revision has its own sign-off configuration, design description, build
+and hand-off folders under the names above. Its limits equal its grade's. The
+RTL, model and testbench changes are patches in ``eco/eco1/``, which make
+applies to a copy of the locked sources in the revision's build folder, and
+the patched model generates the revision's cases there. The locked testbench
+and cases stay the reference of revision 1.
+
+The ECO script (``eco/eco1/eco.tcl``, run by ``flow/functional_eco.tcl``)
+finds every object by name and builds the change bit by bit. New cells are put
+beside their loads and only they are legalized, into the gaps that the fill
+leaves; fill that a new cell covers is removed, the rest of the base's fill
+stays under its own name, and the gaps left over are filled anew. No cell of
+the base moves, changes size or is removed, and the repair that follows may
+only buffer and size what the ECO made. Only nets whose pins changed are
+routed again. Every instance that the script or the repair makes is named
+``eco1_*``, but for the new registers, which keep the names that synthesis of
+the patched RTL gives them, so that equivalence pairs them.
+
+The new flip-flops go on the clock leaves of the report area, at most two on a
+leaf and never more than the 64 sinks that the tree builder gave its largest
+leaves, and ``search_held`` on the leaf nearest the sequencer's
+``search_start``. Each is stitched into the chain that passes the nearest flop
+on its leaf, so the chains grow by the new flops and stay eight.

@@ -686,3 +686,53 @@ draw that the present draw no longer holds.
      - ``head_n2`` takes the re-projection value outside projection and
        re-projection
      - As release 1.1's 92: the stage flags are low in those states.
+
+Revision 2
+----------
+
+The testbench and cases of revision 1 are locked and stay its reference. The
+revision's bench and cases are copies in ``build/<grade>_eco1/src``, made by
+``make GRADE=<grade>_eco1 eco-src``, which applies the patches of
+``eco/eco1`` to the locked sources (a patch that needs fuzz or an offset
+fails) and generates every case again with the patched model. The model puts
+the selected group's sum into beat 1 and refuses a sum of 2^33 or more. The
+patched bench expects ID 0x4246_5702, reads its cases from the folder that
+``+cases`` names, and ends ``random2`` with rounds on one more case, since the
+sign-off command allows twelve runs:
+
+=================  ============  ============================================
+run                case          what it adds
+=================  ============  ============================================
+``random2``        random2,      after random2, eight G = 1 UEs whose sums
+                   held_report   differ from the next UE's, in nine rounds of
+                                 three UEs with ``rpt_tready`` low, three of
+                                 them held for the whole per-UE bound after
+                                 the last beat and six released after 0 to 1
+                                 times one UE's latency, every beat checked
+=================  ============  ============================================
+
+``make GRADE=<grade>_eco1 eco-bench`` runs the twelve runs at LANES 2, 4 and
+8, at the grade's period, and CI runs it for both revisions. All 36 runs pass
+at 889 ps and at 800 ps, with workload cycles unchanged against revision 1
+(35,504, 17,971 and 9,209 at 2, 4 and 8 lanes). The sign-off bench of each
+revision runs the same twelve runs at 4 lanes, and ``bench-random-start``
+runs them from three random start states as well.
+
+Two checks of the bench were run on purpose against faulty designs:
+
+- The locked RTL of revision 1, run with the patched bench and cases, fails
+  ``directed`` on the ID read and ``random2`` on beat 1 (expected
+  0x000008b065000bb7, seen 0x0000000000000bb7) at all three lane counts.
+- A copy of the revision's RTL without the interlock (the search starts at the
+  end of projection) fails ``random2`` at LANES 2, 4 and 8, once in the
+  random2 part and three times in the held rounds, each time with the next
+  UE's sum in beat 1 (0x0000414f837259f7 where 0x0000299c657259f7 was due).
+  ``sweep`` and ``workload`` pass on it at LANES 2 and 8, and the other runs
+  were not tried on it.
+
+The largest sum in the cases is 536,330,368 (fullscale, G = 32, L = 4), and
+bit 28 of the sum toggles. A group's beams are orthogonal, so its summed
+energy cannot exceed about 2^29 for any legal input, and bits 29 to 32 of the
+sum (bits 53 to 56 of the beat) are 0 in every case. They are kept because the
+specification gives the field its bound of 2^33, and no stimulus can cover
+them, so a mutant on them cannot be caught.
