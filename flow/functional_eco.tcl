@@ -139,8 +139,8 @@ check_placement -verbose
 # REPAIR
 # The repair may only buffer and size what the patch or the repair itself made. Changes to the clock tree are off.
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_cell_moves
-repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose
 

@@ -180,7 +180,8 @@ for {set i 0} {$i < 33} {incr i} {
 # OUTPUT MUX
 # The port register loads a beat when load = pending && (!rpt_tvalid || rpt_tready), and beat 1 is the one with
 # send_pointer = 1. Its bits 56:24 were 0 in that beat, so the sum is ORed into their next state. rpt_tready
-# arrives late, so it enters only the last gate of each bit.
+# arrives late, so it enters only the last gate of each bit. rpt_tvalid drives its port from the same QN, so its
+# gate sits at the register, where it adds the least load.
 set ready [[$block findBTerm rpt_tready] getNet]
 foreach iterm [$ready getITerms] {
     set buffer [$iterm getInst]
@@ -195,7 +196,7 @@ set pointer_high [gate beat_one_high AND4x1_ASAP7_75t_R $pointer_area [list \
 set pointer_low [gate beat_one_low NOR2x1_ASAP7_75t_R $pointer_area [list \
     A [inverted u_report.pending] B [inverted [bit u_report.send_pointer 0]]]]
 set beat_one_due [gate beat_one_due NAND2x1_ASAP7_75t_R $pointer_area [list A $pointer_high B $pointer_low]]
-set room [gate beat_one_room OR2x2_ASAP7_75t_R [centre [register [bit u_report.rpt_tdata 40]]] [list \
+set room [gate beat_one_room OR2x2_ASAP7_75t_R [centre [register u_report.rpt_tvalid]] [list \
     A [inverted u_report.rpt_tvalid] B $ready]]
 
 for {set i 0} {$i < 33} {incr i} {
@@ -231,16 +232,21 @@ foreach {index data} [list 0 $zero 1 $one] {
 # report_open. The core reset leaves the synchronizer at an OAI21 whose output is high out of reset.
 set start [register u_sequencer.search_start]
 set near [centre $start]
-set running ""
+set reset_gate ""
 foreach iterm [[inverted u_core_reset_sync.stage2] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match OAI21* [[$inst getMaster] getName]]} { set running [pin_net $inst Y] }
+    if {[$iterm isInputSignal] && [string match OAI21* [[$inst getMaster] getName]]} { set reset_gate $inst }
 }
-if {$running eq ""} { error "the core reset synchronizer ends in no OAI21" }
-set open [gate report_open INVx1_ASAP7_75t_R $near [list A [inverted u_coeff.report_open]]]
-set sum_pending [gate sum_pending NOR2x1_ASAP7_75t_R $near [list A [inverted u_coeff.coeff_busy] B $open]]
+if {$reset_gate eq ""} { error "the core reset synchronizer ends in no OAI21" }
+
+# Gates that tap a net of the base sit at its driver, where they add the least load. The core reset's net
+# feeds the whole reset tree.
+set open [gate report_open INVx1_ASAP7_75t_R [centre [register u_coeff.report_open]] \
+    [list A [inverted u_coeff.report_open]]]
+set sum_pending [gate sum_pending NOR2x1_ASAP7_75t_R [centre [register u_coeff.coeff_busy]] \
+    [list A [inverted u_coeff.coeff_busy] B $open]]
 set sum_taken [gate sum_taken INVx1_ASAP7_75t_R $near [list A $sum_pending]]
-set in_reset [gate core_in_reset INVx1_ASAP7_75t_R $near [list A $running]]
+set in_reset [gate core_in_reset INVx1_ASAP7_75t_R [centre $reset_gate] [list A [pin_net $reset_gate Y]]]
 set held_data [odb::dbNet_create $block ${eco_prefix}search_held_next_y]
 set held [add_register u_sequencer.search_held $near $held_data 0]
 set still_held [gate search_still_held NOR2x1_ASAP7_75t_R $near [list A $in_reset B $held]]
