@@ -31,3 +31,35 @@ bfw_engine_1g25,synth_cells,45255
 bfw_engine_1g25,timed_endpoints,40757
 bfw_engine_1g25,ue_lane_cycles,71884
 bfw_engine_1g25,wire_length_um,256185
+bfw_engine_1g25_eco1,bench_lanes,4
+bfw_engine_1g25_eco1,bench_ue_cycles,17971
+bfw_engine_1g25_eco1,cell_area_um2,7445.5
+bfw_engine_1g25_eco1,core_area_um2,18801.8
+bfw_engine_1g25_eco1,die_area_um2,20031.2
+bfw_engine_1g25_eco1,excepted_endpoints,40
+bfw_engine_1g25_eco1,exceptions,11
+bfw_engine_1g25_eco1,hold_slack_ns,0.010007
+bfw_engine_1g25_eco1,max_delays_ns,5.8
+bfw_engine_1g25_eco1,period_ns,0.8
+bfw_engine_1g25_eco1,power_mw,55.278
+bfw_engine_1g25_eco1,setup_slack_ns,0.021822
+bfw_engine_1g25_eco1,synth_cells,45526
+bfw_engine_1g25_eco1,timed_endpoints,40927
+bfw_engine_1g25_eco1,ue_lane_cycles,71884
+bfw_engine_1g25_eco1,wire_length_um,261503
+bfw_engine_eco1,bench_lanes,4
+bfw_engine_eco1,bench_ue_cycles,17971
+bfw_engine_eco1,cell_area_um2,7373.38
+bfw_engine_eco1,core_area_um2,18801.8
+bfw_engine_eco1,die_area_um2,20031.2
+bfw_engine_eco1,excepted_endpoints,40
+bfw_engine_eco1,exceptions,11
+bfw_engine_eco1,hold_slack_ns,0.010898
+bfw_engine_eco1,max_delays_ns,5.889
+bfw_engine_eco1,period_ns,0.889
+bfw_engine_eco1,power_mw,49.3311
+bfw_engine_eco1,setup_slack_ns,0.03406
+bfw_engine_eco1,synth_cells,45526
+bfw_engine_eco1,timed_endpoints,40927
+bfw_engine_eco1,ue_lane_cycles,71884
+bfw_engine_eco1,wire_length_um,256591
