@@ -120,6 +120,11 @@ $(OUT)/final.odb: $(call stamp,$(BASE_OUT)/final.odb $(BASE_OUT)/final.spef $(OU
 		flow/functional_eco.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_layout,functional_eco)
 
+# The picture of a revision highlights the cells of the ECO. doc/layout_eco1.png is the 1.125 GHz revision's.
+$(OUT)/layout_eco.png: $(call stamp,$(OUT)/final.odb scripts/picture_eco.tcl)
+	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(OUT) openroad -threads 4 -no_splash -exit scripts/picture_eco.tcl \
+	  > $(OUT)/logs/picture_eco.log 2>&1 || { tail -20 $(OUT)/logs/picture_eco.log; exit 1; }
+
 # The chains are traced again on the revision, and keep the clocks of the grade's chains.
 $(OUT)/reports/scan_chains.txt: $(OUT)/final.odb scripts/trace_chains.tcl
 	$(call run_layout_script,scripts/trace_chains.tcl,$(OUT)/logs/trace_chains.log,\
@@ -161,7 +166,7 @@ route: $(OUT)/5_4_route.odb
 # ECO_PATCH=script adds hand edits to the post-route repair, and ECO_REPAIR=0 leaves the repair out.
 eco: $(OUT)/5_5_eco.odb
 	cat $(OUT)/reports/eco_summary.txt
-finish: $(OUT)/final.gds $(OUT)/layout.png
+finish: $(OUT)/final.gds $(OUT)/layout.png $(if $(REVISION),$(OUT)/layout_eco.png)
 	cat $(OUT)/reports/final_summary.txt
 picture: $(OUT)/layout.png
 

@@ -7,21 +7,52 @@ orthogonal beam group and its L beams, and reports quantized Type-II
 coefficients. It is hardened as one flat ASAP7 block, `bfw_engine`, with four
 SRAM macros and four projection lanes, in two speed grades from the same RTL
 and netlist: `bfw_engine` at 1.125 GHz and `bfw_engine_1g25` at 1.25 GHz. The
-radio unit carries two instances, one per carrier.
+radio unit carries two instances, one per carrier. Revision 2 of each grade
+(`bfw_engine_eco1`, `bfw_engine_1g25_eco1`) adds the selected group's sum to
+report beat 1 and reads ID 0x4246_5702; it is a functional ECO on the grade's
+routed layout, and revision 1 stays buildable beside it.
 
 ![Layout of bfw_engine, 1.125 GHz grade](doc/layout.png)
 
 The picture shows the routed block, 173.34 x 115.56 um: the two channel
 buffers in the west, the lanes in the middle, the energy store in the centre
 and the coefficient store in the south-east. The 1.25 GHz grade has the same
-floorplan (doc/layout_1g25.png).
+floorplan (doc/layout_1g25.png). In doc/layout_eco1.png the cells of revision
+2's ECO are highlighted: the sum's hold gates at the search in the middle and
+the new registers and output terms in the report area in the north-east.
 
 ## Targets and results
 
-Figures come from run 019, `make signoff` of both grades from a clean clone
-of commit cc936bc, release 1.4 (runs/019_release.rst), except where a row
-names another source. The 1.125 GHz grade's layout there equals release
-1.3's bit for bit.
+Figures of revision 1 come from run 019, `make signoff` of both grades from a
+clean clone of commit cc936bc, release 1.4 (runs/019_release.rst), except
+where a row names another source. The 1.125 GHz grade's layout there equals
+release 1.3's bit for bit. Figures of revision 2 come from run 020, the
+sign-off of each revision on the layouts that its ECO made from those bases
+(runs/020_functional_eco.rst).
+
+Revision 2 keeps every target of its grade, and its bases rebuild bit for bit
+as run 019's final DEFs (`make check-base`).
+
+| target | requirement | 1.125 GHz, revision 2 | 1.25 GHz, revision 2 | state |
+|---|---|---|---|---|
+| setup, hold | as revision 1 | +34.1 ps, +10.9 ps | +21.8 ps, +10.0 ps | met |
+| beat 1's sum, ID | bit-exact against the patched model | 12 runs pass, also from three random starts, and at LANES 2, 4 and 8 (`make eco-bench`) | the same at 800 ps | met |
+| order under back-pressure (review E2) | the sum of the report's own UE | held rounds in `random2` pass at LANES 2, 4 and 8; a copy without the interlock fails them | the same | met |
+| per-UE cycles | unchanged | 35,504; 17,971; 9,209 at 2, 4, 8 lanes | the same | met |
+| equivalence | against the patched RTL's netlist; rtl against the patched RTL | 7,998 registers and 101 outputs proved; rtl 6,935 proved, the rest without a difference in 64 random runs | rtl 6,933 proved | met |
+| frozen base | ports, pins, pin order, outline, placement, clock tree | 7 of 7, the 34 new registers listed as clock sinks | 7 of 7 | met |
+| ECO size (own goals) | at most 200 cells added, 0 removed, resized or moved, 400 nets rerouted | 182 added (152 of the script, 30 of repair), 0, 0, 0, 376 nets | 189 added (152, 37), 0, 0, 0, 390 nets | met |
+| clock at the `rpt_*` port registers (review E3) | reported before and after | worst slew 42.1 to 47.7 ps, arrivals 200.7-203.2 to 202.9-205.9 ps (SS) | 45.4 to 48.7 ps, 197.9-200.3 to 201.2-204.2 ps | - |
+| insertion delay | at most 350 ps | 216.8 ps slow, 139.6 ps fast | 231.7 ps, 140.4 ps | met |
+| SLVT share | at most 35% | 11.6% | 21.5% | met |
+| static IR drop | under 3% per rail | 2.09%, 1.98% | 2.32%, 2.20% | met |
+| power at TT on the workload | none | 49.33 mW | 55.28 mW | - |
+| own checks | displacement, scan shift at the new chain lengths, four-state reset, floorplan and scan, exceptions | pass (slice registers 0.000 um, chains 2, 5, 6 longer by 1, 13, 20) | pass | met |
+| hand-off | LEF equal to the grade's, read by a top in four orientations | `make compare-base` passes, read test 20 of 20 | the same | met |
+| mutants | 85% all, 70% control | 25 of 30, 18 of 20, the survivors of revision 1 | the same | open |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | open |
+
+Revision 1:
 
 | target | requirement | 1.125 GHz grade | 1.25 GHz grade | state |
 |---|---|---|---|---|
@@ -85,19 +116,33 @@ on mutants alone, with the same 28 checks passed.
 - Figures that rest on the SRAMs' typical-only views are estimates with a
   10% derate.
 
+Revision 2 (release 1.5): the design is not signed off either. Each revision
+passes every sign-off check but mutants on the layout its ECO made from run
+019's base (run 020): equivalence against the patched RTL's synthesis, rtl,
+the frozen check, timing, DRC, LVS, IR drop and the record, with the same
+mutant survivors as revision 1, which the pending row covers. The ECO adds
+182 cells at 1.125 GHz and 189 at 1.25 GHz, moves, resizes and removes no
+cell of the base, and routes 376 and 390 nets again. The base of each grade
+rebuilds bit for bit.
+
 Known limitations: eight lanes meet their bound by 41 cycles (0.4%), and were
 synthesized only (63,644 cells), not laid out or timed. The block is released
 in R0, MY, MX and R180 only, not rotated by 90 degrees. A core reset shorter
 than the specified minimum can lose a frame error (crossing review case C4).
 The 1.25 GHz grade has 21.9 ps of setup slack against 34.1 ps, and its scan
-chains differ in length by a register or two from the 1.125 GHz grade's.
+chains differ in length by a register or two from the 1.125 GHz grade's. In
+revision 2 bits 56:53 of beat 1 (the sum's bits 32:29) are never 1 for a
+legal input, since a group's beams are orthogonal, so no test covers them;
+`rpt_tvalid`'s clock-to-output grows by 10.7 ps (SS, 1.125 GHz), because its
+register also drives the beat-1 select; and chains 5 and 6 change parity.
 
 RTL freeze is declared at commit a6803a5. Since then the RTL has changed in
 its assertions (commit d9ce928, netlist unchanged), in the crossing fix of
 commit afd42ff and in the two sample streams of commit cdb725a, each with a
 failing testbench run as its reason, and in the declarations of commit
 26c6f49, which the equivalence checker proves changes no function. Release
-1.4 changes no RTL.
+1.4 changes no RTL. Release 1.5 changes no file of `rtl/` either: revision
+2's RTL is `rtl/` with the patch of `eco/eco1`, applied to a copy.
 
 ## Releases
 
@@ -128,19 +173,31 @@ placed layout and the floorplan and scan check, all for the 1.125 GHz grade.
 For the 1.25 GHz grade it then runs the bench at 800 ps, the same flow,
 proof, early sign-off and floorplan check, and the reset, APB and crossing
 runs over every `pclk` offset (`make crossing-phases`), and it holds the two
-grades' run lists equal (`make check-grades`). From a clean clone with an
+grades' run lists equal, and the two revisions' (`make check-grades`). For
+each revision it applies the patches, generates the cases again and runs the
+revision's twelve runs at LANES 2, 4 and 8 at its grade's period
+(`make eco-bench`). From a clean clone with an
 empty HOME it passed in 16.5 minutes at commit 9fe94d0, which holds release
 1.4 and its records.
 
 `make signoff` rebuilds both grades from a clean checkout to GDS, the ECO
-stage included, side by side. For each grade it runs the project's own checks, lists the endpoints of every
-timing exception (`make exceptions`), runs the testbench from random starts,
-builds and reads the hand-off set. It then compares the two grades'
-abstracts, and runs the whole sign-off of each grade in turn, printing the
-three worst setup and hold paths of each mode. `GRADE=bfw_engine_1g25` points
-any other target at the faster grade, in `build/bfw_engine_1g25`. A later ECO starts from
-the routed database with `ECO_PATCH=script make eco`, whose edits the ECO
-stage places, routes and reports with its own repair.
+stage included, side by side, and then both revisions 2 from their grades'
+final layouts. For each it runs the project's own checks, lists the
+endpoints of every timing exception (`make exceptions`), runs the testbench
+from random starts, builds and reads the hand-off set; each revision also
+runs its bench at LANES 2, 4 and 8 and the floorplan and scan check. It then
+checks both bases against run 019's final DEFs (`make check-base`), compares
+the two grades' abstracts and each revision's with its grade's, runs the
+whole sign-off of all four in turn, printing the three worst setup and hold
+paths of each mode, and runs the release bars on each revision.
+`GRADE=bfw_engine_1g25`, `GRADE=bfw_engine_eco1` or `GRADE=bfw_engine_1g25_eco1`
+points any other target at that configuration, in `build/GRADE`. A revision's
+sources are `rtl/`, `tb/`, `model/` and `tests/cases` with the patches of
+`eco/eco1` applied in `build/GRADE/src` (`make eco-src`), and its layout is
+the ECO script `eco/eco1/eco.tcl` run by `flow/functional_eco.tcl` on the
+grade's final layout. A later hand edit of one layout can still go through
+`ECO_PATCH=script make eco`, whose edits the ECO stage places, routes and
+reports with its own repair.
 
 The project needs the installed sign-off command `signoff`, the ASAP7
 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator,
