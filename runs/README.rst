@@ -181,6 +181,15 @@ column.
      - 0
      - 0
      - 7,347 / 7,418
+   * - ``020_functional_eco``
+     - 710c688 to ef65de1
+     - revision 2 of both grades: ECO on the final layouts, GDS, sign-off OPEN
+     - +34.1 / +21.8
+     - 0
+     - +10.9 / +10.0
+     - 0
+     - 0
+     - 7,373 / 7,446
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -197,3 +206,6 @@ The rows of the 1.25 GHz grade (name ``bfw_engine_1g25``) were written in run
 018 by ``signoff run signoff/bfw_engine_1g25.toml --only ... --record`` on
 commit 87a3ebd, 16 figures, and the release runs of commit cc936bc pass record
 with all 18 for each grade.
+The rows of the two revisions (``bfw_engine_eco1``, ``bfw_engine_1g25_eco1``)
+were written in run 020 by whole ``signoff run ... --record`` runs on the
+layouts of commit e42a82a's ECO, 16 figures each.
