@@ -426,11 +426,11 @@ limits, errors and mode changes and against its budgets.
        that is due earlier (``search_held``). The flag is derived from
        ``coeff_busy`` and ``report_open``, which reset to idle, so the first
        UE after a reset is not held.
-     - The revision's bench run ``held_report`` at LANES 2, 4 and 8 and at
-       both periods: nine rounds of three G = 1 UEs with ``rpt_tready`` low,
-       every beat checked. Seen to fail at all three lane counts on a copy
-       without the interlock. Workload cycles unchanged (17,971 at four
-       lanes).
+     - The held rounds that end the revision's ``random2`` run, at LANES 2,
+       4 and 8 and at both periods: nine rounds of three G = 1 UEs with
+       ``rpt_tready`` low, every beat checked. Seen to fail at all three lane
+       counts on a copy without the interlock. Workload cycles unchanged
+       (17,971 at four lanes).
    * - E3
      - 33 flip-flops on the report buffer's clock leaf would more than
        double its sinks, so every sink on it, the report port registers
