@@ -190,6 +190,15 @@ column.
      - 0
      - 0
      - 7,373 / 7,446
+   * - ``021_release``
+     - 1a57d09
+     - all four: GDS, clean clone beside the lock, sign-off OPEN, release runs of both revisions
+     - +34.1 / +21.9 / +34.1 / +21.8
+     - 0
+     - +10.9 / +10.0 / +10.9 / +10.0
+     - 0
+     - 0
+     - 7,347 / 7,418 / 7,373 / 7,446
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the

@@ -26,9 +26,10 @@ the new registers and output terms in the report area in the north-east.
 Figures of revision 1 come from run 019, `make signoff` of both grades from a
 clean clone of commit cc936bc, release 1.4 (runs/019_release.rst), except
 where a row names another source. The 1.125 GHz grade's layout there equals
-release 1.3's bit for bit. Figures of revision 2 come from run 020, the
-sign-off of each revision on the layouts that its ECO made from those bases
-(runs/020_functional_eco.rst).
+release 1.3's bit for bit. Figures of revision 2 come from run 021, `make
+signoff` of all four configurations from a clean clone of commit 1a57d09,
+release 1.5 (runs/021_release.rst), whose bases and revision layouts equal
+those of runs 019 and 020 bit for bit.
 
 Revision 2 keeps every target of its grade, and its bases rebuild bit for bit
 as run 019's final DEFs (`make check-base`).
@@ -43,7 +44,7 @@ as run 019's final DEFs (`make check-base`).
 | frozen base | ports, pins, pin order, outline, placement, clock tree | 7 of 7, the 34 new registers listed as clock sinks | 7 of 7 | met |
 | ECO size (own goals) | at most 200 cells added, 0 removed, resized or moved, 400 nets rerouted | 182 added (152 of the script, 30 of repair), 0, 0, 0, 376 nets | 189 added (152, 37), 0, 0, 0, 390 nets | met |
 | clock at the `rpt_*` port registers (review E3) | reported before and after | worst slew 42.1 to 47.7 ps, arrivals 200.7-203.2 to 202.9-205.9 ps (SS) | 45.4 to 48.7 ps, 197.9-200.3 to 201.2-204.2 ps | - |
-| insertion delay | at most 350 ps | 216.8 ps slow, 139.6 ps fast | 231.7 ps, 140.4 ps | met |
+| insertion delay | at most 350 ps | 216.7 ps slow, 139.6 ps fast | 231.7 ps, 140.4 ps | met |
 | SLVT share | at most 35% | 11.6% | 21.5% | met |
 | static IR drop | under 3% per rail | 2.09%, 1.98% | 2.32%, 2.20% | met |
 | power at TT on the workload | none | 49.33 mW | 55.28 mW | - |
@@ -116,9 +117,11 @@ on mutants alone, with the same 28 checks passed.
 - Figures that rest on the SRAMs' typical-only views are estimates with a
   10% derate.
 
-Revision 2 (release 1.5): the design is not signed off either. Each revision
-passes every sign-off check but mutants on the layout its ECO made from run
-019's base (run 020): equivalence against the patched RTL's synthesis, rtl,
+Revision 2 (release 1.5): the design is not signed off either. In run 021,
+`make signoff` from a clean clone of commit 1a57d09 ended SIGNOFF OPEN for all
+four configurations (28 passed for each grade, 29 for each revision, mutants
+open), and `signoff run --release` on each revision ended SIGNOFF FAIL on
+mutants alone. Each revision passes every sign-off check but mutants: equivalence against the patched RTL's synthesis, rtl,
 the frozen check, timing, DRC, LVS, IR drop and the record, with the same
 mutant survivors as revision 1, which the pending row covers. The ECO adds
 182 cells at 1.125 GHz and 189 at 1.25 GHz, moves, resizes and removes no
@@ -156,6 +159,7 @@ by `make handoff` into `build/GRADE/handoff` (doc/integration.rst).
 | 1.2 | cdb725a | 1.125 GHz | SIGNOFF FAIL (rtl, record; mutants open) | SIGNOFF FAIL (mutants, rtl, record) | runs/015_release.rst |
 | 1.3 | dd10c09 | 1.125 GHz | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/017_release.rst |
 | 1.4 | cc936bc | 1.125 and 1.25 GHz | SIGNOFF OPEN (mutants), both grades | SIGNOFF FAIL (mutants), both grades | runs/019_release.rst |
+| 1.5 | 1a57d09 | both grades, revisions 1 and 2 | SIGNOFF OPEN (mutants), all four | SIGNOFF FAIL (mutants), both revisions | runs/021_release.rst |
 
 None is a signed-off release.
 
@@ -177,8 +181,8 @@ grades' run lists equal, and the two revisions' (`make check-grades`). For
 each revision it applies the patches, generates the cases again and runs the
 revision's twelve runs at LANES 2, 4 and 8 at its grade's period
 (`make eco-bench`). From a clean clone with an
-empty HOME it passed in 16.5 minutes at commit 9fe94d0, which holds release
-1.4 and its records.
+empty HOME it passed in 15.3 minutes at commit 1a57d09, release 1.5, run beside
+the release's `make signoff`.
 
 `make signoff` rebuilds both grades from a clean checkout to GDS, the ECO
 stage included, side by side, and then both revisions 2 from their grades'
