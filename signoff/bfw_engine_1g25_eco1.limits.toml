@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Planned cells: the size check allows 1.5 times this, twice the estimate of 50,000
+cells = 66667
 
 [limits]
 ir_drop_pct = 3
