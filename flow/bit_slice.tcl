@@ -84,6 +84,14 @@ dict for {unit registers} $units {
         lappend columns [list [expr {$sum_x / [llength $bits]}] $width [lsort -integer -index 0 $bits]]
     }
     if {!$count} continue
+
+    # Columns that were set before global placement stay where they are.
+    set registers [concat {*}[lmap column $columns { lmap entry [lindex $column 2] { lindex $entry 1 } }]]
+    if {[llength [lsearch -all -inline -not [lmap inst $registers { $inst getPlacementStatus }] LOCKED]] == 0} {
+        lappend fixed {*}$registers
+        puts "slice columns under $unit: [llength $columns], set before global placement"
+        continue
+    }
     set columns [lsort -real -index 0 $columns]
     set total_width [tcl::mathop::+ {*}[lmap column $columns { expr {[lindex $column 1] + $site_dbu} }]]
     set tallest [tcl::mathfunc::max {*}[lmap column $columns { llength [lindex $column 2] }]]
@@ -118,7 +126,14 @@ dict for {unit registers} $units {
 if {![llength $fixed]} { error "no register matched the slice groups" }
 
 # SITES
-# The displacement report holds the routed layout to these sites.
+# The displacement report holds the routed layout to these sites. They include the registers that were set before
+# global placement outside the slice groups, such as the lanes' chain registers.
+set listed {}
+foreach inst $fixed { dict set listed [$inst getName] 1 }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![dict exists $listed [$inst getName]]} { lappend fixed $inst }
+}
 set file [open $out/slice_sites.txt w]
 foreach inst $fixed {
     lassign [$inst getLocation] x y

@@ -1,6 +1,8 @@
 set previous 2_6_scan_swap
 source flow/open.tcl
 
+if {[llength $lane_rows]} { source flow/lane_blocks.tcl }
+
 estimate_parasitics -placement
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -49,6 +49,8 @@ set pin_sides {
 }
 set horizontal_pin_layer M6
 set vertical_pin_layer M5
+# The die that a grade's pin table was written for, where it differs from the grade's own
+set pin_table_die {}
 
 # MACROS
 # Macro rows start on multiples of 2.16 um, where rows and M4 tracks meet, so that the SRAM pins sit on tracks.
@@ -83,6 +85,14 @@ set slice_groups {
     {u_energy\.}
 }
 set slice_min_bits 8
+# Rows of lanes, one for each sample chain, and tiers of each lane's words, for slice blocks that are set before
+# global placement. Empty leaves the lanes' columns to the slice stage.
+set lane_rows {}
+set lane_tiers {}
+set lane_chain_word {}
+set lane_column_gap 1
+set lane_block_offset 0.5
+set energy_words {}
 
 # SCAN
 set scan_chains {clk 7 pclk 1}
