@@ -11,11 +11,20 @@ DESIGN := bfw_engine
 GRADES := bfw_engine bfw_engine_1g25
 REVISIONS := $(addsuffix _eco1,$(GRADES))
 GRADE ?= bfw_engine
-ifeq ($(filter $(GRADE),$(GRADES) $(REVISIONS)),)
-$(error GRADE must be one of $(GRADES) $(REVISIONS))
-endif
 BASE_GRADE := $(patsubst %_eco1,%,$(GRADE))
 REVISION := $(filter $(GRADE),$(REVISIONS))
+
+# DERIVATIVE
+# bfw_engine_lanes8 is laid out anew from revision 2's sources at eight lanes, at its own outline. Like a
+# revision it builds from the patched copy of the sources, and every tool that reads them gets the lane count.
+DERIVATIVES := bfw_engine_lanes8
+DERIVATIVE := $(filter $(GRADE),$(DERIVATIVES))
+DERIVATIVE_LANES := $(if $(DERIVATIVE),8)
+LANE_DEFINE := $(if $(DERIVATIVE),-DBFW_LANES=$(DERIVATIVE_LANES))
+PATCHED := $(REVISION)$(DERIVATIVE)
+ifeq ($(filter $(GRADE),$(GRADES) $(REVISIONS) $(DERIVATIVES)),)
+$(error GRADE must be one of $(GRADES) $(REVISIONS) $(DERIVATIVES))
+endif
 OUT := build/$(GRADE)
 BASE_OUT := build/$(BASE_GRADE)
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
@@ -43,8 +52,9 @@ $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth outline floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes pin-table \
-	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
+PICTURE_STAGE ?= 3_3_scan_stitch
+.PHONY: all synth outline picture-stage floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes pin-table \
+	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions lane-report signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
 all: finish
 
 # SYNTHESIS
@@ -54,7 +64,7 @@ SYNTH_DIR := $(OUT)$(if $(LANES),/lanes$(LANES))
 
 $(SYNTH_DIR)/synth.v: $(call stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl constraints/func.sdc \
 		$(GRADE_FILES) $(wildcard constraints/grades/*.sdc))
-	$(call run_synthesis,$(SYNTH_DIR),$(LANES))
+	$(call run_synthesis,$(SYNTH_DIR),$(or $(LANES),$(DERIVATIVE_LANES)))
 
 synth: $(SYNTH_DIR)/synth.v
 	python3 scripts/cell_stats.py $(SYNTH_DIR)/synth.v | tee $(SYNTH_DIR)/reports/synth_stats.txt
@@ -78,7 +88,7 @@ $(OUT)/2_5_power.odb: $(call stamp,$(OUT)/2_4_taps.odb flow/power.tcl $(FLOW_COM
 	$(call run_layout,power)
 $(OUT)/2_6_scan_swap.odb: $(call stamp,$(OUT)/2_5_power.odb flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call run_layout,scan_swap)
-$(OUT)/3_1_global_place.odb: $(call stamp,$(OUT)/2_6_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON))
+$(OUT)/3_1_global_place.odb: $(call stamp,$(OUT)/2_6_scan_swap.odb flow/global_place.tcl flow/lane_blocks.tcl $(FLOW_COMMON))
 	$(call run_layout,global_place)
 $(OUT)/3_2_bit_slice.odb: $(call stamp,$(OUT)/3_1_global_place.odb flow/bit_slice.tcl $(FLOW_COMMON))
 	$(call run_layout,bit_slice)
@@ -154,6 +164,11 @@ pin-table:
 	$(MAKE) --no-print-directory GRADE=bfw_engine build/bfw_engine/2_3_pins.odb
 	python3 scripts/pin_table.py build/bfw_engine/2_3_pins.def flow/pin_table.tcl
 
+# The picture of a stage of the flow, such as PICTURE_STAGE=3_3_scan_stitch.
+picture-stage: $(OUT)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(OUT) PICTURE_STAGE=$(PICTURE_STAGE) openroad -threads 4 -no_splash -exit \
+	  flow/picture.tcl > $(OUT)/logs/picture_$(PICTURE_STAGE).log 2>&1 || { tail -20 $(OUT)/logs/picture_$(PICTURE_STAGE).log; exit 1; }
+
 floorplan: $(OUT)/2_6_scan_swap.odb
 place: $(OUT)/3_3_scan_stitch.odb
 detail: $(OUT)/4_2_detail_place.odb
@@ -177,7 +192,7 @@ EQ_STAGE ?= 3_3_scan_stitch
 EQ_DIR = $(realpath $(OUT))/equivalence
 equivalence: $(OUT)/$(EQ_STAGE).odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call write_reference,$(EQ_DIR)/in/ref.v,$(RTL_FILES),)
+	$(call write_reference,$(EQ_DIR)/in/ref.v,$(RTL_FILES),$(LANE_DEFINE))
 	python3 scripts/strip_scan_out.py $(OUT)/$(EQ_STAGE).v $(EQ_DIR)/in/netlist.v
 	cp -r $(OUT)/stages $(EQ_DIR)/in/stages
 	$(call write_equivalence_job,$(EQ_DIR)/job.yaml,$(SLOW_LIBS) $(MACRO_LIBS),in/stages)
@@ -198,6 +213,12 @@ path-causes: $(OUT)/$(PATH_STAGE).odb
 	  PATH_COUNT=$(PATH_COUNT) PATH_REPORT=$(OUT)/reports/paths_$(PATH_STAGE).rpt)
 	python3 scripts/path_causes.py $(OUT)/reports/paths_$(PATH_STAGE).rpt --period $(CLK_PERIOD_PS) --count $(PATH_COUNT) \
 	  | tee $(OUT)/reports/paths_$(PATH_STAGE).txt
+
+# The lanes' extents, the density over the middle of the die and the chain hops at a stage (LANE_STAGE).
+LANE_STAGE ?= 3_3_scan_stitch
+lane-report: $(OUT)/$(LANE_STAGE).odb
+	$(call run_layout_script,scripts/lane_report.tcl,$(OUT)/logs/lane_report.log,LANE_STAGE=$(LANE_STAGE))
+	grep -v "^\[INFO\|^read " $(OUT)/logs/lane_report.log | tee $(OUT)/reports/lanes_$(LANE_STAGE).txt
 
 # A revision is held to the targets on its final layout, against its grade's floorplan.
 ifeq ($(REVISION),)
@@ -254,12 +275,14 @@ exceptions: $(OUT)/final.odb
 	done
 
 # SIGN-OFF
-# Both grades are built and checked side by side, then both revisions, and then all four are signed off one at a
-# time, since a sign-off run takes most of the memory. The release bars are then run on each revision.
+# Both grades are built and checked side by side, then both revisions and the derivative, two at a time, and then
+# all five are signed off one at a time, since a sign-off run takes most of the memory. The release bars are then
+# run on each revision and on the derivative.
 # SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-inputs signoff-run signoff-release check-base compare-base
-signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan)
+.PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions compare-base
+signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan) \
+	$(if $(DERIVATIVE),check-floorplan lane-report)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
@@ -277,6 +300,11 @@ signoff-release:
 check-base:
 	sha256sum --check eco/eco1/base_layouts.sha256
 
+# Each revision must rebuild as its final DEF of run 020, whose checksums run 020 recorded by their first digits and
+# this list holds in full (written from the rebuild of run 022, which matches them).
+check-revisions:
+	sha256sum --check runs/revision_layouts.sha256
+
 # A top swaps a grade's revision by its netlist, GDS, Liberty and SPEF alone, so its abstract must equal the base's.
 compare-base:
 	cd scripts/handoff && $(PYTHON_EXE) compare_grades.py $(abspath $(BASE_OUT)/handoff/$(DESIGN).lef) \
@@ -284,13 +312,14 @@ compare-base:
 
 signoff:
 	$(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(GRADES)); inputs=$$?; \
-	  $(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(REVISIONS)) || inputs=1; \
+	  $(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(REVISIONS) $(DERIVATIVES)) || inputs=1; \
 	  status=0; \
 	  $(MAKE) --no-print-directory check-base || status=1; \
+	  $(MAKE) --no-print-directory check-revisions || status=1; \
 	  $(MAKE) --no-print-directory compare-grades || status=1; \
 	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision compare-base || status=1; done; \
-	  for grade in $(GRADES) $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
-	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision signoff-release || status=1; done; \
+	  for grade in $(GRADES) $(REVISIONS) $(DERIVATIVES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
+	  for release in $(REVISIONS) $(DERIVATIVES); do $(MAKE) --no-print-directory GRADE=$$release signoff-release || status=1; done; \
 	  [ $$inputs = 0 ] && [ $$status = 0 ]
 
 signoff-quick:
@@ -327,16 +356,17 @@ bench-lanes:
 RANDOM_STARTS := 1 2 3
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split()[0] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-BENCH_FILES := $(if $(REVISION),$(OUT)/src/bench.f,tb/bench.f)
-BENCH_CASES := $(if $(REVISION),+cases=$(OUT)/src/tests/cases)
-BENCH_SOURCES := $(if $(REVISION),$(OUT)/src/applied.txt)
+BENCH_FILES := $(if $(PATCHED),$(OUT)/src/bench.f,tb/bench.f)
+BENCH_CASES := $(if $(PATCHED),+cases=$(OUT)/src/tests/cases)
+BENCH_SOURCES := $(if $(PATCHED),$(OUT)/src/applied.txt)
 bench-random-start: $(BENCH_SOURCES)
 	mkdir -p $(OUT)/random_start
 	for run in $(BENCH_RUNS); do \
 	  for start in normal $(RANDOM_STARTS); do \
 	    options=$$([ $$start = normal ] || echo "$(call random_start,$$start,$(DESIGN))"); \
 	    log=$(OUT)/random_start/$${run#+test=}.$$start.log; \
-	    $(call run_simulation,$(BENCH_FILES),bfw_engine_tb,$$options $$run $(BENCH_CASES) +period_ns=$(CLK_PERIOD_NS)) \
+	    $(call run_simulation,$(BENCH_FILES),bfw_engine_tb,$(LANE_DEFINE) $$options $$run $(BENCH_CASES) \
+	      +period_ns=$(CLK_PERIOD_NS)) \
 	      > $$log 2>&1 \
 	      && tail -1 $$log | grep -q "BENCH PASS" \
 	      || { echo "$$run from start $$start failed"; grep -m 5 -E "ERROR|BENCH" $$log; exit 1; }; \
@@ -365,18 +395,33 @@ crossing-phases:
 check-grades:
 	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(GRADES)))
 	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(REVISIONS)))
+	python3 scripts/check_grade_runs.py --defines designs/$(firstword $(REVISIONS)).json \
+	  $(addprefix designs/,$(addsuffix .json,$(DERIVATIVES)))
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(OUT)/signoff_bench
 
 # The first grade runs the whole list, and each other grade its bench, flow, early sign-off and phase runs. Each
-# revision applies its patches and runs its bench at every lane count, at its grade's period.
-ci: signoff-quick bench-lanes place equivalence early check-floorplan check-grades
+# revision applies its patches and runs its bench at every lane count, at its grade's period. The derivative runs
+# its bench, flow, equivalence proof, early sign-off and floorplan check beside them, and each side's output is
+# printed when it ends.
+.PHONY: ci-grades ci-derivatives
+ci:
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse ci-grades ci-derivatives
+
+ci-grades:
+	$(MAKE) --no-print-directory -k -j 1 signoff-quick bench-lanes place equivalence early check-floorplan check-grades
 	for grade in $(filter-out $(firstword $(GRADES)),$(GRADES)); do \
-	  $(MAKE) --no-print-directory -k GRADE=$$grade signoff-bench place equivalence early check-floorplan crossing-phases \
-	    || exit 1; \
+	  $(MAKE) --no-print-directory -k -j 1 GRADE=$$grade signoff-bench place equivalence early check-floorplan \
+	    crossing-phases || exit 1; \
 	done
-	for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision eco-bench || exit 1; done
+	for revision in $(REVISIONS); do $(MAKE) --no-print-directory -j 1 GRADE=$$revision eco-bench || exit 1; done
+
+ci-derivatives:
+	for derivative in $(DERIVATIVES); do \
+	  $(MAKE) --no-print-directory -k -j 1 GRADE=$$derivative signoff-bench place equivalence early check-floorplan \
+	    lane-report || exit 1; \
+	done
 
 clean:
 	rm -rf $(OUT)

@@ -5,8 +5,8 @@ HANDOFF_WORK := $(OUT)/handoff_work
 VIEW_CORNERS := SS FF
 SPEF_CORNERS := SS TT FF
 MODES := func shift
-SLICE_FILES := flow/bit_slice.tcl flow/open.tcl flow/settings.tcl $(GRADE_FILES) constraints/func.sdc slice_registers.tcl \
-	README.rst
+SLICE_FILES := flow/bit_slice.tcl flow/lane_blocks.tcl flow/open.tcl flow/settings.tcl $(GRADE_FILES) constraints/func.sdc \
+	slice_registers.tcl README.rst
 
 TECH_LEF := $(shell tclsh <<< 'source flow/settings.tcl; puts $$tech_lef')
 PIN_LAYERS := $(shell tclsh <<< 'source flow/settings.tcl; puts "$$vertical_pin_layer $$horizontal_pin_layer"')

@@ -15,17 +15,35 @@ def load(path):
         return json.loads(handle.read().replace(f"build/{name}/", "build/GRADE/"))
 
 
+def lane_defines(path, description):
+    """A derivative builds the design and the bench with the same defines, which are then set aside."""
+    design = description.pop("defines", [])
+    bench = description.get("bench", {}).pop("defines", [])
+    if design != bench:
+        print(f"FAIL {path}: the design's defines {design} differ from the bench's {bench}")
+        return None
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds every grade's design description to the first one's: the same "
                                                  "sources, bench, runs and resets, with only the period and its "
                                                  "constraints file changed.")
     parser.add_argument("reference")
     parser.add_argument("others", nargs="+")
+    parser.add_argument("--defines", action="store_true",
+                        help="the others are derivatives, whose design and bench take the same defines")
     arguments = parser.parse_args()
     reference = load(arguments.reference)
     failed = False
     for path in arguments.others:
         other = load(path)
+        if arguments.defines:
+            defines = lane_defines(path, other)
+            if defines is None:
+                failed = True
+                continue
+            print(f"     {path}: design and bench defines {defines}")
         differences = [key for key in sorted(set(reference) | set(other))
                        if key not in DIFFERING and reference.get(key) != other.get(key)]
         ports = [clock["port"] for clock in reference["clocks"]], [clock["port"] for clock in other["clocks"]]

@@ -29,4 +29,15 @@ dict for {unit registers} $units {
         }
     }
 }
+
+# The lane blocks of a derivative also set each lane's chain register, which no slice group names.
+if {$lane_chain_word ne ""} {
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp "^u_lanes\\.lane\\\[\\d+\\\]\\.$lane_chain_word\\\[\\d+\\\]" $name]} continue
+        puts "register $name"
+        incr count
+    }
+}
 puts "registers $count"
