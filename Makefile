@@ -54,7 +54,7 @@ $(STAMPS)/%.sha256: % FORCE
 
 PICTURE_STAGE ?= 3_3_scan_stitch
 .PHONY: all synth outline picture-stage floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes pin-table \
-	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions lane-report signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
+	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions lane-report chain-hops signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
 all: finish
 
 # SYNTHESIS
@@ -219,6 +219,12 @@ LANE_STAGE ?= 3_3_scan_stitch
 lane-report: $(OUT)/$(LANE_STAGE).odb
 	$(call run_layout_script,scripts/lane_report.tcl,$(OUT)/logs/lane_report.log,LANE_STAGE=$(LANE_STAGE))
 	grep -v "^\[INFO\|^read " $(OUT)/logs/lane_report.log | tee $(OUT)/reports/lanes_$(LANE_STAGE).txt
+
+# Worst setup and hold between the chain registers of neighbouring lanes at a stage (HOP_STAGE).
+HOP_STAGE ?= 5_1_cts
+chain-hops: $(OUT)/$(HOP_STAGE).odb
+	$(call run_layout_script,scripts/chain_hops.tcl,$(OUT)/logs/chain_hops_$(HOP_STAGE).log,HOP_STAGE=$(HOP_STAGE))
+	grep -E "^hop|hops of" $(OUT)/logs/chain_hops_$(HOP_STAGE).log | tee $(OUT)/reports/chain_hops_$(HOP_STAGE).txt
 
 # A revision is held to the targets on its final layout, against its grade's floorplan.
 ifeq ($(REVISION),)
