@@ -736,3 +736,74 @@ energy cannot exceed about 2^29 for any legal input, and bits 29 to 32 of the
 sum (bits 53 to 56 of the beat) are 0 in every case. They are kept because the
 specification gives the field its bound of 2^33, and no stimulus can cover
 them, so a mutant on them cannot be caught.
+
+Eight-lane derivative
+---------------------
+
+The derivative runs revision 2's bench and cases (``build/bfw_engine_lanes8/src``)
+with ``BFW_LANES=8`` in the design and the bench, so its sign-off bench,
+coverage, gate-level runs and mutants are all at eight lanes, at 889 ps. All
+twelve runs pass, also from three random starts (``make
+GRADE=bfw_engine_lanes8 bench-random-start``), and the workload takes 9,209
+cycles. Coverage is 99.8% of lines and 99.5% of branches (run 022).
+
+Sign-off draws its mutants from the eight-lane netlist, so the draw is not
+the four-lane one: 25 of 30 over all modules (bar 26) and 17 of 20 in control
+(bar 14). Five survivors are four-lane survivors at the same lines, whose
+reasons above hold at eight lanes, and three are new.
+
+=============  ======================================  =======================
+eight lanes    change                                  four lanes
+=============  ======================================  =======================
+0              lane 2, ``beam_rank[1]`` inverted       default 0
+1              lane 3's coefficient hold register      default 1
+               loaded without ``lane_valid``
+6              lane 3 clock gate, test enable at 1     default 5
+97 (control)   lane 1, ``beam_active`` next state      default 94 (control)
+               inverted
+100 (control)  ``lane_valid[1]`` inverted in the       default 95 (control)
+               hold enable
+=============  ======================================  =======================
+
+Each survivor was rebuilt by hand in a copy of the patched RTL, checked
+against the check's own mutated netlist, and run through the twelve runs at
+eight lanes from five start states (four-state, all zeros, all ones and
+random starts 1 to 3), with RTL assertions off as in the check. The
+unmutated copy passes all of them. Survivor 6 also fails every run on the
+RTL assertion ``lane_clock_follows_enable`` when assertions are on, which the
+check's runs drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - why the check does not catch it
+   * - 21
+     - lane 7, the load of ``result_active`` and ``result_rank`` never
+       enabled, so both keep their power-up values
+     - Neither register has a reset, because both are loaded before any
+       use. The check starts every mutant from all ones
+       (``+verilator+rand+reset+1``), which gives ``result_active`` = 1 and
+       ``result_rank`` = 3, exactly what lane 7 needs: at eight lanes it runs
+       one round a UE, always with rank 3, and only at L = 4. From any other
+       start the bench catches it. The hand copy fails 12 of 12 runs from the
+       four-state start, 11 of 12 from all zeros and 36 of 36 from random
+       starts 1 to 3, for example beat 1 of a UE with L = 4 and G = 18 in
+       ``random1``. Through the ports alone no test can set the two
+       registers, so the check's start state holds it.
+   * - 25
+     - lane 6, ``result_rank`` loaded in every cycle
+     - At eight lanes lane 6 runs one round a UE, always with rank 2, and
+       only at L of 3 or more. ``job_rank`` holds 2 from the second slot
+       start of the UE on, and the first result leaves at least 18 cycles
+       later, so ``result_rank`` is 2 whenever a result leaves. This is seed
+       2's control 107 of the four-lane block, which holds there for the
+       same reason.
+   * - 107 (control)
+     - lane 4, ``step[2]`` keeps its value through a reset
+     - Default 29's fault on the head of the upper half. A write flag held
+       through the reset rewrites x, y and the even y from the accumulator,
+       and the next projection writes each of them before it reads it. The
+       word flag comes from lane 4's chain register, which is reset.
