@@ -199,6 +199,15 @@ column.
      - 0
      - 0
      - 7,347 / 7,418 / 7,373 / 7,446
+   * - ``022_lanes8``
+     - 07b733f
+     - eight-lane derivative: eight floorplans to global route, the last to GDS and a whole sign-off run (record not yet written)
+     - +35.1
+     - 0
+     - +10.3
+     - 15 to 65 edges at global route (63 in the last, none short of tracks)
+     - 0
+     - 10,359
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -218,3 +227,8 @@ with all 18 for each grade.
 The rows of the two revisions (``bfw_engine_eco1``, ``bfw_engine_1g25_eco1``)
 were written in run 020 by whole ``signoff run ... --record`` runs on the
 layouts of commit e42a82a's ECO, 16 figures each.
+The rows of the eight-lane derivative (``bfw_engine_lanes8``) were written in
+run 022 by ``signoff run signoff/bfw_engine_lanes8.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals
+--record`` on the layout built with the settings of commit 07b733f, 16
+figures.
