@@ -457,3 +457,66 @@ limits, errors and mode changes and against its budgets.
        orthogonality of a group keeps every legal sum below about 2^29, so
        bits 56:53 of the field are never 1 in any case, and no stimulus can
        cover them.
+
+Eight-lane derivative review
+----------------------------
+
+The derivative (Specification, Eight-lane derivative) was reviewed in the
+same way, by a reader given the requirements and the whole plan, who worked
+its floorplan, drop analysis, lane hazards and scan figures against a
+synthesis of the RTL at eight lanes and against the locked files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - A lane's 20 words side by side are 28 um wide, so two rows of four
+       need 112 um, while the four-lane energy share leaves 70 um between
+       the channel buffers' halo and the energy store. The rows would run
+       into the coefficient store and squeeze the east units into a 33 um
+       strip.
+     - The floorplan is laid out for eight lanes: the energy store moves
+       east as far as the east units keep their four-lane area (7,171
+       against 7,143 um2), the middle is cut into eight regions of
+       21.82 x 63.72 um, each lane's words stand in two tiers, and
+       placement spreads to a density of 0.50.
+     - The lane report at global placement (lanes' extents against their
+       regions and the energy store, density over the middle against the
+       four-lane block's, the density map) and the layout picture, run 022.
+   * - D2
+     - The shared sign-off settings list the four-lane die's 80 feed points
+       a rail, and an including file cannot override them, so the
+       derivative's east and north strips would be fed from one side.
+     - Each configuration lists its own feed points, generated from its own
+       grid: 108 a rail for the derivative, and the four-lane
+       configurations keep their 80.
+     - The derivative's IR check on 108 points a rail, and the four
+       configurations' IR figures unchanged in release 1.6 (run 023).
+   * - D3
+     - The lanes form two chains, 0 to 3 and 4 to 7, fed at lanes 0 and 4,
+       and no bit drives all eight. A row in the energy unit's input order
+       (0, 2, 1, 3) would make two hops two lanes long and crossing.
+     - Lanes in chain order, 0 and 4 nearest the channel, with each lane's
+       chain register in one column of its slice block, so every hop is one
+       region wide.
+     - Setup at global placement and hold at FF after the clock tree on the
+       six hops (``make chain-hops``), and the hop lengths in the lane
+       report, run 022.
+   * - D4
+     - Seven chains on ``clk`` and one of 73 flip-flops on ``pclk`` give
+       about 1,564 flip-flops a ``clk`` chain, not 1,375.
+     - The figures are corrected in the plan.
+     - The traced chain lengths and the scan shift through every chain of
+       the derivative, run 022.
+   * - D5
+     - The size check allows 1.5 times the planned cells, so 128,000 would
+       let 192,000 cells pass, three times the estimate, and the four-lane
+       limits' 100,000 would let 150,000 pass.
+     - 85,334 planned cells for the derivative and 66,667 for the four-lane
+       configurations, so each ceiling is twice its estimate.
+     - The size check of all five configurations in release 1.6 (run 023).

@@ -468,6 +468,66 @@ revision 1):
 - ``apb_paddr``'s hold time falls by 25.9 to 26.9 ps, since ID bits 1:0 now
   pass one more gate. No setup time moves by more than 2.0 ps.
 
+Eight-lane derivative
+---------------------
+
+``bfw_engine_lanes8`` is the block with eight projection lanes (Specification,
+Eight-lane derivative). It has revision 2's function, ports, registers, ID
+and report, and takes a UE in 9,209 cycles (8.19 us at 889 ps) against 17,971
+(16.0 us) at four lanes. ``make GRADE=bfw_engine_lanes8 handoff`` writes its
+set into ``build/bfw_engine_lanes8/handoff`` with the same file, cell and
+library names as the four-lane block.
+
+What a top changes from the four-lane block:
+
+- Outline: 197.64 x 131.76 um (26,041 um2) in place of 173.34 x 115.56 um.
+  The same four orientations are released, and the rule for the origins
+  gives other offsets: 197.64 um is 4117.5 pitches of 0.048 um and 131.76 um
+  is 2058.75 pitches of 0.064 um, so x0 of an MY or R180 copy lies on a
+  multiple of 0.048 um and y0 of an MX or R180 copy 0.048 um past a multiple
+  of 0.064 um (R0 as before).
+- Pin positions: every edge keeps its pins, layers and order, but a pin's
+  place along its edge is the four-lane place times 1.140, moved to the
+  nearest track, and ``clk`` stays 1.95 um east of the centre line (100.764
+  um). The SRS pins span y = 59.0 to 115.7 um, the report pins y = 102.0 to
+  122.8 um, the APB, clock and reset pins x = 4.6 to 193.0 um and the scan
+  pins x = 4.6 to 192.8 um.
+- Straps: the M7 supply straps keep their width and 10.8 um pitch, so there
+  are 18 a rail across the wider die, at x0 + 5.66 + 10.8·k um (VDD) and
+  x0 + 4.86 + 10.8·k um (VSS) in R0 and MX, and at x0 + 191.98 - 10.8·k um
+  and x0 + 192.78 - 10.8·k um in MY and R180, from 2.151 um to 129.609 um of
+  the block's height. The top's M8 straps must cross them
+  every 20 um up to y = 120 um (108 points a rail) to meet the drop of
+  2.23% (VDD) and 2.06% (VSS) that sign-off gives with those feed points.
+- Clock: the views give ``clk`` 175.8 to 221.3 ps of insertion at SS and
+  111.7 to 141.2 ps at FF, and sign-off's mean arrival at the registers is
+  206 ps at SS and 128 ps at FF, so the top's tree must reach the derivative's
+  ``clk`` pin about 19 ps earlier than the four-lane block's at SS.
+- Scan: ``scan_chains.txt`` gives 1,558 to 1,568 flip-flops on each ``clk``
+  chain and 73 on ``pclk``, so a load takes 15.7 us at 100 MHz.
+- Slice registers: 5,216 (``displacement.txt``), since the lane blocks also
+  set each lane's chain register and the energy unit's words. The slice
+  folder holds ``flow/lane_blocks.tcl``, which sets them before global
+  placement, and its ``slice_registers.tcl`` lists all 5,216.
+- Power: 63.2 mW at TT on the workload, against 49.3 mW.
+
+What stays: ports and their sides, budgets, resets, modes and scan ports,
+the register map, the report format and the ID (0x4246_5702), the routing
+layers (M1 to M7, supply pins on M7), the macro powers and the 3% drop
+limit, and the released orientations.
+
+A chip that holds both lane counts has two different layouts under the one
+cell name ``bfw_engine``, which no netlist, LEF, Liberty or GDS library can
+hold twice. One of them is renamed throughout its set before the top reads
+it, for example ``bfw_engine_lanes8``: the module and every instance path
+prefix in the netlist, the ``MACRO`` name in the LEF, the ``cell`` name in
+both Liberty files, the ``*DESIGN`` name in the SPEF files, the ``current_design``
+and any cell names in the SDC files, and the top structure in the GDS (with
+KLayout, ``layout.rename_cell``). The SRAM macros and standard cells inside
+keep their names, which both blocks share. Software tells the two apart by
+nothing in the register map, so the chip's own configuration must say which
+carrier holds which.
+
 Limits of the views
 -------------------
 

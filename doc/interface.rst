@@ -341,3 +341,18 @@ configuration (G = 32, L = 4, 8-PSK). The figure ``ue_cycles`` is measured at
 the ports, with SRS beats offered back to back and the report always accepted,
 as the larger of two intervals: from the first UE's last SRS beat to its last
 report beat, and between the last report beats of successive UEs.
+
+The lane count is fixed when the block is built. The four-lane block and the
+eight-lane derivative (``bfw_engine_lanes8``) have the same ports, registers
+and report, and differ only in time per UE. At 889 ps:
+
+============================  =======  ================  =================
+configuration                 lanes    bound (cycles)    UE at the bound
+============================  =======  ================  =================
+``bfw_engine`` and revision   4        18,500            16.4 us
+``bfw_engine_lanes8``         8        9,250             8.2 us
+============================  =======  ================  =================
+
+The workload run gives 17,971 cycles (16.0 us) at four lanes and 9,209 cycles
+(8.19 us) at eight lanes. The ID register does not tell the lane count, so
+software that needs it takes it from the block it was built with.

@@ -695,3 +695,115 @@ leaf and never more than the 64 sinks that the tree builder gave its largest
 leaves, and ``search_held`` on the leaf nearest the sequencer's
 ``search_start``. Each is stitched into the chain that passes the nearest flop
 on its leaf, so the chains grow by the new flops and stay eight.
+
+Eight-lane derivative
+---------------------
+
+``bfw_engine_lanes8`` is the block with eight projection lanes, for a radio
+unit that must turn UEs around twice as fast. It carries revision 2's function
+and is built from the same patched copy of the sources, with ``BFW_LANES`` set
+to 8 in synthesis, in the RTL checks and in the testbench. It is a new layout
+from synthesis at its own outline, not an ECO, and every figure that the
+1.125 GHz grade holds stays: clocks, modes, corners, OCV, uncertainty, the
+insertion cap, port budgets, Vt cap, IR limit and macro powers, routing
+layers, pin sides and order, scan ports and the slice rule. The module and
+every view stay ``bfw_engine``. The configuration, limits, design
+description, period, flow settings and build and hand-off folders are named
+``bfw_engine_lanes8``.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+==========================================  ===============  ===============
+figure                                      4 lanes          8 lanes
+==========================================  ===============  ===============
+cells (without buffers)                     45,202           62,732
+flip-flops, clock gates                     7,963, 6         11,019, 10
+cell area with scan flip-flops (um2)        6,969.0          9,817.4
+cell and macro area (um2)                   10,420.0         13,268.4
+die (um)                                    173.34 x 115.56  197.64 x 131.76
+core (um2), starting utilization            18,801.8, 55.4%  24,636.7, 53.9%
+==========================================  ===============  ===============
+
+The eight-lane figures are the synthesis of the patched sources, and the
+four-lane ones that of the locked sources. Four more lanes add 2,848 um2, so
+a lane is about 710 um2 of cells with scan flip-flops. At 54% the cell and
+macro area needs a core of 24,571 um2, and with the 2.16 um margins the 3:2
+outline nearest to it on the two-row grid is 197.64 x 131.76 um, which the
+derivative's limits lock. The synthesized netlist fills 53.9% of that core,
+0.1 points under the target, because the outline was fixed from an earlier
+synthesis (63,644 cells). The planned cells are 85,334, so that the size
+check's ceiling, 1.5 times that, is twice the estimate of 64,000.
+
+Floorplan
+~~~~~~~~~
+
+The west and east ends are those of the four-lane block, and the middle is
+laid out for eight lanes.
+
+- West: the two channel buffers as at four lanes, ``u_chbuf/u_ram0``
+  mirrored at the west core edge and ``u_chbuf/u_ram1`` 12 um east of it,
+  both at y = 23.76 um. Their halo ends at x = 49.77 um.
+- East: at four lanes the energy store, search, coefficient store and
+  report hold 64.21 x 111.24 = 7,143 um2 east of the store's west edge. On a
+  core 127.44 um tall the same area needs 56.05 um, so the energy store
+  stands at x = 139.21 um (``energy_share`` 0.709), which leaves
+  56.27 x 127.44 = 7,171 um2. The coefficient store stays flush with the
+  south edge, 21.6 um from the east edge, and the report stage at the east
+  edge.
+- Middle: from the channel buffers' halo to the energy store's, 87.28 um by
+  the core's height, 11,123 um2 (6,123 um2 at four lanes). It is cut into
+  two rows, one for each sample chain, and each row into four regions of
+  21.82 x 63.72 um in chain order from west to east: lanes 0 to 3 in the
+  north row and 4 to 7 in the south row, so that lanes 0 and 4 face the
+  channel side by side and every hop of a chain is one region wide. A lane's
+  710 um2 takes 51% of its region.
+
+Slice blocks
+~~~~~~~~~~~~
+
+Each lane has 20 words of 8 or more bits (538 flip-flops). Side by side, one
+column each at 1.404 um (a scan flip-flop and one site), they would be
+28.08 um wide, more than a region. They therefore stand in two tiers of ten
+columns: the twiddles, operands and products below (31 rows at most) and the
+accumulators, X sets and results above (40 rows at most), so that a product
+is one tier from its accumulator. The lane's chain register (61 to 67 bits,
+since the last lanes of a chain forward fewer fields) stands in one more
+column west of both tiers. A block is thus 15.44 x 19.17 um, and it is set at
+the centre of its region before global placement, so the chain columns of
+neighbouring lanes are exactly 21.82 um apart. The energy unit's twelve words
+(396 flip-flops) stand in one tier at the east end of the middle, between the
+two rows and level with the energy store, 16.85 um wide and 64 rows tall.
+The slice script thus lists 5,216 registers: 8 x 538 lane words, 516 chain
+registers and 396 of the energy unit.
+
+Global placement spreads to a target density of 0.50 (0.62 at four lanes),
+because the middle holds twice the lanes in 1.8 times the area. The placed
+density over the middle is then at or below the four-lane block's (runs 022
+and 023 give the figures).
+
+Pins, clock and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins are the 1.125 GHz grade's pin table, spread over the larger die. A
+pin's place along its edge scales with the edge, by 197.64/173.34 on the north
+and south edges and 131.76/115.56 on the west and east edges (1.140 both), and
+moves to the nearest track of its layer. Every edge keeps its order, which the
+pin step checks, and ``clk`` keeps its offset of 1.95 um from the centre
+line, where the tree's root stands.
+
+The clock tree has 11,019 flip-flop sinks, four macros and ten gates, on the
+same buffers, layers and limits as at four lanes. The M7 straps keep their
+10.8 um pitch, which gives 18 straps a rail, and the drop analysis is fed at
+points on them every 20 um in y up to y = 120 um, 108 points a rail, generated
+from the derivative's own grid and listed in its own sign-off configuration.
+The macro powers and the 3% limit are those of the 1.125 GHz grade.
+
+Scan keeps seven chains on ``clk`` and one on ``pclk``. The ``pclk`` chain
+keeps its 73 flip-flops, and each ``clk`` chain holds about
+(11,019 - 73) / 7 = 1,564, a load of 15.6 us at 100 MHz.
+
+A UE takes 9,209 cycles at eight lanes with ``rpt_tready`` high, 8.19 us at
+889 ps, against the bound of 74,000 / 8 = 9,250 cycles (Cycle budget). Nothing
+of the RTL changes, so a path that the layout cannot close stays listed with
+its figure.

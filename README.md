@@ -10,7 +10,10 @@ and netlist: `bfw_engine` at 1.125 GHz and `bfw_engine_1g25` at 1.25 GHz. The
 radio unit carries two instances, one per carrier. Revision 2 of each grade
 (`bfw_engine_eco1`, `bfw_engine_1g25_eco1`) adds the selected group's sum to
 report beat 1 and reads ID 0x4246_5702; it is a functional ECO on the grade's
-routed layout, and revision 1 stays buildable beside it.
+routed layout, and revision 1 stays buildable beside it. The eight-lane
+derivative `bfw_engine_lanes8` carries revision 2's function with eight
+projection lanes at 1.125 GHz, laid out anew at its own outline, and takes a
+UE in half the time.
 
 ![Layout of bfw_engine, 1.125 GHz grade](doc/layout.png)
 
@@ -20,6 +23,14 @@ and the coefficient store in the south-east. The 1.25 GHz grade has the same
 floorplan (doc/layout_1g25.png). In doc/layout_eco1.png the cells of revision
 2's ECO are highlighted: the sum's hold gates at the search in the middle and
 the new registers and output terms in the report area in the north-east.
+
+![Layout of bfw_engine_lanes8](doc/layout_lanes8.png)
+
+The eight-lane derivative, 197.64 x 131.76 um: the lanes stand in two rows
+of four, one row for each sample chain, each with its slice block at the
+centre of its region, and the energy unit's columns beside the energy store
+(doc/layout_lanes8_placed.png shows the placement before routing). Each
+picture is drawn by flow/picture.tcl from its configuration's layout.
 
 ## Targets and results
 
@@ -52,6 +63,30 @@ as run 019's final DEFs (`make check-base`).
 | hand-off | LEF equal to the grade's, read by a top in four orientations | `make compare-base` passes, read test 20 of 20 | the same | met |
 | mutants | 85% all, 70% control | 25 of 30, 18 of 20, the survivors of revision 1 | the same | open |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | open |
+
+Eight-lane derivative (figures of run 022, the layout of commit 07b733f's
+settings; runs/022_lanes8.rst):
+
+| target | requirement | `bfw_engine_lanes8` | state |
+|---|---|---|---|
+| clock `clk`, SS, 5% OCV | 889 ps | setup slack +35.1 ps | met |
+| hold, FF | 10 ps uncertainty | +10.3 ps | met |
+| per-UE bound at 8 lanes (built) | 9,250 cycles | 9,209 (`workload` run at eight lanes), 8.19 us | met |
+| function | bit-exact against the patched model | 12 runs pass at eight lanes, also from three random starts | met |
+| outline | the locked 197.64 x 131.76 um, 3:2 at 54% | 197.64 x 131.76 um, 53.9% of the core at synthesis | met |
+| floorplan (review D1) | lanes in regions, density over the lanes at most the four-lane block's | 93 to 99% of each lane's registers in its region, density over the middle 0.564 against 0.575 | met |
+| chain hops (review D3) | setup at placement, hold at FF after the tree | 432 to 568 ps; 24.3 to 32.8 ps | met |
+| insertion delay | at most 350 ps | 246.4 ps slow, 155.6 ps fast | met |
+| static IR drop (review D2) | under 3% per rail, fed at its own 108 points a rail | 2.23% (VDD), 2.06% (VSS) | met |
+| SLVT share | at most 35% | 16.4% | met |
+| slice registers | within 1 um of their sites | 5,216 of 5,216 at 0.000 um | met |
+| scan | seven `clk` chains and one `pclk` chain, shift through each | 1,558 to 1,568 and 73 flip-flops, all shift | met |
+| cells (review D5) | at most 1.5 x 85,334 | 62,780 synthesized, 69,423 placed | met |
+| DRC, LVS, equivalence, rtl, crossings | as the grades | pass | met |
+| coverage | 90% lines and branches | 99.8%, 99.5% | met |
+| power at TT on the workload | none | 63.23 mW | - |
+| mutants | 85% all, 70% control | 25 of 30, 17 of 20, its own draw | open |
+| sign-off | SIGNOFF PASS | record to be written, mutants open | open |
 
 Revision 1:
 
@@ -128,8 +163,7 @@ mutant survivors as revision 1, which the pending row covers. The ECO adds
 cell of the base, and routes 376 and 390 nets again. The base of each grade
 rebuilds bit for bit.
 
-Known limitations: eight lanes meet their bound by 41 cycles (0.4%), and were
-synthesized only (63,644 cells), not laid out or timed. The block is released
+Known limitations: eight lanes meet their bound by 41 cycles (0.4%). The block is released
 in R0, MY, MX and R180 only, not rotated by 90 degrees. A core reset shorter
 than the specified minimum can lose a frame error (crossing review case C4).
 The 1.25 GHz grade has 21.9 ps of setup slack against 34.1 ps, and its scan
@@ -180,22 +214,29 @@ runs over every `pclk` offset (`make crossing-phases`), and it holds the two
 grades' run lists equal, and the two revisions' (`make check-grades`). For
 each revision it applies the patches, generates the cases again and runs the
 revision's twelve runs at LANES 2, 4 and 8 at its grade's period
-(`make eco-bench`). From a clean clone with an
-empty HOME it passed in 15.3 minutes at commit 1a57d09, release 1.5, run beside
-the release's `make signoff`.
+(`make eco-bench`). Beside all of that it runs the eight-lane derivative's
+bench, its flow through global placement and scan stitching, the equivalence
+proof, the early sign-off, the floorplan and scan check and the lane report,
+and prints each side's output when that side ends.
 
 `make signoff` rebuilds both grades from a clean checkout to GDS, the ECO
 stage included, side by side, and then both revisions 2 from their grades'
-final layouts. For each it runs the project's own checks, lists the
+final layouts and the eight-lane derivative from its own synthesis, two at a
+time. For each it runs the project's own checks, lists the
 endpoints of every timing exception (`make exceptions`), runs the testbench
 from random starts, builds and reads the hand-off set; each revision also
 runs its bench at LANES 2, 4 and 8 and the floorplan and scan check. It then
-checks both bases against run 019's final DEFs (`make check-base`), compares
+checks both bases against run 019's final DEFs (`make check-base`) and both
+revisions against run 020's (`make check-revisions`), compares
 the two grades' abstracts and each revision's with its grade's, runs the
-whole sign-off of all four in turn, printing the three worst setup and hold
-paths of each mode, and runs the release bars on each revision.
-`GRADE=bfw_engine_1g25`, `GRADE=bfw_engine_eco1` or `GRADE=bfw_engine_1g25_eco1`
-points any other target at that configuration, in `build/GRADE`. A revision's
+whole sign-off of all five in turn, printing the three worst setup and hold
+paths of each mode, and runs the release bars on each revision and on the
+derivative. The derivative also runs its floorplan and scan check and its
+lane report. `GRADE=bfw_engine_1g25`, `GRADE=bfw_engine_eco1`,
+`GRADE=bfw_engine_1g25_eco1` or `GRADE=bfw_engine_lanes8` points any other
+target at that configuration, in `build/GRADE`. The derivative builds from
+the same patched copy of the sources as a revision, with `BFW_LANES=8` in
+synthesis, equivalence and the bench. A revision's
 sources are `rtl/`, `tb/`, `model/` and `tests/cases` with the patches of
 `eco/eco1` applied in `build/GRADE/src` (`make eco-src`), and its layout is
 the ECO script `eco/eco1/eco.tcl` run by `flow/functional_eco.tcl` on the
