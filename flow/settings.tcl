@@ -93,6 +93,10 @@ set lane_chain_word {}
 set lane_column_gap 1
 set lane_block_offset 0.5
 set energy_words {}
+# Regions at the north edge for units that must stay behind their pins: name, instance patterns, pin pattern
+set unit_regions {}
+set unit_region_margin 12.0
+set unit_region_depth 10.8
 
 # SCAN
 set scan_chains {clk 7 pclk 1}

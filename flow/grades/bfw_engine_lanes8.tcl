@@ -51,3 +51,8 @@ set energy_words {
 
 # PLACEMENT
 set place_density 0.50
+
+# APB UNIT
+# The APB registers and the APB reset synchronizer stand under the APB pins. Left free, the wider die let them
+# drift 46 um west towards the core's configuration copy, and the port buffers then drove long wires.
+set unit_regions {apb_region {u_apb_regs.* u_apb_reset_sync.*} apb_*}
