@@ -27,6 +27,8 @@ $(error GRADE must be one of $(GRADES) $(REVISIONS) $(DERIVATIVES))
 endif
 OUT := build/$(GRADE)
 BASE_OUT := build/$(BASE_GRADE)
+# The patched copy that a revision's or the derivative's design description names
+BENCH_SOURCES := $(if $(PATCHED),$(OUT)/src/applied.txt)
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
 DESIGN_JSON := designs/$(GRADE).json
 GRADE_FILES := constraints/grades/$(BASE_GRADE).sdc flow/grades/$(BASE_GRADE).tcl
@@ -88,7 +90,7 @@ $(OUT)/2_5_power.odb: $(call stamp,$(OUT)/2_4_taps.odb flow/power.tcl $(FLOW_COM
 	$(call run_layout,power)
 $(OUT)/2_6_scan_swap.odb: $(call stamp,$(OUT)/2_5_power.odb flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call run_layout,scan_swap)
-$(OUT)/3_1_global_place.odb: $(call stamp,$(OUT)/2_6_scan_swap.odb flow/global_place.tcl flow/lane_blocks.tcl $(FLOW_COMMON))
+$(OUT)/3_1_global_place.odb: $(call stamp,$(OUT)/2_6_scan_swap.odb flow/global_place.tcl flow/lane_blocks.tcl flow/unit_regions.tcl $(FLOW_COMMON))
 	$(call run_layout,global_place)
 $(OUT)/3_2_bit_slice.odb: $(call stamp,$(OUT)/3_1_global_place.odb flow/bit_slice.tcl $(FLOW_COMMON))
 	$(call run_layout,bit_slice)
@@ -290,7 +292,7 @@ SIGNOFF_FLAGS ?=
 signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan) \
 	$(if $(DERIVATIVE),check-floorplan lane-report)
 
-signoff-run:
+signoff-run: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	  python3 scripts/worst_paths.py build/signoff/$(GRADE)/timing | tee $(OUT)/reports/worst_paths.txt; \
 	  exit $$status
@@ -298,7 +300,7 @@ signoff-run:
 signoff-inputs-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-inputs
 
-signoff-release:
+signoff-release: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/$(GRADE)
 
 # Each grade's base must rebuild bit for bit, as its final DEF of run 019, so that revision 2 starts from the
@@ -328,7 +330,7 @@ signoff:
 	  for release in $(REVISIONS) $(DERIVATIVES); do $(MAKE) --no-print-directory GRADE=$$release signoff-release || status=1; done; \
 	  [ $$inputs = 0 ] && [ $$status = 0 ]
 
-signoff-quick:
+signoff-quick: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(OUT)/signoff_quick
 
 # BENCH AT THE OTHER LANE COUNTS
@@ -364,7 +366,6 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split()[0] for
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_FILES := $(if $(PATCHED),$(OUT)/src/bench.f,tb/bench.f)
 BENCH_CASES := $(if $(PATCHED),+cases=$(OUT)/src/tests/cases)
-BENCH_SOURCES := $(if $(PATCHED),$(OUT)/src/applied.txt)
 bench-random-start: $(BENCH_SOURCES)
 	mkdir -p $(OUT)/random_start
 	for run in $(BENCH_RUNS); do \
@@ -404,7 +405,7 @@ check-grades:
 	python3 scripts/check_grade_runs.py --defines designs/$(firstword $(REVISIONS)).json \
 	  $(addprefix designs/,$(addsuffix .json,$(DERIVATIVES)))
 
-signoff-bench:
+signoff-bench: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(OUT)/signoff_bench
 
 # The first grade runs the whole list, and each other grade its bench, flow, early sign-off and phase runs. Each
