@@ -231,4 +231,5 @@ The rows of the eight-lane derivative (``bfw_engine_lanes8``) were written in
 run 022 by ``signoff run signoff/bfw_engine_lanes8.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals
 --record`` on the layout built with the settings of commit 07b733f, 16
-figures.
+figures, and renewed the same way on the layout of commit 917d71f (attempt 9
+of run 022, the APB region).

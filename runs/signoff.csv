@@ -65,17 +65,17 @@ bfw_engine_eco1,ue_lane_cycles,71884
 bfw_engine_eco1,wire_length_um,256591
 bfw_engine_lanes8,bench_lanes,8
 bfw_engine_lanes8,bench_ue_cycles,9209
-bfw_engine_lanes8,cell_area_um2,10358.8
+bfw_engine_lanes8,cell_area_um2,10382.5
 bfw_engine_lanes8,core_area_um2,24636.7
 bfw_engine_lanes8,die_area_um2,26041
 bfw_engine_lanes8,excepted_endpoints,40
 bfw_engine_lanes8,exceptions,11
-bfw_engine_lanes8,hold_slack_ns,0.010277
+bfw_engine_lanes8,hold_slack_ns,0.010817
 bfw_engine_lanes8,max_delays_ns,5.889
 bfw_engine_lanes8,period_ns,0.889
-bfw_engine_lanes8,power_mw,63.2264
-bfw_engine_lanes8,setup_slack_ns,0.035087
+bfw_engine_lanes8,power_mw,63.4233
+bfw_engine_lanes8,setup_slack_ns,0.03528
 bfw_engine_lanes8,synth_cells,62780
 bfw_engine_lanes8,timed_endpoints,56049
 bfw_engine_lanes8,ue_lane_cycles,73672
-bfw_engine_lanes8,wire_length_um,456268
+bfw_engine_lanes8,wire_length_um,468323
