@@ -782,6 +782,12 @@ because the middle holds twice the lanes in 1.8 times the area. The placed
 density over the middle is then at or below the four-lane block's (runs 022
 and 023 give the figures).
 
+North, the APB registers and the APB reset synchronizer stand in a region
+under the APB pins, 10.8 um deep and 12 um wider than the span of the
+connected APB pins on either side (x = 69.6 to 106.9 um). Left free, the wider
+die let them drift 46 um west towards the core's configuration copy, so that
+each APB port buffer drove a long wire (run 022).
+
 Pins, clock and power
 ~~~~~~~~~~~~~~~~~~~~~
 

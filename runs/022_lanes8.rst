@@ -165,3 +165,37 @@ the open timer of the flat top 57.8 ps. At four lanes the same register sits
 stands in signoff/pending (``read-test-lanes8``) with this figure; a
 placement guide for the APB registers or larger port buffers would need a
 new layout of the derivative and was not tried before release 1.6.
+
+Attempt 9: the APB registers behind their pins
+----------------------------------------------
+
+The plan puts the APB registers and synchronizers under the APB pins, and
+attempt 8 had them at x = 25 to 58 um, pulled towards the core's
+configuration copy in the north-west. Attempt 9 holds the APB unit's 74
+named instances (``u_apb_regs.*``, ``u_apb_reset_sync.*``) in a region under
+the connected APB pins, 10.8 um deep and 12 um wider than the pins' span on
+either side (``flow/unit_regions.tcl``, x = 69.6 to 106.9 um). Everything else
+is attempt 8's.
+
+==========================================  ============  ============
+figure                                      attempt 8     attempt 9
+==========================================  ============  ============
+APB registers, x (um)                       24.7 to 57.8  69.6 to 94.2
+worst setup at the stitched placement (ps)  -122.2        -10.0
+setup, global route (flow, ps)              +19.7         +25.9
+overflow at global route, after repair      63, 44        35, 15
+density over the middle                     0.564         0.554
+chain hops, hold at FF after the tree (ps)  24.3 to 32.8  26.7 to 39.7
+setup, hold at the ECO stage (flow, ps)     +27.5, +10.5  +30.0, +10.8
+read test, worst view against flat at SS    26.7          19.6
+==========================================  ============  ============
+
+The worst setup at placement is now a lane product path (-10.0 ps, 1.1% of
+the period); the search paths that led attempt 8 by -122 ps come out of this
+placement met. The read test still fails its comparison at SS, by 1.6 ps over
+the bound, on the same arc, and the other APB inputs differ by 12 to 14 ps as
+at four lanes. The region holds only the 74 instances, and global placement
+keeps other cells out of it, so about 370 um2 under the APB pins stay empty
+(1.5% of the core), which the layout picture shows. Release 1.6 builds
+attempt 9, so its sign-off figures are those of run 023. Detailed routing
+again ended with 0 violations.
