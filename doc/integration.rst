@@ -511,6 +511,15 @@ What a top changes from the four-lane block:
   placement, and its ``slice_registers.tcl`` lists all 5,216.
 - Power: 63.2 mW at TT on the workload, against 49.3 mW.
 
+The read test places, routes and times four copies of the derivative's set in
+R0, MY, MX and R180 and passes every step but one: at SS the APB inputs'
+setup and hold through the Liberty views have 12 to 20 ps less slack than
+flat timing of the same top, against the read test's bound of 18 ps (19.6 ps
+on ``apb_pwdata[0]``'s hold, 10.1 ps at FF). The views are the pessimistic
+side, so a top timed with them holds, and may add hold buffers on the APB
+inputs that flat timing shows are not needed. The item is open (signoff/pending,
+run 022).
+
 What stays: ports and their sides, budgets, resets, modes and scan ports,
 the register map, the report format and the ID (0x4246_5702), the routing
 layers (M1 to M7, supply pins on M7), the macro powers and the 3% drop

@@ -199,3 +199,17 @@ keeps other cells out of it, so about 370 um2 under the APB pins stay empty
 (1.5% of the core), which the layout picture shows. Release 1.6 builds
 attempt 9, so its sign-off figures are those of run 023. Detailed routing
 again ended with 0 violations.
+
+Attempt 10, a tighter APB region (after release 1.6 was started, not in it):
+a margin of 3 um and a depth of 5.4 um (x = 78.6 to 97.9 um) in place of 12
+and 10.8 um. The read test's comparison gives 19.6 ps at SS again on the same
+arc (10.4 ps at FF), so the length of the APB wires is not what is left. Flat
+timing of that arc on attempt 10's hand-off set shows where the time goes:
+the top's register drives the pin with a 44 ps edge, which slows the port
+buffer by 14 ps against the ideal edge of the view's session, while the
+view's hold table moves by only about 4 ps between those edges, and the AO32
+behind the buffer takes 42.5 ps in the open timer against 27.6 ps in the
+place and route tool at nearly the same input edge (27.6 against 27.3 ps).
+The miss therefore lies in how the views carry the input edge and in the two
+timers, not in the layout, and three layouts (26.7, 19.6 and 19.6 ps) have
+not brought it under the bound. It stays listed with 19.6 ps.
