@@ -208,6 +208,15 @@ column.
      - 15 to 65 edges at global route (63 in the last, none short of tracks)
      - 0
      - 10,359
+   * - ``023_release``
+     - dc0c1b8
+     - all five: GDS, clean clone beside the lock, sign-off OPEN, release runs of both revisions and the derivative
+     - +34.1 / +21.9 / +34.1 / +21.8 / +35.3
+     - 0
+     - +10.9 / +10.0 / +10.9 / +10.0 / +10.8
+     - derivative 35 tracks at global route, none short
+     - 0
+     - 7,347 / 7,418 / 7,373 / 7,446 / 10,383
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the

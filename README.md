@@ -64,29 +64,31 @@ as run 019's final DEFs (`make check-base`).
 | mutants | 85% all, 70% control | 25 of 30, 18 of 20, the survivors of revision 1 | the same | open |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | open |
 
-Eight-lane derivative (figures of run 022, the layout of commit 07b733f's
-settings; runs/022_lanes8.rst):
+Eight-lane derivative (figures of run 023, `make signoff` of all five
+configurations from a clean clone of commit dc0c1b8, release 1.6;
+runs/023_release.rst and, for the floorplan, runs/022_lanes8.rst):
 
 | target | requirement | `bfw_engine_lanes8` | state |
 |---|---|---|---|
-| clock `clk`, SS, 5% OCV | 889 ps | setup slack +35.1 ps | met |
-| hold, FF | 10 ps uncertainty | +10.3 ps | met |
+| clock `clk`, SS, 5% OCV | 889 ps | setup slack +35.3 ps | met |
+| hold, FF | 10 ps uncertainty | +10.8 ps | met |
 | per-UE bound at 8 lanes (built) | 9,250 cycles | 9,209 (`workload` run at eight lanes), 8.19 us | met |
 | function | bit-exact against the patched model | 12 runs pass at eight lanes, also from three random starts | met |
 | outline | the locked 197.64 x 131.76 um, 3:2 at 54% | 197.64 x 131.76 um, 53.9% of the core at synthesis | met |
-| floorplan (review D1) | lanes in regions, density over the lanes at most the four-lane block's | 93 to 99% of each lane's registers in its region, density over the middle 0.564 against 0.575 | met |
-| chain hops (review D3) | setup at placement, hold at FF after the tree | 432 to 568 ps; 24.3 to 32.8 ps | met |
-| insertion delay | at most 350 ps | 246.4 ps slow, 155.6 ps fast | met |
+| floorplan (review D1) | lanes in regions fitting their area, density over the lanes at most the four-lane block's | 93 to 95% of each lane's registers in its region, density over the middle 0.554 against 0.575 (run 022) | met |
+| chain hops (review D3) | setup at placement, hold at FF after the tree | 343 to 583 ps; 26.7 to 39.7 ps (run 022) | met |
+| insertion delay | at most 350 ps | 251.3 ps slow, 156.8 ps fast | met |
 | static IR drop (review D2) | under 3% per rail, fed at its own 108 points a rail | 2.23% (VDD), 2.06% (VSS) | met |
-| SLVT share | at most 35% | 16.4% | met |
+| SLVT share | at most 35% | 16.6% | met |
 | slice registers | within 1 um of their sites | 5,216 of 5,216 at 0.000 um | met |
 | scan | seven `clk` chains and one `pclk` chain, shift through each | 1,558 to 1,568 and 73 flip-flops, all shift | met |
-| cells (review D5) | at most 1.5 x 85,334 | 62,780 synthesized, 69,423 placed | met |
+| cells (review D5) | at most 1.5 x 85,334 | 62,780 synthesized, 69,208 placed | met |
 | DRC, LVS, equivalence, rtl, crossings | as the grades | pass | met |
 | coverage | 90% lines and branches | 99.8%, 99.5% | met |
-| power at TT on the workload | none | 63.23 mW | - |
+| power at TT on the workload | none | 63.42 mW | - |
+| hand-off read by a top | without change, in four orientations | 19 of 20 read-test steps; the SS comparison of views and flat timing is 19.6 ps on an APB input hold against its bound of 18 ps (views pessimistic) | open |
 | mutants | 85% all, 70% control | 25 of 30, 17 of 20, its own draw | open |
-| sign-off | SIGNOFF PASS | record to be written, mutants open | open |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants); the read test is open too | open |
 
 Revision 1:
 
@@ -117,7 +119,31 @@ Revision 1:
 
 ## Status
 
-The design is not signed off. The whole `make signoff` of run 019, from a
+Release 1.6 (commit dc0c1b8) adds the eight-lane derivative and is not signed
+off. In run 023, `make signoff` from a clean clone of it beside the lock
+(lock PASS) built all five configurations and signed them off: both grades SIGNOFF OPEN
+(28 passed), both revisions SIGNOFF OPEN (29 passed) and the derivative
+SIGNOFF OPEN (28 passed, record included), mutants open in each under its
+pending row. The whole run exits non-zero, because the derivative's read test
+fails one step. `signoff run --release` ends SIGNOFF FAIL on mutants alone for
+bfw_engine_eco1; runs/023_release.rst gives the other release runs.
+
+- Closed for the derivative: every sign-off check but mutants, among them
+  timing in both modes at the slow, typical and fast corners, equivalence,
+  rtl, crossings, DRC, LVS, IR drop on its own 108 feed points a rail, size
+  at the new planned cells and the record; the own checks (insertion, SLVT,
+  displacement of 5,216 slice registers, scan shift through all eight
+  chains, four-state reset, exceptions, random starts, floorplan and scan
+  check, 61 of 61); the floorplan review's cases D1 to D5.
+- Open for the derivative: mutants, with its own draw and pending row (21,
+  which the check's all-ones start hides, is caught by the bench from every
+  other start), and the read test's comparison of the views with flat timing
+  at SS, 19.6 ps against 18 ps on an APB input hold, after three layouts
+  (run 022). The views are the pessimistic side.
+- The four configurations of release 1.5 rebuild bit for bit (both bases
+  against run 019, both revisions against run 020), and their figures stand.
+
+Earlier releases: the design is not signed off. The whole `make signoff` of run 019, from a
 clean clone of release 1.4 (commit cc936bc) beside the lock, ended SIGNOFF
 OPEN for both grades, each with 28 checks passed and mutants open.
 `signoff run --release` on the same clone ended SIGNOFF FAIL for each grade
@@ -163,7 +189,9 @@ mutant survivors as revision 1, which the pending row covers. The ECO adds
 cell of the base, and routes 376 and 390 nets again. The base of each grade
 rebuilds bit for bit.
 
-Known limitations: eight lanes meet their bound by 41 cycles (0.4%). The block is released
+Known limitations: eight lanes meet their bound by 41 cycles (0.4%). The
+derivative's APB registers are held in a region under their pins, which
+leaves about 370 um2 there empty. The block is released
 in R0, MY, MX and R180 only, not rotated by 90 degrees. A core reset shorter
 than the specified minimum can lose a frame error (crossing review case C4).
 The 1.25 GHz grade has 21.9 ps of setup slack against 34.1 ps, and its scan
@@ -194,6 +222,7 @@ by `make handoff` into `build/GRADE/handoff` (doc/integration.rst).
 | 1.3 | dd10c09 | 1.125 GHz | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/017_release.rst |
 | 1.4 | cc936bc | 1.125 and 1.25 GHz | SIGNOFF OPEN (mutants), both grades | SIGNOFF FAIL (mutants), both grades | runs/019_release.rst |
 | 1.5 | 1a57d09 | both grades, revisions 1 and 2 | SIGNOFF OPEN (mutants), all four | SIGNOFF FAIL (mutants), both revisions | runs/021_release.rst |
+| 1.6 | dc0c1b8 | as 1.5, and the eight-lane derivative | SIGNOFF OPEN (mutants), all five; derivative read test 19 of 20 | see runs/023_release.rst | runs/023_release.rst |
 
 None is a signed-off release.
 
@@ -217,7 +246,9 @@ revision's twelve runs at LANES 2, 4 and 8 at its grade's period
 (`make eco-bench`). Beside all of that it runs the eight-lane derivative's
 bench, its flow through global placement and scan stitching, the equivalence
 proof, the early sign-off, the floorplan and scan check and the lane report,
-and prints each side's output when that side ends.
+and prints each side's output when that side ends. From a clean clone with an
+empty HOME it passed in 19.0 minutes at commit dc0c1b8, release 1.6, run
+beside the release's `make signoff`.
 
 `make signoff` rebuilds both grades from a clean checkout to GDS, the ECO
 stage included, side by side, and then both revisions 2 from their grades'
