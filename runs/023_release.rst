@@ -2,7 +2,7 @@
 =========================================
 
 Release 1.6 is commit dc0c1b8. ``make signoff`` ran on a clean clone of it
-beside the lock (lock PASS), with ``build/`` empty, (run still going when this record was first written) on
+beside the lock (lock PASS), with ``build/`` empty, in 221 minutes on
 signoff 1.6d. It rebuilt both grades from the RTL, both revisions 2 by their
 ECO and the eight-lane derivative from its own synthesis, signed off all
 five, and ran ``signoff run --release`` on both revisions and the
@@ -12,6 +12,9 @@ derivative. Lines of the reports are in runs/excerpts/023_signoff.txt.
   (``make check-base``) and both revisions' equal run 020's
   (``make check-revisions``), so the figures of runs 020 and 021 stand.
   Each grade is SIGNOFF OPEN with 28 passed and each revision with 29 passed, mutants open, as in run 021.
+- Release runs: SIGNOFF FAIL on mutants alone for both revisions (29
+  passed) and the derivative (28 passed). ``make signoff`` exits 2, because
+  the derivative's read test fails one step.
 - Derivative: SIGNOFF OPEN with 28 passed, record 16 of 16 against the rows renewed in run 022, mutants open under its own pending row.
 - Own checks of all five pass, but the derivative's read test: insertion,
   SLVT, displacement, scan shift at each chain's length, reset states,

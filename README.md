@@ -88,7 +88,7 @@ runs/023_release.rst and, for the floorplan, runs/022_lanes8.rst):
 | power at TT on the workload | none | 63.42 mW | - |
 | hand-off read by a top | without change, in four orientations | 19 of 20 read-test steps; the SS comparison of views and flat timing is 19.6 ps on an APB input hold against its bound of 18 ps (views pessimistic) | open |
 | mutants | 85% all, 70% control | 25 of 30, 17 of 20, its own draw | open |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants); the read test is open too | open |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants); the release run fails on mutants alone | open |
 
 Revision 1:
 
@@ -125,8 +125,9 @@ off. In run 023, `make signoff` from a clean clone of it beside the lock
 (28 passed), both revisions SIGNOFF OPEN (29 passed) and the derivative
 SIGNOFF OPEN (28 passed, record included), mutants open in each under its
 pending row. The whole run exits non-zero, because the derivative's read test
-fails one step. `signoff run --release` ends SIGNOFF FAIL on mutants alone for
-bfw_engine_eco1; runs/023_release.rst gives the other release runs.
+fails one step. `signoff run --release` ends SIGNOFF FAIL on mutants alone for both
+revisions and the derivative (29, 29 and 28 checks passed). The run took 221
+minutes.
 
 - Closed for the derivative: every sign-off check but mutants, among them
   timing in both modes at the slow, typical and fast corners, equivalence,
@@ -222,7 +223,7 @@ by `make handoff` into `build/GRADE/handoff` (doc/integration.rst).
 | 1.3 | dd10c09 | 1.125 GHz | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | runs/017_release.rst |
 | 1.4 | cc936bc | 1.125 and 1.25 GHz | SIGNOFF OPEN (mutants), both grades | SIGNOFF FAIL (mutants), both grades | runs/019_release.rst |
 | 1.5 | 1a57d09 | both grades, revisions 1 and 2 | SIGNOFF OPEN (mutants), all four | SIGNOFF FAIL (mutants), both revisions | runs/021_release.rst |
-| 1.6 | dc0c1b8 | as 1.5, and the eight-lane derivative | SIGNOFF OPEN (mutants), all five; derivative read test 19 of 20 | see runs/023_release.rst | runs/023_release.rst |
+| 1.6 | dc0c1b8 | as 1.5, and the eight-lane derivative | SIGNOFF OPEN (mutants), all five; derivative read test 19 of 20 | SIGNOFF FAIL (mutants), both revisions and the derivative | runs/023_release.rst |
 
 None is a signed-off release.
 
