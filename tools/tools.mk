@@ -88,6 +88,9 @@ random_start = --two-state=random:$(1) --two-state-module $(2)
 # The place and route tool writes the abstract, the extraction, the timing views and the resolved constraints
 # from the routed database, each in a session of its own.
 
+# The timing views take the sign-off timer's delay calculation from this hook.
+VIEW_TIMER_HOOK := tools/view_timer.tcl
+
 # $(1): script in scripts/handoff/, $(2): name of its log, $(3): variables for the script
 define run_view
 	mkdir -p $(OUT)/logs
