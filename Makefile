@@ -288,7 +288,7 @@ exceptions: $(OUT)/final.odb
 # run on each revision and on the derivative.
 # SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions compare-base
+.PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions check-derivative compare-base
 signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan) \
 	$(if $(DERIVATIVE),check-floorplan lane-report)
 
@@ -313,6 +313,11 @@ check-base:
 check-revisions:
 	sha256sum --check runs/revision_layouts.sha256
 
+# The derivative must rebuild as its final DEF of release 1.6 (run 023), whose checksum this list holds, written from
+# a rebuild of a clean clone of that release (run 024).
+check-derivative:
+	sha256sum --check runs/derivative_layout.sha256
+
 # A top swaps a grade's revision by its netlist, GDS, Liberty and SPEF alone, so its abstract must equal the base's.
 compare-base:
 	cd scripts/handoff && $(PYTHON_EXE) compare_grades.py $(abspath $(BASE_OUT)/handoff/$(DESIGN).lef) \
@@ -324,6 +329,7 @@ signoff:
 	  status=0; \
 	  $(MAKE) --no-print-directory check-base || status=1; \
 	  $(MAKE) --no-print-directory check-revisions || status=1; \
+	  $(MAKE) --no-print-directory check-derivative || status=1; \
 	  $(MAKE) --no-print-directory compare-grades || status=1; \
 	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision compare-base || status=1; done; \
 	  for grade in $(GRADES) $(REVISIONS) $(DERIVATIVES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \

@@ -62,10 +62,10 @@ $(HANDOFF_WORK)/view.sdc: constraints/grades/$(BASE_GRADE).sdc constraints/func.
 	! grep -n set_driving_cell $@
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(OUT)/final.odb $(HANDOFF_WORK)/extracted.spef $(HANDOFF_WORK)/view.sdc \
-		scripts/handoff/timing_model.tcl
+		scripts/handoff/timing_model.tcl $(VIEW_TIMER_HOOK)
 	mkdir -p $(@D)
 	$(call run_view,timing_model,lib_$*,VIEW_CORNER=$* VIEW_FILE=$@ VIEW_SPEF=$(HANDOFF_WORK)/extracted.spef \
-	  VIEW_SDC=$(HANDOFF_WORK)/view.sdc)
+	  VIEW_SDC=$(HANDOFF_WORK)/view.sdc VIEW_TIMER=$(VIEW_TIMER_HOOK))
 
 $(HANDOFF_WORK)/views_%.tsv: $(HANDOFF)/$(DESIGN)_%.lib scripts/handoff/check_views.tcl
 	VIEW_DESIGN=$(DESIGN) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_WORK=$(HANDOFF_WORK) VIEW_REPORT=$@ \

@@ -7,6 +7,9 @@ read_db $::env(FLOW_OUT)/final.odb
 read_spef $::env(VIEW_SPEF)
 set clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+
+# The views must carry the delays that sign-off and a top's flat timing give, so the timer is set as theirs.
+source $::env(VIEW_TIMER)
 report_worst_slack -max
 report_worst_slack -min
 report_clock_latency
