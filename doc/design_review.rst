@@ -7,6 +7,13 @@ reading of the plan added cases S1 to S4. Every case below held for the plan
 as written, and the plan or the specification was changed. The last column
 names the testbench run (``+test=NAME``) or flow run that covers it.
 
+The first two tables are grouped by severity, and in the later reviews each
+case carries its own. A case is serious where the fault as found would give a
+wrong result at a port, lose or double a transfer, hang an interface, miss a
+locked target or sign-off, or keep a top from taking the hand-off set. It is
+minor where it costs only margin, a figure in a document, test strength or an
+estimate.
+
 Serious
 -------
 
@@ -170,13 +177,15 @@ state, both resets together and two APB resets within one echo round trip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 30 30
+   :widths: 5 8 33 27 27
 
    * - case
+     - severity
      - failing case
      - fix
      - covered by
    * - C1
+     - serious
      - At ``clk`` slower than about 150 MHz an APB reset dropped a request
        that the core then took, and its acknowledge came back after the reset
        and was taken for the answer to the reset word's send. The core kept
@@ -186,6 +195,7 @@ state, both resets together and two APB resets within one echo round trip.
        level high.
      - ``crossing`` at 16.3 ns, which fails on the RTL before the fix.
    * - C2
+     - serious
      - A core reset during a send, with a second CONFIG write made during
        the send, let the core take the first send's word on its first edge
        out of reset, and a UE offered at once ran with it.
@@ -194,6 +204,7 @@ state, both resets together and two APB resets within one echo round trip.
      - ``short_resets`` decoy trials at 4.97, 7.3 and 16.3 ns, which fail on
        the RTL before the fix.
    * - C3
+     - serious
      - Between 227 and 385 MHz a core reset that cut an acknowledged send let
        the core take the held word at its first edge out of reset while the
        APB side started the next send and changed it, so a mixed word was
@@ -204,6 +215,7 @@ state, both resets together and two APB resets within one echo round trip.
      - ``short_resets``, core resets at each edge of a transfer at four
        periods.
    * - C4
+     - serious
      - A core reset of 4 ``clk`` cycles dropped a frame-error request that
        the APB side had already sampled. Its acknowledge arrived after the
        reset and knocked down the request of the next error after one or two
@@ -215,29 +227,34 @@ state, both resets together and two APB resets within one echo round trip.
        with ``rst_n`` held for 4 ``clk`` cycles (Verification, Reset and error
        trials).
    * - C5
+     - serious
      - SYNCED read 1 during a core reset and for about three ``pclk`` edges
        after it, while the core's copy was invalid.
      - The specification states the lag; SYNCED reads 0 from the core's ask
        until the core holds CONFIG again.
      - ``short_resets``, STATUS polled through a core reset at each period.
    * - C6
+     - minor
      - A second APB reset within the echo round trip of the first let the
        first send start earlier than the specification stated.
      - The figure is stated as the latest edge, with the earlier case named.
        The send is correct either way.
      - ``crossing``, APB resets of four to eight cycles at each edge.
    * - C7
+     - minor
      - The first send after an APB reset carries CONFIG as it then stands,
        not always the reset word.
      - Reworded.
      - ``apb_reset``, a CONFIG write set up as ``presetn`` rises.
    * - C8
+     - minor
      - After an APB reset the core could keep the word of the dropped send,
        not its previous copy.
      - Reworded; the testbench accepts either outcome where the reset may
        have dropped the send.
      - ``crossing``.
    * - C9
+     - serious
      - An error already reported before an APB reset set ERROR.FRAME again
        when the core still held its request.
      - Stated in the specification. A repeated report is safer than a lost
@@ -245,11 +262,13 @@ state, both resets together and two APB resets within one echo round trip.
      - ``crossing`` at 16.3 ns, the only period at which the core surely
        still holds its request when the APB reset ends.
    * - C10
+     - serious
      - The loss window of a frame error under a core reset was stated too
        narrowly: errors waiting behind an earlier request are lost as well.
      - Reworded.
      - ``framing``, an error waiting behind another when a core reset comes.
    * - C11
+     - serious
      - A write whose last access cycle ends on the edge where the APB side
        enters reset completes on the bus and is then discarded.
      - Stated in the specification. The reset takes precedence.
@@ -277,13 +296,15 @@ review, P2 to P5 by the review. No functional fault of the RTL was found.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 30 30
+   :widths: 5 8 33 27 27
 
    * - case
+     - severity
      - failing case
      - fix
      - covered by
    * - P1
+     - serious
      - With G = 1 a round is a single job. The lane copied its beam for
        stage two at the first step of the next job, and the last job of a UE
        has none, so its stage two used the beam of the round before. At four
@@ -294,6 +315,7 @@ review, P2 to P5 by the review. No functional fault of the RTL was found.
      - ``directed`` and ``sweep``, which failed on the first version of the
        change at G = 1.
    * - P2
+     - minor
      - The clock-gate table of the specification still ran lane k in
        re-projection when k < L. At LANES = 4 and L = 2 a gate model written
        from it would close lanes 2 and 3, which carry pol = 1 of beams 0
@@ -303,6 +325,7 @@ review, P2 to P5 by the review. No functional fault of the RTL was found.
      - ``lane_gate_on_schedule`` in the RTL, in every run at 2, 4 and 8
        lanes.
    * - P3
+     - minor
      - The RTL comment on the upper stream's lag said that any lag other
        than a multiple of 4 keeps the two streams' reads apart. A lag of 6
        at eight lanes meets the lower read in slot cycle 15, the assertion
@@ -312,6 +335,7 @@ review, P2 to P5 by the review. No functional fault of the RTL was found.
      - ``streams_read_apart`` in the RTL. The lag of 6 was run only in the
        review's scratch copy.
    * - P4
+     - minor
      - The interface specification said a third UE waits until the first
        UE's re-projection has ended. The buffer is released after the last
        channel-buffer read, about 30 cycles before the end at eight lanes.
@@ -319,6 +343,7 @@ review, P2 to P5 by the review. No functional fault of the RTL was found.
        buffer after it.
      - ``sweep`` and ``workload``, which offer UEs back to back.
    * - P5
+     - minor
      - The specification said a stream reads a word every 4 cycles. The
        reads are at slot cycles 1, 5, 9 and 15, gaps of 4, 4, 6 and 4.
      - Reworded.
@@ -341,13 +366,15 @@ review.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 30 30
+   :widths: 5 8 33 27 27
 
    * - case
+     - severity
      - failing case
      - fix
      - covered by
    * - G1
+     - serious
      - A grade whose views carry the name ``bfw_engine_1g25`` makes the top
        edit both instance lines and its lists of views to change grade.
      - The module, netlist, LEF macro, Liberty library and cell, and GDS
@@ -358,6 +385,7 @@ review.
        unchanged, in four orientations. ``make compare-grades`` (outline,
        pins, supply straps), seen to fail on a moved pin.
    * - G2
+     - minor
      - An RTL change for the faster grade gives ``bfw_engine`` a new
        netlist and per-UE figure, so release 1.3's records no longer describe
        what make builds.
@@ -367,12 +395,14 @@ review.
        release 1.3's netlist and final DEF bit for bit. ``make signoff`` of
        both grades at the release, with the check record on each.
    * - G3
+     - minor
      - The period drops by 89 ps, so +34.1 ps becomes about -55 ps, not
        -90 ps, and the larger figure pushed toward the RTL lever.
      - Each path is budgeted from its own slack at 889 ps less 89 ps.
      - Run 018: release 1.3's layout timed at 800 ps, its 100 worst setup
        paths listed by unit and cause before any change.
    * - G4
+     - minor
      - The lock held the bench but not its run list, so a grade that drops
        a run also passes. At 800 ps ``pclk`` meets ``clk`` at only four
        offsets a cycle, and each reset run used one seed.
@@ -381,6 +411,7 @@ review.
      - ``make check-grades`` (seen to fail on a dropped run) and
        ``make crossing-phases``, both in CI.
    * - G5
+     - minor
      - 3 x 1.25 / 1.125 = 3.333 mW was written as 3.33 mW for the 128x64
        macros.
      - 3.34 mW in the grade's locked limits.
@@ -395,13 +426,15 @@ limits, errors and mode changes and against its budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 30 30
+   :widths: 5 8 33 27 27
 
    * - case
+     - severity
      - failing case
      - fix
      - covered by
    * - E1
+     - serious
      - The frozen exceptions named only fill and added flip-flops. The kit
        has no enable flip-flop, so each bit needs a flip-flop, a hold gate
        and an output term, and buffers, ID gates, hold buffers of the
@@ -418,6 +451,7 @@ limits, errors and mode changes and against its budgets.
        (cells added, removed, resized and moved, nets rerouted) held to the
        revision's own goals.
    * - E2
+     - serious
      - At eight lanes, with UE n-1's report held by ``rpt_tready``, UE n
        cannot write word 1, while UE n+1 (G = 1) projects and searches, so
        the sum in the search is UE n+1's when UE n's beat 1 leaves.
@@ -432,6 +466,7 @@ limits, errors and mode changes and against its budgets.
        counts on a copy without the interlock. Workload cycles unchanged
        (17,971 at four lanes).
    * - E3
+     - serious
      - 33 flip-flops on the report buffer's clock leaf would more than
        double its sinks, so every sink on it, the report port registers
        among them, would see a later and slower edge that a frozen tree
@@ -443,12 +478,14 @@ limits, errors and mode changes and against its budgets.
        after the ECO, in the ECO report, and sign-off timing of both
        revisions.
    * - E4
+     - minor
      - One reference DEF was named for two grades, though run 019's final
        DEF matches only one.
      - Each grade's base is compared with its own final DEF of run 019.
      - The base rebuild of both grades in ``make signoff`` and its checksum
        check.
    * - E5
+     - minor
      - A 34-bit field has a top bit that is always 0, which serves no
        function and hides a mutant.
      - A 33-bit field at bits 56:24, bits 63:57 zero, with the bound of
@@ -468,13 +505,15 @@ synthesis of the RTL at eight lanes and against the locked files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 30 30
+   :widths: 5 8 33 27 27
 
    * - case
+     - severity
      - failing case
      - fix
      - covered by
    * - D1
+     - serious
      - A lane's 20 words side by side are 28 um wide, so two rows of four
        need 112 um, while the four-lane energy share leaves 70 um between
        the channel buffers' halo and the energy store. The rows would run
@@ -489,6 +528,7 @@ synthesis of the RTL at eight lanes and against the locked files.
        regions and the energy store, density over the middle against the
        four-lane block's, the density map) and the layout picture, run 022.
    * - D2
+     - serious
      - The shared sign-off settings list the four-lane die's 80 feed points
        a rail, and an including file cannot override them, so the
        derivative's east and north strips would be fed from one side.
@@ -498,6 +538,7 @@ synthesis of the RTL at eight lanes and against the locked files.
      - The derivative's IR check on 108 points a rail, and the four
        configurations' IR figures unchanged in release 1.6 (run 023).
    * - D3
+     - minor
      - The lanes form two chains, 0 to 3 and 4 to 7, fed at lanes 0 and 4,
        and no bit drives all eight. A row in the energy unit's input order
        (0, 2, 1, 3) would make two hops two lanes long and crossing.
@@ -508,12 +549,14 @@ synthesis of the RTL at eight lanes and against the locked files.
        six hops (``make chain-hops``), and the hop lengths in the lane
        report, run 022.
    * - D4
+     - minor
      - Seven chains on ``clk`` and one of 73 flip-flops on ``pclk`` give
        about 1,564 flip-flops a ``clk`` chain, not 1,375.
      - The figures are corrected in the plan.
      - The traced chain lengths and the scan shift through every chain of
        the derivative, run 022.
    * - D5
+     - minor
      - The size check allows 1.5 times the planned cells, so 128,000 would
        let 192,000 cells pass, three times the estimate, and the four-lane
        limits' 100,000 would let 150,000 pass.

@@ -242,3 +242,61 @@ bench,size,placement,routing,power,slack,constrained,exceptions,goals
 --record`` on the layout built with the settings of commit 07b733f, 16
 figures, and renewed the same way on the layout of commit 917d71f (attempt 9
 of run 022, the APB region).
+
+Status of earlier releases
+--------------------------
+
+No release has been signed off. The README gives the status of the current
+release, 1.6 (run 023), and names the record of each release.
+
+Release 1.2 (commit cdb725a, run 015) failed the checks rtl and record. The
+record was renewed after the release run. The rtl check passed on a rebuild
+of the same RTL in run 016, and what made it fail in run 015 was not found.
+Commit 26c6f49 then made the registers of the RTL and the netlist pair by
+name, and the check has passed in every release run since.
+
+Release 1.4 (commit cc936bc, run 019) added the 1.25 GHz grade. The whole
+``make signoff`` from a clean clone beside the lock ended SIGNOFF OPEN for
+both grades, each with 28 checks passed and mutants open, and
+``signoff run --release`` on the same clone ended SIGNOFF FAIL for each grade
+on mutants alone, with the same 28 checks passed.
+
+- Closed in both grades: every sign-off check but mutants, on the routed
+  layout, in both modes, at the slow, typical and fast corners. Among them
+  are the lock comparison, rtl, gate-level simulation from random starts,
+  equivalence, crossings, timing, DRC, LVS, IR drop, power and the record.
+  The own checks pass too: insertion delay, SLVT share, displacement, scan
+  shift through all eight chains, the four-state reset simulation, the
+  exception list, the testbench from random start states, the read test of
+  each hand-off set in four orientations and the comparison of the two
+  grades' abstracts.
+- The 1.25 GHz grade: release 1.3's layout misses 800 ps by 54.9 ps at
+  sign-off. Its 100 worst paths are data paths in the coefficient unit, the
+  lanes and the energy squares, with at most 20 ps of clock skew after the
+  shared-tree credit, so the clock was left as it was. Laid out at 800 ps
+  from the same netlist, the flow's Vt and sizing repair closes it at
+  +21.9 ps with 21.6% SLVT. No RTL changed, and the 1.125 GHz grade still
+  builds release 1.3 bit for bit (runs 018 and 019). The reset, APB and
+  crossing runs pass at 800 ps over every ``pclk`` offset, in CI.
+- Open in both grades: mutants. The all-module draw catches 25 of 30 against
+  a bar of 26, with the five survivors of release 1.1 and the same causes.
+  None can be caught by an input that the interface specification allows,
+  and two are held by the check itself. Its proofs stop undecided (at 8 time
+  frames in run 017, with empty logs when tried again in run 018), and its
+  analysis of the clock gate's test pin is cut at 14 s of CPU time. The row
+  in signoff/pending starts with 'tool:' and names both grades.
+- The timing exceptions cover 40 endpoints (11 exceptions) in each grade.
+- Figures that rest on the SRAMs' typical-only views are estimates with a
+  10% derate.
+
+Release 1.5 (commit 1a57d09, run 021) added revision 2 of both grades and is
+not signed off either. ``make signoff`` from a clean clone ended SIGNOFF OPEN
+for all four configurations (28 checks passed for each grade and 29 for each
+revision, mutants open), and ``signoff run --release`` on each revision ended
+SIGNOFF FAIL on mutants alone. Each revision passes every sign-off check but
+mutants, among them equivalence against the synthesis of the patched RTL,
+rtl, the frozen check, timing, DRC, LVS, IR drop and the record. Its mutant
+survivors are revision 1's, which the pending row covers. The ECO adds 182
+cells at 1.125 GHz and 189 at 1.25 GHz, moves, resizes and removes no cell of
+the base, and routes 376 and 390 nets again. The base of each grade rebuilds
+bit for bit.
