@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``bfw_engine`` is a hardened ASAP7 block of 173.34 x 115.56 um that runs on
+``bfw_engine``              is a hardened ASAP7 block of 173.34 x 115.56 um that runs on
 ``clk`` at 1.125 GHz and on ``pclk`` at 200 MHz. The radio unit top carries two
 instances, one per carrier, and sees the block only through its hand-off set.
 These notes give what the top must provide and what it can rely on.
@@ -253,6 +253,19 @@ setup and hold), and compares flat with Liberty.
   more pessimistic through the view than flat (5% of the path inside the block
   and the insertion delay); derating the block alone in the flat run left the
   outputs 8 to 24 ps apart instead.
+- Both sessions and the views time each input of a gate alone, as the
+  sign-off timer does. The place and route tool, which writes the views, by
+  default lets inputs that share one net switch together, which took 16 ps
+  off an AO32 behind an APB input of the derivative. Its views were then up
+  to 19.6 ps more pessimistic than flat, so from release 1.7 the views are
+  written with that correction off (run 024).
+- Each input check of a view is a table over the edge at the block pin, from
+  0 to 319 ps at SS and 0 to 317 ps at FF, and the views are written with no
+  input transition and no driving cell. A top's drivers must give every block
+  input an edge inside that range, beyond which the timer extrapolates. The
+  read test compares views and flat timing at its own top's edges, about
+  44 ps at SS and 20 ps at FF (``DFFHQNx1_ASAP7_75t_R`` a few microns from
+  each pin).
 - The propagated slacks have no meaning of their own: there is no top tree, so
   some input holds fail in both sessions alike. Only the difference counts.
 
@@ -285,11 +298,30 @@ on outputs, and at FF +3.3 ps. On the release 1.3 set (run 017), with four copie
 The read test fails a corner whose worst absolute difference exceeds 18 ps
 (``FLAT_BOUND_PS`` in ``read_test.py``): the worst measured, 12.0 ps, plus 6 ps
 for the move of hold inside a block that a flat top has been seen to show
-against the block timed alone. It stays under the 25 ps that a driving cell
-left in a view's SDC adds to every arc, so that fault fails. It also fails a corner where any arc of the view is missing from either session in
+against the block timed alone. It also fails a corner where any arc of the view is missing from either session in
 either copy, has no path, or runs between other clocks. Given a set whose SS
 view was the FF view renamed, it failed compare SS with 318.9 ps (input setup of
-``apb_pwdata[6]``), while the timing step with that view still passed.
+``apb_pwdata[6]``), while the timing step with that view still passed, and on
+release 1.7's derivative set with 368.2 ps (run 024). A view written from an
+SDC that keeps the ``set_driving_cell`` line is the same file as one written
+without it, with the place and route tool of tools/README.rst, so the read
+test has nothing to find there and passes such a set.
+
+Worst flat-minus-view difference in ps over the four copies, as the largest
+and smallest value at each corner, with release 1.6's view generation and
+with release 1.7's on the same layouts (run 024; the four-lane sets' 1.7
+figures from release 1.7's ``make signoff``, run 025). A negative value is an
+arc on which the view is the more optimistic.
+
+==========================  ===============  ==============  ===============  ==============
+set                         SS, 1.6          FF, 1.6         SS, 1.7          FF, 1.7
+==========================  ===============  ==============  ===============  ==============
+``bfw_engine``              +7.0 / -2.3      +3.3 / -1.1     +2.5 / -2.3      +1.3 / -1.1
+``bfw_engine_1g25``         +6.9 / -2.3      +3.2 / -1.2     +2.6 / -2.3      +1.4 / -1.2
+``bfw_engine_eco1``         +6.5 / -2.3      +3.1 / -1.1     +2.5 / -2.3      +1.3 / -1.1
+``bfw_engine_1g25_eco1``    +6.6 / -2.3      +3.1 / -1.2     +2.6 / -2.3      +1.4 / -1.2
+``bfw_engine_lanes8``       +19.6 / -3.2     +10.1 / -1.6    +3.6 / -3.2      +1.7 / -1.6
+==========================  ===============  ==============  ===============  ==============
 
 Resets
 ------
@@ -471,7 +503,7 @@ revision 1):
 Eight-lane derivative
 ---------------------
 
-``bfw_engine_lanes8`` is the block with eight projection lanes (Specification,
+``bfw_engine_lanes8``       is the block with eight projection lanes (Specification,
 Eight-lane derivative). It has revision 2's function, ports, registers, ID
 and report, and takes a UE in 9,209 cycles (8.19 us at 889 ps) against 17,971
 (16.0 us) at four lanes. ``make GRADE=bfw_engine_lanes8 handoff`` writes its
@@ -512,13 +544,11 @@ What a top changes from the four-lane block:
 - Power: 63.2 mW at TT on the workload, against 49.3 mW.
 
 The read test places, routes and times four copies of the derivative's set in
-R0, MY, MX and R180 and passes every step but one: at SS the APB inputs'
-setup and hold through the Liberty views have 12 to 20 ps less slack than
-flat timing of the same top, against the read test's bound of 18 ps (19.6 ps
-on ``apb_pwdata[0]``'s hold, 10.1 ps at FF). The views are the pessimistic
-side, so a top timed with them holds, and may add hold buffers on the APB
-inputs that flat timing shows are not needed. The item is open (signoff/pending,
-run 022).
+R0, MY, MX and R180 and passes all 20 steps. With release 1.6's views its
+comparison at SS failed, with 19.6 ps on ``apb_pwdata[0]``'s hold against the
+bound of 18 ps, because the views took a multi-input switching speed-up that
+flat timing does not (Flat timing against the views). With release 1.7's
+views the worst difference is 3.6 ps at SS and 1.7 ps at FF (run 024).
 
 What stays: ports and their sides, budgets, resets, modes and scan ports,
 the register map, the report format and the ID (0x4246_5702), the routing

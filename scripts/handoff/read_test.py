@@ -15,8 +15,7 @@ SESSION_SECONDS = 1800
 
 # The Liberty views and flat timing of the same top may differ on any port arc by this many ps: the worst
 # difference measured on the release views (12.0 ps, SS input setup) plus the 6 ps by which flat hold has been
-# seen to move against a block timed alone, and still under the 25 ps that a driving cell left in a view's SDC
-# adds to every arc, so that such a view fails.
+# seen to move against a block timed alone.
 FLAT_BOUND_PS = 18.0
 ARC_KINDS = ("input setup", "input hold", "output max", "output min")
 # The copies of the block that the top places (read_test_top.tcl), one in each orientation that the block is
