@@ -217,6 +217,15 @@ column.
      - derivative 35 tracks at global route, none short
      - 0
      - 7,347 / 7,418 / 7,373 / 7,446 / 10,383
+   * - ``024_views``
+     - 9cea258
+     - hand-off views of all five on release 1.6's layouts (derivative rebuilt, DEF equal), read tests before and after
+     - as run 023 (equal DEFs)
+     - as run 023
+     - as run 023
+     - as run 023
+     - as run 023
+     - as run 023
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
