@@ -531,8 +531,9 @@ What a top changes from the four-lane block:
   the block's height. The top's M8 straps must cross them
   every 20 um up to y = 120 um (108 points a rail) to meet the drop of
   2.23% (VDD) and 2.06% (VSS) that sign-off gives with those feed points.
-- Clock: the views give ``clk`` 175.8 to 221.3 ps of insertion at SS and
-  111.7 to 141.2 ps at FF, and sign-off's mean arrival at the registers is
+- Clock: the views give ``clk`` 176.6 to 222.7 ps of insertion at SS and
+  111.6 to 141.3 ps at FF (release 1.7; 175.8 to 221.3 and 111.7 to 141.2 ps
+  with release 1.6's views), and sign-off's mean arrival at the registers is
   206 ps at SS and 128 ps at FF, so the top's tree must reach the derivative's
   ``clk`` pin about 19 ps earlier than the four-lane block's at SS.
 - Scan: ``scan_chains.txt`` gives 1,558 to 1,568 flip-flops on each ``clk``
@@ -541,7 +542,7 @@ What a top changes from the four-lane block:
   set each lane's chain register and the energy unit's words. The slice
   folder holds ``flow/lane_blocks.tcl``, which sets them before global
   placement, and its ``slice_registers.tcl`` lists all 5,216.
-- Power: 63.2 mW at TT on the workload, against 49.3 mW.
+- Power: 63.4 mW at TT on the workload, against 49.3 mW (run 025).
 
 The read test places, routes and times four copies of the derivative's set in
 R0, MY, MX and R180 and passes all 20 steps. With release 1.6's views its

@@ -134,7 +134,7 @@ SRS input hold). The APB inputs' most optimistic arc moved from -1.4 to
 -1.7 ps at SS, inside that figure, so no view became more optimistic than
 release 1.6's most optimistic arc. The views' ``clk`` insertion moved from 175.8 to
 221.3 ps to 176.6 to 222.7 ps at SS, since the clock buffers' arcs are now
-timed as sign-off times them. The four-lane sets' 1.7 figures are those of
+timed as sign-off times them, and the four-lane views keep theirs. The four-lane sets' 1.7 figures are those of
 release 1.7's ``make signoff`` (run 025), which builds every set with the new
 generation from a clean clone.
 

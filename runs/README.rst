@@ -226,6 +226,15 @@ column.
      - as run 023
      - as run 023
      - as run 023
+   * - ``025_release``
+     - d8b5ce2
+     - all five: GDS, clean clone beside the lock, sign-off OPEN, release runs of both revisions and the derivative, every read test 20 of 20
+     - +34.1 / +21.9 / +34.1 / +21.8 / +35.3
+     - 0
+     - +10.9 / +10.0 / +10.9 / +10.0 / +10.8
+     - as run 023 (equal DEFs)
+     - 0
+     - 7,347 / 7,418 / 7,373 / 7,446 / 10,383
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -256,7 +265,7 @@ Status of earlier releases
 --------------------------
 
 No release has been signed off. The README gives the status of the current
-release, 1.6 (run 023), and names the record of each release.
+release, 1.7 (run 025), and names the record of each release.
 
 Release 1.2 (commit cdb725a, run 015) failed the checks rtl and record. The
 record was renewed after the release run. The rtl check passed on a rebuild
@@ -309,3 +318,13 @@ survivors are revision 1's, which the pending row covers. The ECO adds 182
 cells at 1.125 GHz and 189 at 1.25 GHz, moves, resizes and removes no cell of
 the base, and routes 376 and 390 nets again. The base of each grade rebuilds
 bit for bit.
+
+Release 1.6 (commit dc0c1b8, run 023) added the eight-lane derivative. All
+five configurations ended SIGNOFF OPEN with mutants open (28 checks passed
+for the grades and the derivative, 29 for the revisions), and
+``signoff run --release`` ended SIGNOFF FAIL on mutants alone for both
+revisions and the derivative. The derivative's read test passed 19 of 20
+steps: at SS the views were 19.6 ps more pessimistic than flat timing on
+``apb_pwdata[0]``'s hold, against the bound of 18 ps, after three layouts
+(run 022). Run 024 traced that to the delay calculation of the views, which
+release 1.7 changes.

@@ -27,16 +27,15 @@ drawn by flow/picture.tcl, show [the 1.25 GHz grade](doc/layout_1g25.png),
 
 ## Targets and results
 
-Each column's figures come from one `make signoff` from a clean clone beside
-the lock: run 019 at commit cc936bc (release 1.4, runs/019_release.rst) for
-`bfw_engine` and `bfw_engine_1g25`, run 021 at commit 1a57d09 (release 1.5,
-runs/021_release.rst) for the two revisions, and run 023 at commit dc0c1b8
-(release 1.6, runs/023_release.rst) for `bfw_engine_lanes8`. A cell that names
-another run or commit, such as run 022 (runs/022_lanes8.rst), takes its figure
-from there. Run 023 rebuilt the other four layouts bit for bit
-(`make check-base`, `make check-revisions`), so their figures stand for
-release 1.6. Setup is timed at SS 0.63 V 100 C and hold at FF, with 5% OCV,
-and a dash marks a target that does not apply.
+Every figure comes from run 025, `make signoff` of all five configurations
+from a clean clone of commit d8b5ce2 (release 1.7, runs/025_release.rst)
+beside the lock, unless its cell names another run. The layouts there equal
+those of runs 019, 020 and 023 bit for bit (`make check-base`,
+`make check-revisions`, `make check-derivative`), so figures that run 025
+does not print, such as the ECO's counts, still hold from those runs
+(runs/019_release.rst, runs/020_functional_eco.rst, runs/022_lanes8.rst).
+Setup is timed at SS 0.63 V 100 C and hold at FF, with 5% OCV, and a dash
+marks a target that does not apply.
 
 | target | requirement | `bfw_engine` | `bfw_engine_1g25` | `bfw_engine_eco1` | `bfw_engine_1g25_eco1` | `bfw_engine_lanes8` | state |
 |---|---|---|---|---|---|---|---|
@@ -67,30 +66,36 @@ and a dash marks a target that does not apply.
 | routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used | routing check passes | routing check passes | routing check passes | met |
 | cells (review D5) | about 50,000 at 4 lanes (estimate), at most 1.5 x 85,334 at 8 | 45,255 synthesized (63,644 at 8 lanes, synthesis only) | the same netlist | as base, and 182 added | as base, and 189 added | 62,780 synthesized, 69,208 placed | - at 4 lanes, met at 8 |
 | power at TT on the workload | none | 49.26 mW | 55.20 mW | 49.33 mW | 55.28 mW | 63.42 mW | - |
+| power by group: clock network, registers, logic, macros (leakage) | none | 2.70, 8.28, 7.37, 30.91 (0.58) mW | 2.82, 9.16, 8.92, 34.31 (0.63) mW | 2.73, 8.32, 7.37, 30.91 (0.58) mW | 2.85, 9.21, 8.92, 34.31 (0.63) mW | 4.06, 13.96, 14.44, 30.96 (0.65) mW | - |
 | DRC, LVS | no class beyond a stock block's | 0 violations, LVS passes | 0 violations, LVS passes | pass | pass | pass | met |
-| coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% | coverage check passes | coverage check passes | 99.8%, 99.5% | met |
-| hand-off read by a top | without change, in four orientations (revision 2: LEF equal to the grade's) | 20 of 20 steps in R0, MY, MX and R180, flat within 7.0 ps of the views | 20 of 20, flat within 6.9 ps, abstracts equal to the 1.125 GHz grade's | 20 of 20, `make compare-base` passes | 20 of 20, `make compare-base` passes | 19 of 20, SS comparison of views and flat timing 19.6 ps on an APB input hold against 18 ps (views pessimistic) | met, open for lanes8 |
+| coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | met |
+| hand-off read by a top | without change, in four orientations, views within 18 ps of flat timing (revision 2: LEF equal to the grade's) | 20 of 20 steps in R0, MY, MX and R180, flat within 2.5 ps (SS) and 1.3 ps (FF) of the views | 20 of 20, 2.6 and 1.4 ps, abstracts equal to the 1.125 GHz grade's | 20 of 20, 2.5 and 1.3 ps, `make compare-base` passes | 20 of 20, 2.6 and 1.4 ps, `make compare-base` passes | 20 of 20, 3.6 and 1.7 ps (19.6 ps at SS with release 1.6's views, run 024) | met |
 | mutants | 85% all, 70% control | 25 of 30, 18 of 20 | the same draw and result | 25 of 30, 18 of 20, revision 1's survivors | the same | 25 of 30, 17 of 20, its own draw | open |
 | sign-off (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | open |
-| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | open |
+| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | open |
 
-## Status of release 1.6
+## Status of release 1.7
 
-Release 1.6 (commit dc0c1b8) adds the eight-lane derivative and is not signed
-off. In run 023, `make signoff` from a clean clone beside the lock (lock PASS)
-built all five configurations in 221 minutes, and each ended SIGNOFF OPEN
-with mutants open (28 checks passed for the grades and the derivative, 29 for
-the revisions). The run exits non-zero, because the derivative's read test
-fails one step. `signoff run --release` ends SIGNOFF FAIL on mutants alone
-for both revisions and the derivative. Earlier releases are covered in
+Release 1.7 (commit d8b5ce2) writes the timing views of every hand-off set
+in the sign-off timer's delay calculation and changes no layout. The design
+is not signed off. In run 025, `make signoff` from a clean clone beside the
+lock (lock PASS) built all five configurations in 212 minutes, and each
+ended SIGNOFF OPEN with mutants open (28 checks passed for the grades and the
+derivative, 29 for the revisions). `signoff run --release` ends SIGNOFF FAIL
+on mutants alone for both revisions and the derivative, so the run exits
+non-zero on the mutant rows alone. Earlier releases are covered in
 [runs/README.rst](runs/README.rst).
 
 Closed in all five: every sign-off check but mutants (timing in both modes at
 the slow, typical and fast corners, equivalence, rtl, crossings, DRC, LVS, IR
-drop and the record among them), and the own checks listed in the table, with
-the read test of each four-lane hand-off set. The four configurations of
-release 1.5 rebuild bit for bit, and the derivative closes the cases D1 to D5
-of its floorplan review.
+drop and the record among them), and the own checks listed in the table. The
+read test passes 20 of 20 steps on every hand-off set. The derivative's views
+had come out 19.6 ps more pessimistic than flat timing on an APB input,
+because the place and route tool that writes them let gate inputs on one net
+switch together, which the sign-off timer does not. The views are now written
+with each input timed alone (run 024, tools/README.rst). All five layouts
+rebuild bit for bit, and the derivative closes the cases D1 to D5 of its
+floorplan review.
 
 Open:
 
@@ -102,13 +107,14 @@ Open:
   whose analysis of the clock gate's test pin is cut at 14 s of CPU time.
   The derivative's own draw also catches 25 of 30. Its survivor 21 is hidden
   by the check's all-ones start and caught by the bench from any other start.
-- The derivative's read test. At SS the comparison of the views with flat
-  timing gives 19.6 ps on an APB input hold against the bound of 18 ps,
-  after three layouts (run 022, pending row `read-test-lanes8`). The views
-  are the pessimistic side.
+  The check was run again with signoff 1.6d in run 024 and gave the same
+  figures and survivors.
 - The cause of release 1.2's rtl failure in run 015 was not found. The check
   passed on a rebuild of the same RTL in run 016, and since commit 26c6f49
   the registers pair by name.
+- The read test's case of a driving cell left in the views' constraints
+  cannot fail with this place and route tool, which writes the same view
+  either way (run 024).
 
 Known limitations: eight lanes meet their bound by 41 cycles (0.4%). The
 derivative's APB registers are held in a region under their pins, which
@@ -128,7 +134,7 @@ its assertions (commit d9ce928, netlist unchanged), in the crossing fix of
 commit afd42ff and in the two sample streams of commit cdb725a, each with a
 failing testbench run as its reason, and in the declarations of commit
 26c6f49, which the equivalence checker proves changes no function. Release
-1.4 changes no RTL. Releases 1.5 and 1.6 change no file of `rtl/` either.
+1.4 changes no RTL. Releases 1.5 to 1.7 change no file of `rtl/` either.
 Revision 2's RTL is `rtl/` with the patch of `eco/eco1`, applied to a copy.
 
 ## Releases
@@ -145,6 +151,7 @@ is built by `make handoff` into `build/GRADE/handoff` (doc/integration.rst).
 | 1.4 | cc936bc | 1.125 and 1.25 GHz | SIGNOFF OPEN (mutants), both grades | SIGNOFF FAIL (mutants), both grades | runs/019_release.rst |
 | 1.5 | 1a57d09 | both grades, revisions 1 and 2 | SIGNOFF OPEN (mutants), all four | SIGNOFF FAIL (mutants), both revisions | runs/021_release.rst |
 | 1.6 | dc0c1b8 | as 1.5, and the eight-lane derivative | SIGNOFF OPEN (mutants), all five; derivative read test 19 of 20 | SIGNOFF FAIL (mutants), both revisions and the derivative | runs/023_release.rst |
+| 1.7 | d8b5ce2 | as 1.6, views in the sign-off timer's delay calculation | SIGNOFF OPEN (mutants), all five; every read test 20 of 20 | SIGNOFF FAIL (mutants), both revisions and the derivative | runs/025_release.rst |
 
 None is a signed-off release.
 
@@ -162,15 +169,16 @@ stitching, the equivalence proof of that netlist against the RTL, the early
 sign-off and the floorplan and scan check. It also runs the reset, APB and
 crossing runs at 800 ps over every `pclk` offset (`make crossing-phases`),
 `make check-grades`, each revision's `make eco-bench` and the derivative's
-lane report. From a clean clone with an empty HOME it passed in 19.0 minutes
-at commit dc0c1b8.
+lane report. From a clean clone with an empty HOME it passed in 17.7 minutes
+at commit d8b5ce2, release 1.7.
 
 `make signoff` rebuilds both grades to GDS, their revisions 2 by the ECO
 script `eco/eco1/eco.tcl` on the grades' final layouts, and the derivative
 from its own synthesis. For each it runs the own checks, the testbench from
 random starts and the read test of its hand-off set. It then checks the bases
-and revisions against the final DEFs of runs 019 and 020 (`make check-base`,
-`make check-revisions`), compares the abstracts, signs off all five and runs
+and revisions against the final DEFs of runs 019 and 020 and the derivative
+against release 1.6's (`make check-base`, `make check-revisions`,
+`make check-derivative`), compares the abstracts, signs off all five and runs
 the release bars on the revisions and the derivative. `GRADE` set to a
 configuration's name (`GRADE=bfw_engine_lanes8`, for example) points any
 target at it, in `build/GRADE`. The revisions and the derivative build from
