@@ -21,9 +21,16 @@ DERIVATIVES := bfw_engine_lanes8
 DERIVATIVE := $(filter $(GRADE),$(DERIVATIVES))
 DERIVATIVE_LANES := $(if $(DERIVATIVE),8)
 LANE_DEFINE := $(if $(DERIVATIVE),-DBFW_LANES=$(DERIVATIVE_LANES))
-PATCHED := $(REVISION)$(DERIVATIVE)
-ifeq ($(filter $(GRADE),$(GRADES) $(REVISIONS) $(DERIVATIVES)),)
-$(error GRADE must be one of $(GRADES) $(REVISIONS) $(DERIVATIVES))
+
+# POWER RECOVERY
+# bfw_engine_lowpower (revision 3) is laid out anew from revision 2's sources with patches of its own, on the
+# 1.125 GHz grade's floorplan and pins, so its abstract must equal that grade's.
+LOWPOWER_REVISIONS := bfw_engine_lowpower
+LOWPOWER := $(filter $(GRADE),$(LOWPOWER_REVISIONS))
+LOWPOWER_GRADE := bfw_engine
+PATCHED := $(REVISION)$(DERIVATIVE)$(LOWPOWER)
+ifeq ($(filter $(GRADE),$(GRADES) $(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS)),)
+$(error GRADE must be one of $(GRADES) $(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS))
 endif
 OUT := build/$(GRADE)
 BASE_OUT := build/$(BASE_GRADE)
@@ -55,7 +62,7 @@ $(STAMPS)/%.sha256: % FORCE
 	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 PICTURE_STAGE ?= 3_3_scan_stitch
-.PHONY: all synth outline picture-stage floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes pin-table \
+.PHONY: all synth outline picture-stage floorplan place detail cts route eco finish picture equivalence early power-sources check-floorplan path-causes pin-table gate-timing \
 	check-insertion check-slvt check-displacement scan-shift reset-states checks exceptions lane-report chain-hops signoff signoff-quick bench-lanes bench-random-start crossing-phases check-grades signoff-bench ci clean
 all: finish
 
@@ -216,6 +223,14 @@ path-causes: $(OUT)/$(PATH_STAGE).odb
 	python3 scripts/path_causes.py $(OUT)/reports/paths_$(PATH_STAGE).rpt --period $(CLK_PERIOD_PS) --count $(PATH_COUNT) \
 	  | tee $(OUT)/reports/paths_$(PATH_STAGE).txt
 
+# For every clock gate at a stage (GATE_STAGE, after the tree), setup at the slow corner of its enable and of every
+# path that its registers launch, and hold at the fast corner of its enable and of every path into its registers.
+GATE_STAGE ?= 5_1_cts
+gate-timing: $(OUT)/$(GATE_STAGE).odb
+	$(call run_layout_script,scripts/gate_timing.tcl,$(OUT)/logs/gate_timing_$(GATE_STAGE).log,GATE_STAGE=$(GATE_STAGE) \
+	  GATE_REPORT=$(OUT)/reports/gate_timing_$(GATE_STAGE).txt)
+	cat $(OUT)/reports/gate_timing_$(GATE_STAGE).txt
+
 # The lanes' extents, the density over the middle of the die and the chain hops at a stage (LANE_STAGE).
 LANE_STAGE ?= 3_3_scan_stitch
 lane-report: $(OUT)/$(LANE_STAGE).odb
@@ -283,14 +298,14 @@ exceptions: $(OUT)/final.odb
 	done
 
 # SIGN-OFF
-# Both grades are built and checked side by side, then both revisions and the derivative, two at a time, and then
-# all five are signed off one at a time, since a sign-off run takes most of the memory. The release bars are then
-# run on each revision and on the derivative.
+# Both grades are built and checked side by side, then both revisions, the derivative and revision 3, two at a time,
+# and then all six are signed off one at a time, since a sign-off run takes most of the memory. The release bars are
+# then run on each revision, the derivative and revision 3.
 # SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions check-derivative compare-base
 signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan) \
-	$(if $(DERIVATIVE),check-floorplan lane-report)
+	$(if $(DERIVATIVE),check-floorplan lane-report) $(if $(LOWPOWER),eco-bench check-floorplan compare-base)
 
 signoff-run: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \

@@ -4,6 +4,10 @@
 # since the locked sources must match the context of the patches exactly.
 REVISION_SRC := $(OUT)/src
 ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+# Revision 3 takes revision 2's patches and then its own.
+ifneq ($(LOWPOWER),)
+ECO_PATCHES += $(sort $(wildcard eco/lowpower/*.patch))
+endif
 REVISION_FILES := $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort)
 
 $(REVISION_SRC)/applied.txt: $(call stamp,$(ECO_PATCHES) $(REVISION_FILES))

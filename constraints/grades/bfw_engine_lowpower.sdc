@@ -1,0 +1,2 @@
+# CORE CLOCK PERIOD (ps)
+set clk_period 889
