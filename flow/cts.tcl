@@ -6,18 +6,47 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the flops, so their clock
 # pins are taken off for the build and hung on the register tree afterwards.
+# A clock pin behind a gate of its own takes the gate's place in this: the gate is taken off the tree and later
+# hung where the SRAM's buffer would go, so that the gate stands for that buffer and adds no stage.
+proc clock_gate_of {net pins} {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || $sinks != [llength $pins]} { return "" }
+    return $driver
+}
+
 set sram_clocks {}
+set sram_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    incr sram_count
     set pins [lmap pin [$inst getITerms] { expr {[string match *clk [[$pin getMTerm] getName]] ? $pin : [continue]} }]
     set nets [lsort -unique [lmap pin $pins { $pin getNet }]]
-    if {![llength $pins] || [llength $nets] != 1 || [lindex $nets 0] eq "NULL"} {
-        error "[$inst getName] does not have its clock pins on one net"
+    if {![llength $pins] || "NULL" in $nets} {
+        error "[$inst getName] has an unconnected clock pin"
     }
-    lappend sram_clocks $inst [lindex $nets 0] $pins
-    foreach pin $pins { $pin disconnect }
+    if {[llength $nets] == 1 && [clock_gate_of [lindex $nets 0] $pins] eq ""} {
+        lappend sram_clocks $inst [lindex $nets 0] $pins [lindex $pins 0]
+        foreach pin $pins { $pin disconnect }
+        continue
+    }
+    foreach net $nets {
+        set net_pins [lmap pin $pins { expr {[$pin getNet] eq $net ? $pin : [continue]} }]
+        set gate [clock_gate_of $net $net_pins]
+        if {$gate eq ""} { error "[$inst getName] has clock pins on several nets that are not its own gates" }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_clocks $inst [$gate_clock getNet] [list $gate_clock] [lindex $net_pins 0]
+        $gate_clock disconnect
+    }
 }
-if {[llength $sram_clocks] != 12} { error "expected four SRAMs, found [expr {[llength $sram_clocks] / 3}]" }
+if {$sram_count != 4} { error "expected four SRAMs, found $sram_count" }
 
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
@@ -42,8 +71,8 @@ proc leaf_nets {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-foreach {inst net pins} $sram_clocks {
-    set pin_box [[lindex $pins 0] getBBox]
+foreach {inst net pins target} $sram_clocks {
+    set pin_box [$target getBBox]
     set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
     set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
     set leaf_driver ""
@@ -59,7 +88,7 @@ foreach {inst net pins} $sram_clocks {
             }
         }
     }
-    set names [lmap pin $pins { string cat [$inst getName] / [[$pin getMTerm] getName] }]
+    set names [lmap pin $pins { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
     if {$leaf_driver eq ""} {
         foreach pin $pins { $pin connect $net }
         puts "[join $names {, }] back on [$net getName], which has no tree"
@@ -67,6 +96,16 @@ foreach {inst net pins} $sram_clocks {
     }
     set parent [[$leaf_driver findITerm A] getNet]
     foreach pin $pins { $pin connect $parent }
+
+    # A gate moves beside its SRAM's pin and takes a drive near the leaf buffer's.
+    set gate [[lindex $pins 0] getInst]
+    if {$gate ne $inst} {
+        $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+        $gate setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        puts "[join $names {, }] on [$parent getName] beside [$leaf_driver getName], gate moved to the SRAM pin"
+        continue
+    }
     set buffer [insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [get_pins $names] \
         -location [list $pin_x $pin_y] -buffer_name clkbuf_sram -net_name clknet_sram]
     puts "[join $names {, }] behind [get_full_name $buffer] on [$parent getName], beside [$leaf_driver getName]"

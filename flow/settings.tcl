@@ -108,6 +108,8 @@ set sync_first_stage {*sync.stage1*}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# An SRAM's own clock gate stands in for the buffer that drives its clock pin, at the drive of a leaf buffer.
+set macro_gate_cell ICGx4_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_slew 60
 set insertion_limit 350
