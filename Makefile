@@ -334,21 +334,27 @@ check-derivative:
 	sha256sum --check runs/derivative_layout.sha256
 
 # A top swaps a grade's revision by its netlist, GDS, Liberty and SPEF alone, so its abstract must equal the base's.
+COMPARE_BASE_OUT := build/$(if $(LOWPOWER),$(LOWPOWER_GRADE),$(BASE_GRADE))
 compare-base:
-	cd scripts/handoff && $(PYTHON_EXE) compare_grades.py $(abspath $(BASE_OUT)/handoff/$(DESIGN).lef) \
+	cd scripts/handoff && $(PYTHON_EXE) compare_grades.py $(abspath $(COMPARE_BASE_OUT)/handoff/$(DESIGN).lef) \
 	  $(abspath $(OUT)/handoff/$(DESIGN).lef)
 
 signoff:
 	$(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(GRADES)); inputs=$$?; \
-	  $(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(REVISIONS) $(DERIVATIVES)) || inputs=1; \
+	  $(MAKE) -k -j 2 $(addprefix signoff-inputs-,$(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS)) || inputs=1; \
 	  status=0; \
 	  $(MAKE) --no-print-directory check-base || status=1; \
 	  $(MAKE) --no-print-directory check-revisions || status=1; \
 	  $(MAKE) --no-print-directory check-derivative || status=1; \
 	  $(MAKE) --no-print-directory compare-grades || status=1; \
-	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision compare-base || status=1; done; \
-	  for grade in $(GRADES) $(REVISIONS) $(DERIVATIVES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
-	  for release in $(REVISIONS) $(DERIVATIVES); do $(MAKE) --no-print-directory GRADE=$$release signoff-release || status=1; done; \
+	  for revision in $(REVISIONS) $(LOWPOWER_REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision compare-base || status=1; done; \
+	  $(MAKE) --no-print-directory compare-revisions || status=1; \
+	  for grade in $(GRADES) $(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; \
+	  done; \
+	  for release in $(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS); do \
+	    $(MAKE) --no-print-directory GRADE=$$release signoff-release || status=1; \
+	  done; \
 	  [ $$inputs = 0 ] && [ $$status = 0 ]
 
 signoff-quick: $(BENCH_SOURCES)
@@ -422,7 +428,7 @@ crossing-phases:
 # Every grade runs the same sources, bench and runs, at its own period.
 check-grades:
 	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(GRADES)))
-	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(REVISIONS)))
+	python3 scripts/check_grade_runs.py $(addprefix designs/,$(addsuffix .json,$(REVISIONS) $(LOWPOWER_REVISIONS)))
 	python3 scripts/check_grade_runs.py --defines designs/$(firstword $(REVISIONS)).json \
 	  $(addprefix designs/,$(addsuffix .json,$(DERIVATIVES)))
 
@@ -431,11 +437,11 @@ signoff-bench: $(BENCH_SOURCES)
 
 # The first grade runs the whole list, and each other grade its bench, flow, early sign-off and phase runs. Each
 # revision applies its patches and runs its bench at every lane count, at its grade's period. The derivative runs
-# its bench, flow, equivalence proof, early sign-off and floorplan check beside them, and each side's output is
-# printed when it ends.
-.PHONY: ci-grades ci-derivatives
+# its bench, flow, equivalence proof, early sign-off and floorplan check beside them, and so does revision 3, with
+# the port comparison of every bench run against revision 2. Each side's output is printed when it ends.
+.PHONY: ci-grades ci-derivatives ci-lowpower
 ci:
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse ci-grades ci-derivatives
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse ci-grades ci-derivatives ci-lowpower
 
 ci-grades:
 	$(MAKE) --no-print-directory -k -j 1 signoff-quick bench-lanes place equivalence early check-floorplan check-grades
@@ -451,8 +457,16 @@ ci-derivatives:
 	    lane-report || exit 1; \
 	done
 
+ci-lowpower:
+	for revision in $(LOWPOWER_REVISIONS); do \
+	  $(MAKE) --no-print-directory -k -j 1 GRADE=$$revision signoff-bench place equivalence early check-floorplan \
+	    || exit 1; \
+	done
+	$(MAKE) --no-print-directory compare-revisions compare-late-gate
+
 clean:
 	rm -rf $(OUT)
 
 include handoff.mk
 include eco.mk
+include compare.mk
