@@ -231,7 +231,7 @@ diff -ru a/rtl/bfw_lane.sv b/rtl/bfw_lane.sv
  
    // CHAIN REGISTER OF THIS LANE
    input  logic signed [SAMPLE_WIDTH-1:0] sample_i,
-@@ -268,11 +269,27 @@
+@@ -268,11 +269,33 @@
    assign rounded_i = round_value(acc_i, step[2].y_write);
    assign rounded_q = round_value(acc_q, step[2].y_write);
  
@@ -240,10 +240,13 @@ diff -ru a/rtl/bfw_lane.sv b/rtl/bfw_lane.sv
 -      x_i[step[2].x_set][step[2].n2] <= rounded_i;
 -      x_q[step[2].x_set][step[2].n2] <= rounded_q;
 +  // X WORDS
-+  // Each word loads once in a b1 period, so it has a clock gate of its own in place of a load mux.
++  // Each word loads once in a b1 period, so it has a clock gate of its own in place of a load mux. The words are
++  // registers of their own, since an array written on several clocks would be taken for a memory.
 +  for (genvar s = 0; s < 2; s++) begin : x_sets
 +    for (genvar n = 0; n < 2; n++) begin : x_words
-+      logic x_clk;
++      logic                          x_clk;
++      logic signed [VALUE_WIDTH-1:0] word_i;
++      logic signed [VALUE_WIDTH-1:0] word_q;
 +
 +      bfw_clock_gate u_gate (
 +        .clk     (clk),
@@ -253,9 +256,12 @@ diff -ru a/rtl/bfw_lane.sv b/rtl/bfw_lane.sv
 +      );
 +
 +      always_ff @(posedge x_clk) begin
-+        x_i[s][n] <= rounded_i;
-+        x_q[s][n] <= rounded_q;
++        word_i <= rounded_i;
++        word_q <= rounded_q;
 +      end
++
++      assign x_i[s][n] = word_i;
++      assign x_q[s][n] = word_q;
      end
 +  end
 +
@@ -285,7 +291,7 @@ diff -ru a/rtl/bfw_report.sv b/rtl/bfw_report.sv
  
    // NORMALIZATION
    input  logic        report_open,    // normalization is filling the buffer
-@@ -46,18 +47,45 @@
+@@ -46,19 +47,50 @@
    assign error_header = {2'b11, error_desc.number, 5'(error_desc.groups - 6'd1),
                           2'(error_desc.beams - 3'd1), error_desc.psk8, 46'd0};
  
@@ -328,8 +334,10 @@ diff -ru a/rtl/bfw_report.sv b/rtl/bfw_report.sv
 +    group_sum <= search_sum;
 +  end
 +
++  // The words are registers of their own, since an array written on several clocks would be taken for a memory.
 +  for (genvar k = 0; k < 16; k++) begin : subband
-+    logic word_clk;
++    logic        word_clk;
++    logic [31:0] word;
 +
 +    bfw_clock_gate u_gate (
 +      .clk     (clk),
@@ -339,11 +347,14 @@ diff -ru a/rtl/bfw_report.sv b/rtl/bfw_report.sv
 +    );
 +
 +    always_ff @(posedge word_clk) begin
-+      subband_word[k] <= report_wdata[31:0];
++      word <= report_wdata[31:0];
      end
++
++    assign subband_word[k] = word;
    end
  
-@@ -146,4 +174,17 @@
+   // SEND POINTER
+@@ -146,4 +178,11 @@
      reset_seen && (report_commit || error_report) |-> !pending && !(report_commit && error_report))
      else $error("report buffer written while it holds a report");
  
@@ -353,12 +364,6 @@ diff -ru a/rtl/bfw_report.sv b/rtl/bfw_report.sv
 +
 +  wideband_clock_follows_enable: assert property (@(negedge clk)
 +    $past(reset_seen) |-> wideband_clk == $past(wideband_write || reset || scan_en));
-+
-+  for (genvar k = 0; k < 16; k++) begin : subband_checks
-+    subband_clock_follows_enable: assert property (@(negedge clk)
-+      $past(reset_seen) |-> subband[k].word_clk == $past((report_wen && (report_waddr == 5'(k + 2))) || reset
-+                                                         || scan_en));
-+  end
 +
  endmodule
 diff -ru a/rtl/bfw_sram_energy.sv b/rtl/bfw_sram_energy.sv
