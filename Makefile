@@ -299,8 +299,8 @@ exceptions: $(OUT)/final.odb
 
 # SIGN-OFF
 # Both grades are built and checked side by side, then both revisions, the derivative and revision 3, two at a time,
-# and then all six are signed off one at a time, since a sign-off run takes most of the memory. The release bars are
-# then run on each revision, the derivative and revision 3.
+# and then all six are signed off two at a time, since a sign-off run of a configuration takes up to a third of the
+# memory. The release bars are then run on each revision, the derivative and revision 3, two at a time.
 # SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions check-derivative compare-base
@@ -314,6 +314,12 @@ signoff-run: $(BENCH_SOURCES)
 
 signoff-inputs-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-inputs
+
+signoff-run-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-run
+
+signoff-release-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-release
 
 signoff-release: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/$(GRADE)
@@ -349,12 +355,10 @@ signoff:
 	  $(MAKE) --no-print-directory compare-grades || status=1; \
 	  for revision in $(REVISIONS) $(LOWPOWER_REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision compare-base || status=1; done; \
 	  $(MAKE) --no-print-directory compare-revisions || status=1; \
-	  for grade in $(GRADES) $(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS); do \
-	    $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; \
-	  done; \
-	  for release in $(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS); do \
-	    $(MAKE) --no-print-directory GRADE=$$release signoff-release || status=1; \
-	  done; \
+	  $(MAKE) --no-print-directory -k -j 2 --output-sync=recurse \
+	    $(addprefix signoff-run-,$(GRADES) $(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS)) || status=1; \
+	  $(MAKE) --no-print-directory -k -j 2 --output-sync=recurse \
+	    $(addprefix signoff-release-,$(REVISIONS) $(DERIVATIVES) $(LOWPOWER_REVISIONS)) || status=1; \
 	  [ $$inputs = 0 ] && [ $$status = 0 ]
 
 signoff-quick: $(BENCH_SOURCES)
