@@ -563,3 +563,58 @@ synthesis of the RTL at eight lanes and against the locked files.
      - 85,334 planned cells for the derivative and 66,667 for the four-lane
        configurations, so each ceiling is twice its estimate.
      - The size check of all five configurations in release 1.6 (run 023).
+
+Power recovery review
+---------------------
+
+Revision 3 (Specification, Revision 3) was reviewed in the same way, by a
+reader given the requirements and the whole plan, who worked it in ordinary
+operation, at limits and mode changes and against its budgets, and read the
+released RTL and the macros' Liberty for facts. The reader held the rest
+sound: macro models, gate enables from registers, the energy store's two
+clocks, reset, frame error, back-pressure, scan, insertion, read timing, IR
+and cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - The worst setup paths of the 1.125 GHz grade (+34.1 ps) end in the
+       coefficient products, fed by ``coeff_i``, ``coeff_q`` and the
+       anchors, which load only on a sum or a read-back. A gate on them
+       would launch them one gate stage later (35 to 56 ps at SS for 40 to
+       60 flip-flops of load), for -1 to -22 ps of slack and under 0.01 mW,
+       since they clock only while the coefficient gate is open. Clocks are
+       ideal at global placement, so nothing before the tree would show it.
+     - A bank that launches a path within about 60 ps of the worst slack
+       stays on its unit's gate: the coefficient sums and anchors, and the
+       lane operand and twiddle registers. Setup on every path that a new
+       gate launches and on every gate enable, and hold at FF, are read
+       after the clock tree (``make gate-timing``).
+     - The post-tree gate timing of all 47 gates in the record of run 026,
+       where the least setup slack of a path that a new gate launches is
+       264.3 ps and of a new enable 239.0 ps, and sign-off timing of the
+       revision.
+   * - L2
+     - minor
+     - The macro estimate counted five pins at 3.03 mW, 15.1 mW against
+       12.91 mW measured, because the coefficient store already sits
+       behind the coefficient gate (about 0.26 mW). The plan's 5.5 mW from
+       the loading buffer and the coefficient store is about 3.2 mW, and
+       it left out the projecting buffer (read at every fourth sample
+       position, 4,608 reads a UE) and the energy store's two clocks (about
+       8,192 cycles each).
+     - The estimate is made per pin: about 5.2 mW for the channel buffers,
+       3.3 mW for the energy store and 0.2 mW for the coefficient store,
+       8.7 mW in all (about 40.6 mW). The sample-holding lever (at most
+       0.65 mW, a change of the sequencer) is dropped.
+     - Power by group and by macro, revision 2 against revision 3, from the
+       sign-off power reports, in the record of run 026 (macros 12.91 to
+       4.18 mW from their Liberty, 8.73 mW saved).

@@ -500,6 +500,51 @@ revision 1):
 - ``apb_paddr``'s hold time falls by 25.9 to 26.9 ps, since ID bits 1:0 now
   pass one more gate. No setup time moves by more than 2.0 ps.
 
+Revision 3
+----------
+
+Revision 3 (``bfw_engine_lowpower``) is a drop-in for revision 2 at 1.125 GHz.
+It has revision 2's function, ports, pins, outline, supply straps, budgets,
+modes, per-UE cycles and report format, and every output moves in the same
+cycle as in revision 2 on every bench run (Verification, Revision 3). It
+reads ID 0x4246_5703 and takes 38.3 mW at TT on the workload against
+revision 2's 49.3 mW (run 026). ``make GRADE=bfw_engine_lowpower handoff``
+writes its set into ``build/bfw_engine_lowpower/handoff`` with the same file,
+cell and library names as revision 2, so a top changes only its view paths.
+
+What stays:
+
+- The abstract. ``make GRADE=bfw_engine_lowpower compare-base`` finds the LEF
+  equal to the 1.125 GHz grade's in outline, macro header, every pin's
+  shapes and the supply straps, so placement, pins, routing blockages and
+  the top's grid stay. The drop analysis is fed at the grade's 80 points a
+  rail.
+- Ports, budgets, resets, scan ports and modes, the register map and the
+  report format. The 2,548 slice registers sit on their sites
+  (``displacement.txt``, 0.000 um).
+
+What differs, beside the ID and the power:
+
+- The layout is new, so the netlist, GDS, SPEF and the views are the
+  revision's own, and the slice script places its own registers.
+- Clock: the views give ``clk`` 176.1 to 214.5 ps of insertion at SS and
+  110.9 to 134.7 ps at FF, against 160.6 to 192.8 and 99.4 to 125.8 ps for
+  revision 2. The SRAM clocks now pass a gate each, and the tree reaches
+  the flip-flops about 16 to 22 ps later.
+- Port timing (``port_timing.txt``, SS): the report outputs' clock-to-output
+  grows to at most 355.8 ps (``rpt_tdata``, 324.7 ps in revision 2),
+  363.3 ps (``rpt_tlast``, 313.7 ps) and 338.1 ps (``rpt_tvalid``,
+  327.6 ps), and ``srs_tready``'s falls to 391.9 ps. Input setup and hold
+  times move by at most 36 ps, scan ports aside. Sign-off times every budget
+  with the revision's own clock, and a top re-times with the new views.
+- Scan: ``scan_chains.txt`` gives 1,126 to 1,135 flip-flops on each ``clk``
+  chain and 73 on ``pclk``, 7,995 in all. Chains 0, 1 and 7 have odd
+  lengths and deliver what entered them inverted. Test patterns must be
+  written for the revision's chains.
+
+The read test places, routes and times four copies of the set in R0, MY, MX
+and R180 and passes all 20 steps (run 026).
+
 Eight-lane derivative
 ---------------------
 

@@ -144,14 +144,14 @@ waits and completes after it. Outside the last cycle of an access,
 value that the register holds at the first rising edge of ``pclk`` in its
 access phase.
 
-==========  ========  ======  =================================================
+==========  ========  ======  ==============================================================================
 address     name      access  fields
-==========  ========  ======  =================================================
+==========  ========  ======  ==============================================================================
 0x000       CONFIG    RW      [0] ENABLE, [1] PSK8, [6:4] L, [13:8] G
 0x004       STATUS    RO      [0] SYNCED
 0x008       ERROR     RW1C    [0] FRAME
-0x00C       ID        RO      0x4246_5701 (revision 1), 0x4246_5702 (revision 2)
-==========  ========  ======  =================================================
+0x00C       ID        RO      0x4246_5701 (revision 1), 0x4246_5702 (revision 2), 0x4246_5703 (revision 3)
+==========  ========  ======  ==============================================================================
 
 - CONFIG resets to ENABLE = 0, PSK8 = 1, L = 4 and G = 32. A write whose L is
   not 2, 3 or 4, or whose G is not 1 to 32, leaves CONFIG unchanged and ends

@@ -461,6 +461,9 @@ instance                       enable                               clocks
 ``u_coeff_gate``               ``coeff_gate_en`` or core reset      ``bfw_coeff`` and its store
 =============================  ===================================  ================================
 
+Revision 3 adds 41 gates on the SRAM clock pins and on banks that load seldom
+(Revision 3, Gates).
+
 The sequencer registers the three enables from its state. A unit runs in a
 cycle in which the sequencer is in one of the states below.
 
@@ -664,13 +667,12 @@ write enable (the kit has no flip-flop with an enable, and a new clock gate
 would change the frozen tree), 33 terms on the output register's next state,
 and a few gates for the enables, the interlock and the ID bits.
 
-====================  ===================  ===================================
-configuration         grade                base
-====================  ===================  ===================================
-``bfw_engine_eco1``   1.125 GHz            ``bfw_engine``, run 019
-``bfw_engine_1g25_    1.25 GHz             ``bfw_engine_1g25``, run 019
-eco1``
-====================  ===================  ===================================
+========================  ===================  ===================================
+configuration             grade                base
+========================  ===================  ===================================
+``bfw_engine_eco1``       1.125 GHz            ``bfw_engine``, run 019
+``bfw_engine_1g25_eco1``  1.25 GHz             ``bfw_engine_1g25``, run 019
+========================  ===================  ===================================
 
 Each revision has its own sign-off configuration, design description, build
 and hand-off folders under the names above. Its limits equal its grade's. The
@@ -813,3 +815,146 @@ A UE takes 9,209 cycles at eight lanes with ``rpt_tready`` high, 8.19 us at
 889 ps, against the bound of 74,000 / 8 = 9,250 cycles (Cycle budget). Nothing
 of the RTL changes, so a path that the layout cannot close stays listed with
 its figure.
+
+Revision 3
+----------
+
+Revision 3 (``bfw_engine_lowpower``) is revision 2 at 1.125 GHz with less
+power on the sustained workload. It is a drop-in for revision 2: the same
+function, ports, pins, outline, supply straps, budgets, modes, corners and
+per-UE cycles, and every output port moves in the same cycle as in revision
+2. Only the ID register differs, 0x4246_5703 (Interface, Registers). Its
+workload power must be at most 41.9 mW at TT, 15% below revision 2's 49.33 mW
+(release 1.7).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Revision 2's sign-off power report (run 026) gives 49.33 mW: clock network
+2.73, registers 8.32, logic 7.37 and macros 30.91 mW. Of the macros' figure,
+18.00 mW is the stated power that the sign-off check adds to each instance for
+the drop analysis, which no design change moves. The other 12.91 mW is the
+macros' Liberty, in which every edge at a macro clock pin costs 1.345 pJ
+whatever its enables say, 3.03 mW for a pin clocked in every cycle. Both
+channel buffers and both clocks of the energy store ran on the ungated
+register tree.
+
+A pin needs an edge only for an access. At four lanes and G = 32 (17,971
+cycles a UE) the loading channel buffer takes 256 writes, the projecting one
+4,096 reads in projection and 512 in re-projection, and each energy store
+clock is needed in about 8,192 cycles. Gating each pin to its accesses saves
+about 5.2 mW at the channel buffers, 3.3 mW at the energy store and 0.2 mW at
+the coefficient store, whose clock was already behind the coefficient gate.
+
+Among the registers, the report words, the X words of the lanes and the
+channel buffer's two read words load once a report, once a b1 period or after
+a read of their own stream, and each took 1.2 to 1.4 uW a flip-flop on the
+ungated clock.
+
+Gates
+~~~~~
+
+Revision 3 adds 41 clock gates to the six of revisions 1 and 2. Each is a
+``bfw_clock_gate`` written in the RTL, with ``scan_en`` as test enable and the
+synchronized core reset ORed into its enable. Every enable comes from
+registers in the cycle before the edge it passes, through at most a compare
+and an AND. A bank behind a gate of its own loads on every edge that the gate
+passes, so its load mux is gone. The X words and the subband words are
+registers of their own in each gate's generate block, because an array
+written on several clocks is taken for a memory by the sign-off command's
+RTL reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - instance
+     - enable (or core reset)
+     - clocks
+   * - ``u_chbuf.u_gate0``, ``u_chbuf.u_gate1``
+     - ``ram_ce[i]``: an ingress write or a sequencer read of buffer i
+     - channel buffer i's macro
+   * - ``u_chbuf.stream[s].u_gate``
+     - ``read_pending`` with ``read_stream`` = s
+     - ``chbuf_rdata[s]`` (128)
+   * - ``u_energy.u_read_gate``
+     - ``ram_ren``: a search read or a projection read (not on a UE's first
+       pass)
+     - the energy store's ``rclk``
+   * - ``u_energy.u_write_gate``
+     - ``write_valid``
+     - the energy store's ``wclk``
+   * - ``u_coeff.u_store_gate``, behind ``u_coeff_gate``
+     - ``store_ce``
+     - the coefficient store's macro
+   * - ``u_lanes/lane[k].u_lane.x_sets[s].x_words[n].u_gate``, behind the
+       lane's gate
+     - ``step[2].x_write`` with X set s and word n
+     - X word n of set s, ``word_i`` and ``word_q`` in the gate's block
+       (36)
+   * - ``u_report.u_header_gate``
+     - ``error_report``, or a write of word 0
+     - ``header_word`` (64)
+   * - ``u_report.u_wideband_gate``
+     - a write of word 1
+     - ``wideband_word``, ``group_sum`` (57)
+   * - ``u_report.subband[k].u_gate``
+     - a write of word k + 2
+     - subband word k, ``word`` in the gate's block (32)
+
+Our macro models update their read data only on an edge with ``ce_in`` or
+``ren_in`` high, so a macro without an edge behaves as one with its enable
+low, and no read word changes. A gated bank without a reset loads whatever its
+data input holds while the core reset is high, and every such bank is written
+again before a port can show it.
+
+The banks below stay on their unit's clock or on the register tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bank
+     - why it is not gated
+   * - ``coeff_i``, ``coeff_q``, anchors
+     - they launch the grade's worst setup paths (review L1)
+   * - lane operands and twiddles, products, accumulators
+     - they load in every active lane cycle, and the operands and twiddles
+       launch paths near the worst slack (review L1)
+   * - energy pipeline (``in_*`` to ``write_data``, ``read_data``)
+     - they load in every cycle of projection and launch paths near the
+       worst slack
+   * - ``u_ingress.beat_data``, ``u_report.rpt_tdata``
+     - port registers: a gate would move them against the port budgets and
+       the other port registers
+   * - ``u_sequencer.echo``
+     - a delay line that shifts in every cycle, though it mostly holds zeros
+   * - ``u_sequencer.head_sample``, lane chain registers
+     - they load in every active cycle
+   * - ``u_chbuf.desc``
+     - two 19-bit descriptors, 0.05 mW in all
+
+The search and coefficient units already sit behind their own gates, and the
+configuration copy and APB registers take 0.05 mW together.
+
+Layout
+~~~~~~
+
+The floorplan, macro places, pins, straps, slice columns and chain plan are
+the 1.125 GHz grade's, from its scripts, with the pins from the pin table, so
+the abstract equals the grade's (``make GRADE=bfw_engine_lowpower
+compare-base``). The layout is built from a synthesis of the patched sources.
+
+A gate in front of an SRAM clock pin takes the place of the buffer that drives
+that pin in the grade's tree. The tree is built without the gate, which then
+hangs on the net above the leaf nearest to the pin, next to the pin, and is
+sized to a leaf buffer's drive (``ICGx4``, SLVT), so the SRAM's clock arrives
+at the depth of the flip-flops around it and its read path keeps its budget.
+A gate behind another gate (the coefficient store, the X words) is a sink of
+that gate's tree.
+
+The insertion cap, the Vt cap, the slice rule, the drop limit with the stated
+macro powers and every port budget are the grade's. The sources are ``rtl/``
+with the patches of ``eco/eco1`` and then those of ``eco/lowpower``, applied
+to a copy in ``build/bfw_engine_lowpower/src``. The patched bench differs from
+revision 2's only in the ID, and the model is revision 2's.

@@ -807,3 +807,85 @@ check's runs drop.
        through the reset rewrites x, y and the even y from the accumulator,
        and the next projection writes each of them before it reads it. The
        word flag comes from lane 4's chain register, which is reset.
+
+Revision 3
+----------
+
+Revision 3 runs revision 2's bench and cases from its own patched copy
+(``build/bfw_engine_lowpower/src``), in which the bench expects ID
+0x4246_5703 and nothing else changes. All twelve runs pass at LANES 2, 4 and
+8 (``make GRADE=bfw_engine_lowpower eco-bench``) with the workload cycles of
+revision 2 (35,504, 17,971 and 9,209), and from three random starts at four
+lanes (run 026).
+
+Passing the bench shows that the reports are right, not that they leave in
+the same cycle as revision 2's. ``make compare-revisions`` therefore runs
+every bench run on both revisions' copies with a trace module bound into the
+bench (``scripts/port_trace.sv``), which writes each output port of
+``bfw_engine`` whenever it changes, sampled just before each edge of its own
+clock (``clk`` or ``pclk``). ``scripts/compare_ports.py`` compares the two
+traces of a run in time order and reports the first difference. The read
+data of an APB read at word address 3 (the ID register, which ignores the
+byte bits) is written as ``id`` in both traces and is the only value left
+out. A run fails on a difference, on a trace that is missing, empty or has
+no end line, or on a bench run of either copy that does not end in BENCH
+PASS with a zero exit. All twelve runs compare equal, from 143 lines
+(``workload``) to 17,399 (``short_resets``). CI and ``make signoff`` run
+it.
+
+``make compare-late-gate`` holds the comparison to a faulty copy: revision
+3's sources with the coefficient store gate's enable registered one cycle
+late (``tests/cases/late_store_gate.patch``). The target passes only when
+the comparison fails with a difference at a port. It does in all twelve
+runs, each first on ``rpt_tdata`` (for example ``directed`` at 3,212,402 ps,
+0x000000000000ba8b against 0x00000000000088XX), because the store then
+misses the first write of every subband and writes each word one sum late.
+CI runs it. A copy with the search gate's enable one cycle late leaves the
+ports unchanged, because the sequencer opens that gate a cycle before the
+search's first step, and fails only on the RTL assertion
+``search_clock_follows_enable``.
+
+The gates of the two channel buffer macros, of the energy store's two
+clocks and of the report words are checked by RTL assertions of the same
+form as the lane gates', sampled on the falling edge of ``clk``. The gates
+behind another gate (the coefficient store, the X words) have none, because
+a check sampled on their own unit's clock stops with it, and the two read
+word gates of the channel buffer have none either. For these the port
+comparison and the bit-exact runs stand in.
+
+Sign-off draws its mutants from revision 3's own netlist and catches 26 of 30
+(bar 26) and 16 of 20 in control (bar 14), so both bars are met (run 026).
+The check proved one more mutant of each draw equivalent.
+Six survivors are faults that earlier draws left at the same lines, with the
+causes given above: 0 (lane 2's ``beam_rank[1]`` inverted, default 0), 2 and
+control 96 (``lane_valid`` stuck at 1 and inverted in the coefficient hold
+enable, default 1 and control 95), 28 (the read position compared with
+another constant, default 27), 30 (lane 3's ``step[2]`` set to ones, not
+zeros, by a reset, whose writes are overwritten before any read, as default
+29) and control 95 (lane 1's ``beam_active`` next state inverted, control
+94). Two are new, both in the enables of revision 3's gates, and both change
+only when a clock passes, never a value at a port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 56
+
+   * - mutant
+     - change
+     - why no port differs
+   * - 93 (control)
+     - ``report_wen`` inverted in the enable of subband word 9's gate
+     - The word misses the edge of its own write, but ``report_waddr`` and
+       ``report_wdata`` hold until the next write, which comes at least one
+       result later, so the gate opens in the next cycle and loads the same
+       value. The word is loaded long before the report is committed.
+   * - 101 (control)
+     - ``read_pointer == i`` stuck at 1 in the channel buffers' ``ram_ce``
+     - Every sequencer read also reads the other buffer, whose data no one
+       takes, and a write still sees its own address, because
+       ``ram_we`` selects it. Only power changes.
+
+A hand copy of each new survivor in revision 3's RTL, run through the port
+comparison against revision 2 (``make compare-revisions
+COMPARE_SRC=...``), passes all twelve runs with every port equal, so no test
+at the ports can catch either. Only the power check would see them.

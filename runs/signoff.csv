@@ -79,3 +79,19 @@ bfw_engine_lanes8,synth_cells,62780
 bfw_engine_lanes8,timed_endpoints,56049
 bfw_engine_lanes8,ue_lane_cycles,73672
 bfw_engine_lanes8,wire_length_um,468323
+bfw_engine_lowpower,bench_lanes,4
+bfw_engine_lowpower,bench_ue_cycles,17971
+bfw_engine_lowpower,cell_area_um2,7283.05
+bfw_engine_lowpower,core_area_um2,18801.8
+bfw_engine_lowpower,die_area_um2,20031.2
+bfw_engine_lowpower,excepted_endpoints,40
+bfw_engine_lowpower,exceptions,11
+bfw_engine_lowpower,hold_slack_ns,0.010772
+bfw_engine_lowpower,max_delays_ns,5.889
+bfw_engine_lowpower,period_ns,0.889
+bfw_engine_lowpower,power_mw,38.4125
+bfw_engine_lowpower,setup_slack_ns,0.021184
+bfw_engine_lowpower,synth_cells,43923
+bfw_engine_lowpower,timed_endpoints,41040
+bfw_engine_lowpower,ue_lane_cycles,71884
+bfw_engine_lowpower,wire_length_um,253163

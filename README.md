@@ -5,15 +5,18 @@ O-RAN radio unit, which carries two instances, one per carrier. For each UE it
 projects the SRS channel estimates of 32 antenna ports onto the 4x
 oversampled 2D DFT beam grid, selects the strongest orthogonal beam group and
 its L beams, and reports quantized Type-II coefficients. It is hardened as one
-flat ASAP7 block with four SRAM macros in five configurations. `bfw_engine`
+flat ASAP7 block with four SRAM macros in six configurations. `bfw_engine`
 (1.125 GHz) and `bfw_engine_1g25` (1.25 GHz) are two speed grades of the
 four-lane block from the same RTL and netlist. Their revisions 2,
 `bfw_engine_eco1` and `bfw_engine_1g25_eco1`, add the selected group's sum to
 report beat 1 and read ID 0x4246_5702, by a functional ECO on the grade's
 routed layout, and revision 1 stays buildable beside them. The eight-lane
 derivative `bfw_engine_lanes8` carries revision 2's function at 1.125 GHz,
-laid out anew at its own outline, and takes a UE in half the time. The design
-is not signed off.
+laid out anew at its own outline, and takes a UE in half the time. Revision
+3, `bfw_engine_lowpower`, is revision 2 at 1.125 GHz with clock gates on
+every SRAM clock pin and on the register banks that load seldom, laid out
+anew on the grade's floorplan; it reads ID 0x4246_5703 and takes 22% less
+power. The design is not signed off.
 
 ![Layout of bfw_engine, 1.125 GHz grade](doc/layout.png)
 
@@ -22,14 +25,18 @@ channel buffers in the west, the lanes in the middle, the energy store in the
 centre and the coefficient store in the south-east. The other pictures, each
 drawn by flow/picture.tcl, show [the 1.25 GHz grade](doc/layout_1g25.png),
 [revision 2 with its ECO cells highlighted](doc/layout_eco1.png),
-[the eight-lane derivative](doc/layout_lanes8.png) and
-[its placement](doc/layout_lanes8_placed.png).
+[the eight-lane derivative](doc/layout_lanes8.png),
+[its placement](doc/layout_lanes8_placed.png) and
+[revision 3](doc/layout_lowpower.png).
 
 ## Targets and results
 
-Every figure comes from run 025, `make signoff` of all five configurations
-from a clean clone of commit d8b5ce2 (release 1.7, runs/025_release.rst)
-beside the lock, unless its cell names another run. The layouts there equal
+Every figure of the first five configurations comes from run 025, `make
+signoff` of all five from a clean clone of commit d8b5ce2 (release 1.7,
+runs/025_release.rst) beside the lock, unless its cell names another run.
+Those of `bfw_engine_lowpower` come from run 026 (runs/026_lowpower.rst),
+its sign-off run on the layout of commit 3337681, which release 1.8 will
+build again. The layouts there equal
 those of runs 019, 020 and 023 bit for bit (`make check-base`,
 `make check-revisions`, `make check-derivative`), so figures that run 025
 does not print, such as the ECO's counts, still hold from those runs
@@ -37,42 +44,56 @@ does not print, such as the ECO's counts, still hold from those runs
 Setup is timed at SS 0.63 V 100 C and hold at FF, with 5% OCV, and a dash
 marks a target that does not apply.
 
-| target | requirement | `bfw_engine` | `bfw_engine_1g25` | `bfw_engine_eco1` | `bfw_engine_1g25_eco1` | `bfw_engine_lanes8` | state |
-|---|---|---|---|---|---|---|---|
-| setup, `clk` | 889 ps (800 ps at 1.25 GHz) | +34.1 ps | +21.9 ps | +34.1 ps | +21.8 ps | +35.3 ps | met |
-| hold, FF | 10 ps uncertainty | +10.9 ps | +10.0 ps | +10.9 ps | +10.0 ps | +10.8 ps | met |
-| `pclk`, scan shift | 200 MHz, 100 MHz | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met |
-| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | met |
-| per-UE cycles, built lanes | 18,500 at 4 lanes, 9,250 at 8 | 17,971, 16.0 us (`workload`) | 17,971, 14.4 us | 17,971 | 17,971 | 9,209, 8.19 us | met |
-| per-UE cycles, other lanes | 37,000 at 2 lanes, 9,250 at 8 | 35,504 and 9,209 (`make bench-lanes`, CI of commit 0ad4100) | same RTL | 35,504 and 9,209 | 35,504 and 9,209 | - | met |
-| function | bit-exact against the model (patched model for revision 2 and the derivative) | 12 runs, also from three random starts and at LANES 2 and 8 | the same 12 runs at 800 ps | 12 runs, also from three random starts and at LANES 2, 4 and 8 (`make eco-bench`) | the same at 800 ps | 12 runs at 8 lanes, also from three random starts | met |
-| beat 1's sum, ID | bit-exact against the patched model | - | - | in the 12 runs | in the 12 runs | in the 12 runs | met |
-| order under back-pressure (review E2) | the sum of the report's own UE | - | - | held rounds of `random2` pass at LANES 2, 4 and 8 and fail on a copy without the interlock | the same | held rounds of `random2` pass at 8 lanes | met |
-| equivalence | netlist against synthesis (revision 2 and the derivative: the patched RTL's) | pass | pass | 7,998 registers and 101 outputs proved | 7,998 registers and 101 outputs proved | pass | met |
-| layout equal to the RTL | sign-off check rtl, registers proved and the rest without a difference in 64 random runs | 6,904 of 7,964 registers and 101 of 101 outputs proved, 1,060 on random runs | 6,903 proved, 1,061 on random runs | 6,935 of 7,998 proved, the rest on random runs | 6,933 of 7,998 proved | pass | met |
-| resets and crossings | each reset at its minimum, alone and together, in each cycle of a transfer | the crossing review's trials at `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | the same, and 400 of 400 runs over every `pclk` offset (`make crossing-phases`, run 018) | reset and crossing runs pass, crossings check passes | the same | the same | met |
-| insertion delay | at most 350 ps | 215.8 ps slow, 138.9 ps fast | 231.2 ps, 140.2 ps | 216.7 ps, 139.6 ps | 231.7 ps, 140.4 ps | 251.3 ps, 156.8 ps | met |
-| static IR drop (review D2) | under 3% per rail, the derivative fed at its own 108 points a rail | 2.09% (VDD), 1.98% (VSS) at 6 and 3 mW a macro | 2.32%, 2.20% at 6.67 and 3.34 mW | 2.09%, 1.98% | 2.32%, 2.20% | 2.23%, 2.06% | met |
-| SLVT share | at most 35% of cells | 11.6% | 21.6% | 11.6% | 21.5% | 16.6% | met |
-| slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um | 2,548 of 2,548 at 0.000 um | at 0.000 um | at 0.000 um | 5,216 of 5,216 at 0.000 um | met |
-| scan | seven `clk` chains and one `pclk` chain, shift through each | all eight shift | all eight shift | chains 2, 5 and 6 longer by 1, 13 and 20, all shift | all shift | 1,558 to 1,568 and 73 flip-flops, all shift | met |
-| own checks | displacement, four-state reset, exception list, random starts, floorplan and scan check on the revisions and the derivative | pass | pass | pass | pass | pass | met |
-| outline, pins | 3:2 at 54% start, fixed at RTL freeze (derivative: the locked 197.64 x 131.76 um) | 173.34 x 115.56 um (20,031 um2) | the same outline, pins and straps (`make compare-grades`) | as base (frozen) | as base (frozen) | 197.64 x 131.76 um, 53.9% of the core at synthesis | met |
-| frozen base | ports, pins, pin order, outline, placement, clock tree | - | - | 7 of 7, the 34 new registers listed as clock sinks | 7 of 7 | - | met |
-| ECO size (own goals) | at most 200 cells added, 0 removed, resized or moved, 400 nets rerouted | - | - | 182 added (152 of the script, 30 of repair), 0, 0, 0, 376 nets | 189 added (152, 37), 0, 0, 0, 390 nets | - | met |
-| clock at the `rpt_*` port registers (review E3) | reported before and after | - | - | worst slew 42.1 to 47.7 ps, arrivals 200.7-203.2 to 202.9-205.9 ps (SS) | 45.4 to 48.7 ps, 197.9-200.3 to 201.2-204.2 ps | - | - |
-| floorplan (review D1) | lanes in regions fitting their area, density over the lanes at most the four-lane block's | - | - | - | - | 93 to 95% of each lane's registers in its region, density over the middle 0.554 against 0.575 (run 022) | met |
-| chain hops (review D3) | setup at placement, hold at FF after the tree | - | - | - | - | 343 to 583 ps, 26.7 to 39.7 ps (run 022) | met |
-| routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used | routing check passes | routing check passes | routing check passes | met |
-| cells (review D5) | about 50,000 at 4 lanes (estimate), at most 1.5 x 85,334 at 8 | 45,255 synthesized (63,644 at 8 lanes, synthesis only) | the same netlist | as base, and 182 added | as base, and 189 added | 62,780 synthesized, 69,208 placed | - at 4 lanes, met at 8 |
-| power at TT on the workload | none | 49.26 mW | 55.20 mW | 49.33 mW | 55.28 mW | 63.42 mW | - |
-| power by group: clock network, registers, logic, macros (leakage) | none | 2.70, 8.28, 7.37, 30.91 (0.58) mW | 2.82, 9.16, 8.92, 34.31 (0.63) mW | 2.73, 8.32, 7.37, 30.91 (0.58) mW | 2.85, 9.21, 8.92, 34.31 (0.63) mW | 4.06, 13.96, 14.44, 30.96 (0.65) mW | - |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS passes | 0 violations, LVS passes | pass | pass | pass | met |
-| coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | met |
-| hand-off read by a top | without change, in four orientations, views within 18 ps of flat timing (revision 2: LEF equal to the grade's) | 20 of 20 steps in R0, MY, MX and R180, flat within 2.5 ps (SS) and 1.3 ps (FF) of the views | 20 of 20, 2.6 and 1.4 ps, abstracts equal to the 1.125 GHz grade's | 20 of 20, 2.5 and 1.3 ps, `make compare-base` passes | 20 of 20, 2.6 and 1.4 ps, `make compare-base` passes | 20 of 20, 3.6 and 1.7 ps (19.6 ps at SS with release 1.6's views, run 024) | met |
-| mutants | 85% all, 70% control | 25 of 30, 18 of 20 | the same draw and result | 25 of 30, 18 of 20, revision 1's survivors | the same | 25 of 30, 17 of 20, its own draw | open |
-| sign-off (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | open |
-| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | open |
+| target | requirement | `bfw_engine` | `bfw_engine_1g25` | `bfw_engine_eco1` | `bfw_engine_1g25_eco1` | `bfw_engine_lanes8` | `bfw_engine_lowpower` | state |
+|---|---|---|---|---|---|---|---|---|
+| setup, `clk` | 889 ps (800 ps at 1.25 GHz) | +34.1 ps | +21.9 ps | +34.1 ps | +21.8 ps | +35.3 ps | +21.2 ps | met |
+| hold, FF | 10 ps uncertainty | +10.9 ps | +10.0 ps | +10.9 ps | +10.0 ps | +10.8 ps | +10.8 ps | met |
+| `pclk`, scan shift | 200 MHz, 100 MHz | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met |
+| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | met |
+| per-UE cycles, built lanes | 18,500 at 4 lanes, 9,250 at 8 | 17,971, 16.0 us (`workload`) | 17,971, 14.4 us | 17,971 | 17,971 | 9,209, 8.19 us | 17,971 | met |
+| per-UE cycles, other lanes | 37,000 at 2 lanes, 9,250 at 8 | 35,504 and 9,209 (`make bench-lanes`, CI of commit 0ad4100) | same RTL | 35,504 and 9,209 | 35,504 and 9,209 | - | 35,504 and 9,209 | met |
+| function | bit-exact against the model (patched model for revision 2 and the derivative) | 12 runs, also from three random starts and at LANES 2 and 8 | the same 12 runs at 800 ps | 12 runs, also from three random starts and at LANES 2, 4 and 8 (`make eco-bench`) | the same at 800 ps | 12 runs at 8 lanes, also from three random starts | 12 runs, also from three random starts and at LANES 2, 4 and 8 | met |
+| beat 1's sum, ID | bit-exact against the patched model | - | - | in the 12 runs | in the 12 runs | in the 12 runs | in the 12 runs (ID 0x4246_5703) | met |
+| order under back-pressure (review E2) | the sum of the report's own UE | - | - | held rounds of `random2` pass at LANES 2, 4 and 8 and fail on a copy without the interlock | the same | held rounds of `random2` pass at 8 lanes | held rounds of `random2` pass at LANES 2, 4 and 8 | met |
+| equivalence | netlist against synthesis (revision 2 and the derivative: the patched RTL's) | pass | pass | 7,998 registers and 101 outputs proved | 7,998 registers and 101 outputs proved | pass | pass | met |
+| layout equal to the RTL | sign-off check rtl, registers proved and the rest without a difference in 64 random runs | 6,904 of 7,964 registers and 101 of 101 outputs proved, 1,060 on random runs | 6,903 proved, 1,061 on random runs | 6,935 of 7,998 proved, the rest on random runs | 6,933 of 7,998 proved | pass | pass | met |
+| resets and crossings | each reset at its minimum, alone and together, in each cycle of a transfer | the crossing review's trials at `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | the same, and 400 of 400 runs over every `pclk` offset (`make crossing-phases`, run 018) | reset and crossing runs pass, crossings check passes | the same | the same | reset and crossing runs pass, crossings check passes | met |
+| insertion delay | at most 350 ps | 215.8 ps slow, 138.9 ps fast | 231.2 ps, 140.2 ps | 216.7 ps, 139.6 ps | 231.7 ps, 140.4 ps | 251.3 ps, 156.8 ps | 239.5 ps, 148.9 ps | met |
+| static IR drop (review D2) | under 3% per rail, the derivative fed at its own 108 points a rail | 2.09% (VDD), 1.98% (VSS) at 6 and 3 mW a macro | 2.32%, 2.20% at 6.67 and 3.34 mW | 2.09%, 1.98% | 2.32%, 2.20% | 2.23%, 2.06% | 1.36%, 1.29% | met |
+| SLVT share | at most 35% of cells | 11.6% | 21.6% | 11.6% | 21.5% | 16.6% | 9.8% | met |
+| slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um | 2,548 of 2,548 at 0.000 um | at 0.000 um | at 0.000 um | 5,216 of 5,216 at 0.000 um | 2,548 of 2,548 at 0.000 um | met |
+| scan | seven `clk` chains and one `pclk` chain, shift through each | all eight shift | all eight shift | chains 2, 5 and 6 longer by 1, 13 and 20, all shift | all shift | 1,558 to 1,568 and 73 flip-flops, all shift | 1,126 to 1,135 and 73 flip-flops, all shift | met |
+| own checks | displacement, four-state reset, exception list, random starts, floorplan and scan check on the revisions and the derivative | pass | pass | pass | pass | pass | pass | met |
+| outline, pins | 3:2 at 54% start, fixed at RTL freeze (derivative: the locked 197.64 x 131.76 um) | 173.34 x 115.56 um (20,031 um2) | the same outline, pins and straps (`make compare-grades`) | as base (frozen) | as base (frozen) | 197.64 x 131.76 um, 53.9% of the core at synthesis | the 1.125 GHz grade's (`make compare-base`) | met |
+| frozen base | ports, pins, pin order, outline, placement, clock tree | - | - | 7 of 7, the 34 new registers listed as clock sinks | 7 of 7 | - | - | met |
+| ECO size (own goals) | at most 200 cells added, 0 removed, resized or moved, 400 nets rerouted | - | - | 182 added (152 of the script, 30 of repair), 0, 0, 0, 376 nets | 189 added (152, 37), 0, 0, 0, 390 nets | - | - | met |
+| clock at the `rpt_*` port registers (review E3) | reported before and after | - | - | worst slew 42.1 to 47.7 ps, arrivals 200.7-203.2 to 202.9-205.9 ps (SS) | 45.4 to 48.7 ps, 197.9-200.3 to 201.2-204.2 ps | - | - | - |
+| floorplan (review D1) | lanes in regions fitting their area, density over the lanes at most the four-lane block's | - | - | - | - | 93 to 95% of each lane's registers in its region, density over the middle 0.554 against 0.575 (run 022) | - | met |
+| chain hops (review D3) | setup at placement, hold at FF after the tree | - | - | - | - | 343 to 583 ps, 26.7 to 39.7 ps (run 022) | - | met |
+| routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used | routing check passes | routing check passes | routing check passes | routing check passes | met |
+| cells (review D5) | about 50,000 at 4 lanes (estimate), at most 1.5 x 85,334 at 8 | 45,255 synthesized (63,644 at 8 lanes, synthesis only) | the same netlist | as base, and 182 added | as base, and 189 added | 62,780 synthesized, 69,208 placed | 43,923 synthesized, 48,692 placed | - at 4 lanes, met at 8 |
+| power at TT on the workload | none (revision 3: at most 41.9 mW) | 49.26 mW | 55.20 mW | 49.33 mW | 55.28 mW | 63.42 mW | 38.41 mW, 22.1% below revision 2 | met (revision 3) |
+| power by group: clock network, registers, logic, macros (leakage) | none | 2.70, 8.28, 7.37, 30.91 (0.58) mW | 2.82, 9.16, 8.92, 34.31 (0.63) mW | 2.73, 8.32, 7.37, 30.91 (0.58) mW | 2.85, 9.21, 8.92, 34.31 (0.63) mW | 4.06, 13.96, 14.44, 30.96 (0.65) mW | 2.17, 6.70, 7.37, 22.18 (0.58) mW | - |
+| ports against revision 2 | every output in the same cycle in every bench run, the ID aside | - | - | - | - | - | 12 of 12 runs equal (`make compare-revisions`), a copy with a late gate enable fails | met |
+| clock gates after the tree (review L1) | setup of every path a new gate launches and of every enable, hold at FF | - | - | - | - | - | at least 264.3 ps and 239.0 ps of setup, 10.0 ps of hold | met |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS passes | 0 violations, LVS passes | pass | pass | pass | pass | met |
+| coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.4% | met |
+| hand-off read by a top | without change, in four orientations, views within 18 ps of flat timing (revision 2: LEF equal to the grade's) | 20 of 20 steps in R0, MY, MX and R180, flat within 2.5 ps (SS) and 1.3 ps (FF) of the views | 20 of 20, 2.6 and 1.4 ps, abstracts equal to the 1.125 GHz grade's | 20 of 20, 2.5 and 1.3 ps, `make compare-base` passes | 20 of 20, 2.6 and 1.4 ps, `make compare-base` passes | 20 of 20, 3.6 and 1.7 ps (19.6 ps at SS with release 1.6's views, run 024) | 20 of 20, 3.3 and 1.6 ps, `make compare-base` passes | met |
+| mutants | 85% all, 70% control | 25 of 30, 18 of 20 | the same draw and result | 25 of 30, 18 of 20, revision 1's survivors | the same | 25 of 30, 17 of 20, its own draw | 26 of 30, 16 of 20, its own draw, bars met | open |
+| sign-off (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF PASS (run 026) | open |
+| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | not run yet | open |
+
+## Revision 3
+
+Revision 3 (`bfw_engine_lowpower`, run 026) ends SIGNOFF PASS with 28
+checks passed: 38.41 mW at TT on the workload against the goal of 41.9 mW
+(revision 2: 49.33 mW), setup +21.2 ps, hold +10.8 ps, and its own mutant
+draw meets both bars (26 of 30, 16 of 20). Every output port moves in the
+same cycle as revision 2's in all twelve bench runs, and its abstract equals
+the 1.125 GHz grade's. It is not released yet: release 1.8, `make signoff`
+of all six configurations from a clean clone, is the next run. The two new
+mutant survivors are faults that only power can show (doc/verification.rst,
+Revision 3).
 
 ## Status of release 1.7
 
