@@ -235,6 +235,15 @@ column.
      - as run 023 (equal DEFs)
      - 0
      - 7,347 / 7,418 / 7,373 / 7,446 / 10,383
+   * - ``026_lowpower``
+     - 3337681
+     - revision 3: GDS, sign-off PASS, 38.41 mW
+     - +21.2
+     - 0
+     - +10.8
+     - 4 tracks (global route)
+     - 0
+     - 7,283
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
