@@ -183,6 +183,19 @@ macro (Liberty part)    revision 2  revision 3
 ``u_coeff.u_ram``       0.385       0.177
 ======================  ==========  ==========
 
+The gated banks, in mW (the registers' own power from the per-instance
+reports; the gates are in the clock network):
+
+============================================  ==========  ==========  =========
+bank                                          revision 2  revision 3  registers
+============================================  ==========  ==========  =========
+subband words                                 0.655       0.000       512
+X words of the four lanes                     0.712       0.160       576
+``chbuf_rdata``, both streams                 0.359       0.090       256
+header word                                   0.082       0.000       64
+wideband word and group sum                   0.074       0.000       57
+============================================  ==========  ==========  =========
+
 The total is 22.1% below revision 2 and 3.5 mW under the goal of 41.9 mW.
 The macros give 8.73 mW, as review L2 estimated (8.7 mW). The report
 unit's registers fall from 0.92 to 0.11 mW and the channel buffer's from
