@@ -303,7 +303,7 @@ exceptions: $(OUT)/final.odb
 # memory. The release bars are then run on each revision, the derivative and revision 3, two at a time.
 # SIGNOFF_FLAGS=--record renews each configuration's rows of runs/signoff.csv from its run.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions check-derivative compare-base
+.PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions check-derivative check-lowpower compare-base
 signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan) \
 	$(if $(DERIVATIVE),check-floorplan lane-report) $(if $(LOWPOWER),eco-bench check-floorplan compare-base)
 
@@ -339,6 +339,11 @@ check-revisions:
 check-derivative:
 	sha256sum --check runs/derivative_layout.sha256
 
+# Revision 3 must rebuild as its final DEF of release 1.8 (run 027), whose checksum this list holds, written from
+# that run's clean clone and equal to run 026's.
+check-lowpower:
+	sha256sum --check runs/lowpower_layout.sha256
+
 # A top swaps a grade's revision by its netlist, GDS, Liberty and SPEF alone, so its abstract must equal the base's.
 COMPARE_BASE_OUT := build/$(if $(LOWPOWER),$(LOWPOWER_GRADE),$(BASE_GRADE))
 compare-base:
@@ -352,6 +357,7 @@ signoff:
 	  $(MAKE) --no-print-directory check-base || status=1; \
 	  $(MAKE) --no-print-directory check-revisions || status=1; \
 	  $(MAKE) --no-print-directory check-derivative || status=1; \
+	  $(MAKE) --no-print-directory check-lowpower || status=1; \
 	  $(MAKE) --no-print-directory compare-grades || status=1; \
 	  for revision in $(REVISIONS) $(LOWPOWER_REVISIONS); do $(MAKE) --no-print-directory GRADE=$$revision compare-base || status=1; done; \
 	  $(MAKE) --no-print-directory compare-revisions || status=1; \
