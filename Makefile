@@ -305,7 +305,7 @@ exceptions: $(OUT)/final.odb
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-inputs signoff-run signoff-release check-base check-revisions check-derivative check-lowpower compare-base
 signoff-inputs: finish checks exceptions bench-random-start handoff read-test $(if $(REVISION),eco-bench check-floorplan) \
-	$(if $(DERIVATIVE),check-floorplan lane-report) $(if $(LOWPOWER),eco-bench check-floorplan compare-base)
+	$(if $(DERIVATIVE),check-floorplan lane-report) $(if $(LOWPOWER),eco-bench check-floorplan)
 
 signoff-run: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
@@ -345,8 +345,9 @@ check-lowpower:
 	sha256sum --check runs/lowpower_layout.sha256
 
 # A top swaps a grade's revision by its netlist, GDS, Liberty and SPEF alone, so its abstract must equal the base's.
+# make signoff runs it once every hand-off set is built.
 COMPARE_BASE_OUT := build/$(if $(LOWPOWER),$(LOWPOWER_GRADE),$(BASE_GRADE))
-compare-base:
+compare-base: $(OUT)/handoff/$(DESIGN).lef
 	cd scripts/handoff && $(PYTHON_EXE) compare_grades.py $(abspath $(COMPARE_BASE_OUT)/handoff/$(DESIGN).lef) \
 	  $(abspath $(OUT)/handoff/$(DESIGN).lef)
 
