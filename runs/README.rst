@@ -244,6 +244,15 @@ column.
      - 4 tracks (global route)
      - 0
      - 7,283
+   * - ``027_release``
+     - 0547311
+     - all six: GDS, clean clone beside the lock, sign-off OPEN (five, mutants) and PASS (revision 3), release runs of the three revisions and the derivative, revision 3's PASS
+     - +34.1 / +21.9 / +34.1 / +21.8 / +35.3 / +21.2
+     - 0
+     - +10.9 / +10.0 / +10.9 / +10.0 / +10.8 / +10.8
+     - as runs 023 and 026 (equal DEFs)
+     - 0
+     - 7,347 / 7,418 / 7,373 / 7,446 / 10,383 / 7,283
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -337,3 +346,9 @@ steps: at SS the views were 19.6 ps more pessimistic than flat timing on
 ``apb_pwdata[0]``'s hold, against the bound of 18 ps, after three layouts
 (run 022). Run 024 traced that to the delay calculation of the views, which
 release 1.7 changes.
+
+Release 1.7 (commit d8b5ce2, run 025) wrote the timing views of every
+hand-off set in the sign-off timer's delay calculation and changed no
+layout. All five configurations ended SIGNOFF OPEN with mutants open, the
+release runs of both revisions and the derivative SIGNOFF FAIL on mutants
+alone, and every read test passed 20 of 20 steps.

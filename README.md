@@ -34,9 +34,10 @@ drawn by flow/picture.tcl, show [the 1.25 GHz grade](doc/layout_1g25.png),
 Every figure of the first five configurations comes from run 025, `make
 signoff` of all five from a clean clone of commit d8b5ce2 (release 1.7,
 runs/025_release.rst) beside the lock, unless its cell names another run.
-Those of `bfw_engine_lowpower` come from run 026 (runs/026_lowpower.rst),
-its sign-off run on the layout of commit 3337681, which release 1.8 will
-build again. The layouts there equal
+Run 027, `make signoff` of all six from a clean clone of commit 0547311
+(release 1.8, runs/027_release.rst), repeats every one of those figures and
+gives the `bfw_engine_lowpower` column, whose layout equals run 026's
+(runs/026_lowpower.rst), where its other figures come from. The layouts there equal
 those of runs 019, 020 and 023 bit for bit (`make check-base`,
 `make check-revisions`, `make check-derivative`), so figures that run 025
 does not print, such as the ECO's counts, still hold from those runs
@@ -80,56 +81,50 @@ marks a target that does not apply.
 | coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.4% | met |
 | hand-off read by a top | without change, in four orientations, views within 18 ps of flat timing (revision 2: LEF equal to the grade's) | 20 of 20 steps in R0, MY, MX and R180, flat within 2.5 ps (SS) and 1.3 ps (FF) of the views | 20 of 20, 2.6 and 1.4 ps, abstracts equal to the 1.125 GHz grade's | 20 of 20, 2.5 and 1.3 ps, `make compare-base` passes | 20 of 20, 2.6 and 1.4 ps, `make compare-base` passes | 20 of 20, 3.6 and 1.7 ps (19.6 ps at SS with release 1.6's views, run 024) | 20 of 20, 3.3 and 1.6 ps, `make compare-base` passes | met |
 | mutants | 85% all, 70% control | 25 of 30, 18 of 20 | the same draw and result | 25 of 30, 18 of 20, revision 1's survivors | the same | 25 of 30, 17 of 20, its own draw | 26 of 30, 16 of 20, its own draw, bars met | open |
-| sign-off (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF PASS (run 026) | open |
-| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | not run yet | open |
+| sign-off (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF PASS (runs 026, 027) | open |
+| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF PASS (run 027) | open |
 
-## Revision 3
+## Status of release 1.8
 
-Revision 3 (`bfw_engine_lowpower`, run 026) ends SIGNOFF PASS with 28
-checks passed: 38.41 mW at TT on the workload against the goal of 41.9 mW
-(revision 2: 49.33 mW), setup +21.2 ps, hold +10.8 ps, and its own mutant
-draw meets both bars (26 of 30, 16 of 20). Every output port moves in the
-same cycle as revision 2's in all twelve bench runs, and its abstract equals
-the 1.125 GHz grade's. It is not released yet: release 1.8, `make signoff`
-of all six configurations from a clean clone, is the next run. The two new
-mutant survivors are faults that only power can show (doc/verification.rst,
-Revision 3).
+Release 1.8 (commit 0547311) adds revision 3, `bfw_engine_lowpower`, and
+changes no layout of the other five. The design is not signed off as a
+whole. In run 027, `make signoff` from a clean clone beside the lock (lock
+PASS) built all six configurations in 184 minutes. Revision 3 ended SIGNOFF
+PASS (29 checks passed) and its `signoff run --release` SIGNOFF PASS as well,
+the first configuration to pass the release bars: 38.41 mW at TT on the
+workload against its goal of 41.9 mW (revision 2: 49.33 mW), with every
+output port moving in the same cycle as revision 2's in all twelve bench
+runs. The other five ended SIGNOFF OPEN with mutants open (28 checks passed
+for the grades and the derivative, 29 for the revisions), and their release
+runs SIGNOFF FAIL on mutants alone. `make signoff` exits 2 for those three
+release runs and for one Makefile fault, a comparison of revision 3's
+abstract that the parallel build started before the abstract existed and
+that passed when run again in the same `make signoff`; commit baab8f1 fixes
+the order. Earlier releases are covered in [runs/README.rst](runs/README.rst).
 
-## Status of release 1.7
-
-Release 1.7 (commit d8b5ce2) writes the timing views of every hand-off set
-in the sign-off timer's delay calculation and changes no layout. The design
-is not signed off. In run 025, `make signoff` from a clean clone beside the
-lock (lock PASS) built all five configurations in 212 minutes, and each
-ended SIGNOFF OPEN with mutants open (28 checks passed for the grades and the
-derivative, 29 for the revisions). `signoff run --release` ends SIGNOFF FAIL
-on mutants alone for both revisions and the derivative, so the run exits
-non-zero on the mutant rows alone. Earlier releases are covered in
-[runs/README.rst](runs/README.rst).
-
-Closed in all five: every sign-off check but mutants (timing in both modes at
+Closed in all six: every sign-off check but mutants, and mutants too in revision 3 (timing in both modes at
 the slow, typical and fast corners, equivalence, rtl, crossings, DRC, LVS, IR
 drop and the record among them), and the own checks listed in the table. The
 read test passes 20 of 20 steps on every hand-off set. The derivative's views
 had come out 19.6 ps more pessimistic than flat timing on an APB input,
 because the place and route tool that writes them let gate inputs on one net
 switch together, which the sign-off timer does not. The views are now written
-with each input timed alone (run 024, tools/README.rst). All five layouts
-rebuild bit for bit, and the derivative closes the cases D1 to D5 of its
-floorplan review.
+with each input timed alone (run 024, tools/README.rst). All six layouts
+rebuild bit for bit, the derivative closes the cases D1 to D5 of its
+floorplan review, and revision 3 closes L1 and L2 of its review.
 
 Open:
 
-- Mutants, in all five, each under a row of signoff/pending that starts with
-  'tool:'. The four-lane draw catches 25 of 30 against a bar of 26, with the
+- Mutants, in the five configurations before revision 3, each under a row of
+  signoff/pending that starts with 'tool:'. The four-lane draw catches 25 of 30 against a bar of 26, with the
   five survivors of release 1.1 (0, 1, 5, 27 and 29) and the same causes.
   None can be caught by an input that the interface specification allows,
   and two are held by the check itself, whose proofs stop undecided and
   whose analysis of the clock gate's test pin is cut at 14 s of CPU time.
   The derivative's own draw also catches 25 of 30. Its survivor 21 is hidden
   by the check's all-ones start and caught by the bench from any other start.
-  The check was run again with signoff 1.6d in run 024 and gave the same
-  figures and survivors.
+  The check was run again with signoff 1.6d in runs 024 and 027 and gave the
+  same figures and survivors.
 - The cause of release 1.2's rtl failure in run 015 was not found. The check
   passed on a rebuild of the same RTL in run 016, and since commit 26c6f49
   the registers pair by name.
@@ -147,16 +142,22 @@ length by a register or two from the 1.125 GHz grade's. In revision 2 bits
 56:53 of beat 1 (the sum's bits 32:29) are never 1 for a legal input, since a
 group's beams are orthogonal, so no test covers them. `rpt_tvalid`'s
 clock-to-output grows by 10.7 ps (SS, 1.125 GHz), because its register also
-drives the beat-1 select, and chains 5 and 6 change parity. Figures that rest
-on the SRAMs' typical-only views are estimates with a 10% derate.
+drives the beat-1 select, and chains 5 and 6 change parity. In revision 3 the worst
+setup path (+21.2 ps) is the configuration capture, which shift mode's hold
+repair lengthens, the report outputs' clock-to-output grows by up to 49.6 ps
+(SS) against revision 2, about 1,000 more hold buffers stand behind the
+gated leaves, and the gates behind another gate and the subband and read
+word gates have no RTL assertion of their own. Figures that rest on the
+SRAMs' typical-only views are estimates with a 10% derate.
 
 RTL freeze is declared at commit a6803a5. Since then the RTL has changed in
 its assertions (commit d9ce928, netlist unchanged), in the crossing fix of
 commit afd42ff and in the two sample streams of commit cdb725a, each with a
 failing testbench run as its reason, and in the declarations of commit
 26c6f49, which the equivalence checker proves changes no function. Release
-1.4 changes no RTL. Releases 1.5 to 1.7 change no file of `rtl/` either.
-Revision 2's RTL is `rtl/` with the patch of `eco/eco1`, applied to a copy.
+1.4 changes no RTL. Releases 1.5 to 1.8 change no file of `rtl/` either.
+Revision 2's RTL is `rtl/` with the patch of `eco/eco1`, applied to a copy,
+and revision 3's adds the patches of `eco/lowpower`.
 
 ## Releases
 
@@ -173,8 +174,9 @@ is built by `make handoff` into `build/GRADE/handoff` (doc/integration.rst).
 | 1.5 | 1a57d09 | both grades, revisions 1 and 2 | SIGNOFF OPEN (mutants), all four | SIGNOFF FAIL (mutants), both revisions | runs/021_release.rst |
 | 1.6 | dc0c1b8 | as 1.5, and the eight-lane derivative | SIGNOFF OPEN (mutants), all five; derivative read test 19 of 20 | SIGNOFF FAIL (mutants), both revisions and the derivative | runs/023_release.rst |
 | 1.7 | d8b5ce2 | as 1.6, views in the sign-off timer's delay calculation | SIGNOFF OPEN (mutants), all five; every read test 20 of 20 | SIGNOFF FAIL (mutants), both revisions and the derivative | runs/025_release.rst |
+| 1.8 | 0547311 | as 1.7, and revision 3 (`bfw_engine_lowpower`) | SIGNOFF PASS for revision 3, SIGNOFF OPEN (mutants) for the other five | SIGNOFF PASS for revision 3, SIGNOFF FAIL (mutants) for both revisions and the derivative | runs/027_release.rst |
 
-None is a signed-off release.
+None is a signed-off release as a whole; in release 1.8 revision 3 alone passes every bar.
 
 ## Use
 
