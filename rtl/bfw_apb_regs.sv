@@ -4,6 +4,7 @@ module bfw_apb_regs
 (
   input  logic        clk,            // pclk
   input  logic        reset,
+  input  logic        reset_next,
 
   // APB
   input  logic        apb_psel,
@@ -62,7 +63,8 @@ module bfw_apb_regs
 
   // ACCESS PHASES
   // pready is low in the first access cycle and high in the second. Its
-  // flop is held clear in reset, so an access that meets the reset waits.
+  // flop is cleared one edge ahead of the reset and held clear in it, so an
+  // access that meets the reset waits and completes after it.
   logic access_first;
   logic access_done;
 
@@ -73,7 +75,7 @@ module bfw_apb_regs
     if (reset) begin
       apb_pready <= 1'b0;
     end else begin
-      apb_pready <= access_first;
+      apb_pready <= access_first && !reset_next;
     end
   end
 

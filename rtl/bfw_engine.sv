@@ -38,20 +38,24 @@ module bfw_engine
 
   // RESETS
   logic core_reset;
+  logic core_reset_next;
   logic apb_reset;
+  logic apb_reset_next;
 
   bfw_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_pin (rst_n),
-    .scan_mode (scan_mode),
-    .reset     (core_reset)
+    .clk        (clk),
+    .rst_n_pin  (rst_n),
+    .scan_mode  (scan_mode),
+    .reset      (core_reset),
+    .reset_next (core_reset_next)
   );
 
   bfw_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .rst_n_pin (presetn),
-    .scan_mode (scan_mode),
-    .reset     (apb_reset)
+    .clk        (pclk),
+    .rst_n_pin  (presetn),
+    .scan_mode  (scan_mode),
+    .reset      (apb_reset),
+    .reset_next (apb_reset_next)
   );
 
   // Scan chains are stitched in the layout.
@@ -76,6 +80,7 @@ module bfw_engine
   bfw_apb_regs u_apb_regs (
     .clk         (pclk),
     .reset       (apb_reset),
+    .reset_next  (apb_reset_next),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -128,6 +133,7 @@ module bfw_engine
   bfw_ingress u_ingress (
     .clk         (clk),
     .reset       (core_reset),
+    .reset_next  (core_reset_next),
     .srs_tvalid  (srs_tvalid),
     .srs_tready  (srs_tready),
     .srs_tdata   (srs_tdata),

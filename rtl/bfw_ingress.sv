@@ -5,6 +5,7 @@ module bfw_ingress
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_next,
 
   // SRS STREAM
   input  logic         srs_tvalid,
@@ -31,7 +32,8 @@ module bfw_ingress
   // INPUT STAGE
   // Only these flops see the SRS pins, through at most two gates. Writes
   // never stall, so an accepted beat always leaves this stage in the next
-  // cycle and no second skid entry is needed.
+  // cycle and no second skid entry is needed. srs_tready is cleared one edge
+  // ahead of the core reset, so no beat is taken at the edge where it acts.
   logic         transfer;
   logic         loading;           // a UE is open at the port
   logic         ready_first;
@@ -51,7 +53,7 @@ module bfw_ingress
       loading <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      srs_tready <= transfer ? !srs_tlast : (loading || ready_first);
+      srs_tready <= !reset_next && (transfer ? !srs_tlast : (loading || ready_first));
       loading <= transfer ? !srs_tlast : loading;
       beat_valid <= transfer;
     end

@@ -32,7 +32,7 @@ module reset_tb;
     @(negedge clk) rst_n = 1'b1;
     @(negedge pclk) presetn = 1'b1;
 
-    // Each synchronized reset falls within three edges of its clock after the pin.
+    // Each domain leaves reset at the fourth edge of its clock after its pin rises.
     repeat (4) @(posedge pclk);
 
     // WATCH

@@ -33,7 +33,7 @@ reason = "the APB slave decodes apb_paddr[11:2], and the writable fields (CONFIG
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset pin is synchronized into its own domain by two flip-flops"
+reason = "each reset pin is synchronized into its own domain by two flip-flops, and the reset is registered once more behind them so that the ready outputs can be cleared one edge earlier from the second stage"
 
 [[crossing]]
 scheme = "other"

@@ -17,9 +17,9 @@ module bfw_engine_tb;
   localparam int CONFIG_EDGES = 5;             // clk edges after a CONFIG write until a UE takes the new value
   localparam real PCLK_PERIOD = 5.0;
 
-  // Edges of the receiving clock for one synchronizer leg and for a reset pin
-  // to act: three, and one more where an edge meets a setup window. Bounds
-  // are checked with the longer count.
+  // Edges of the receiving clock for one synchronizer leg: three, and one
+  // more where an edge meets a setup window, and bounds use the longer
+  // count. A reset pin moved at a falling edge acts at the fourth edge.
   localparam int LEG_EDGES = 4;
   localparam int RESET_EDGES = 4;
 
@@ -188,6 +188,13 @@ module bfw_engine_tb;
   bit core_maybe = 1'b0;         // the reset may act at the latest edge
   bit core_sure = 1'b0;          // the reset surely acts at the latest edge
   bit core_started = 1'b0;
+  bit entry_offered = 1'b0;      // a beat of an open UE was offered at the edge where the latest reset acted
+  bit cut_watch = 1'b0;          // a held report waits for the core reset to cut it
+  int cut_edge = 0;              // clk edge after the fall of rst_n where the report was cut
+  logic edge_ready = 1'b0;       // srs_tready and rpt_tvalid at the latest clk edge
+  logic edge_valid = 1'b0;
+  bit edge_offered = 1'b0;       // a beat of an open UE was offered at the latest clk edge
+  int edge_beats = 0;
 
   // APB RESET STATE
   int apb_low_edges = 0;
@@ -198,6 +205,8 @@ module bfw_engine_tb;
   bit apb_started = 1'b0;
   int access_cycles = 0;
   bit access_clean = 1'b0;       // setup and first access cycle clear of the APB reset
+  bit access_held = 1'b0;        // the access was open at the edge where the APB reset acted
+  int held_accesses = 0;
   longint unsigned config_done_cycle = 0;  // clk edges before the pclk edge that completed the latest CONFIG write
   longint unsigned pclk_cycle = 0;
 
@@ -356,6 +365,7 @@ module bfw_engine_tb;
   always @(negedge rst_n) begin
     core_low_edges = 0;
     core_entered = 1'b0;
+    entry_offered = 1'b0;
     fetch_gen++;
     fetch_open = 1'b1;
     fetch_done = 1'b0;
@@ -414,9 +424,12 @@ module bfw_engine_tb;
     if (gen == fetch_gen) ask_window = 1'b0;
   endtask
 
-  // The synchronized reset acts from the third or fourth edge after the pin
-  // falls until the third or fourth after it rises, so an output sampled at an
-  // edge is judged by the reset state of the edge before.
+  // The synchronized reset acts from the fourth edge after the pin falls
+  // until the fourth after it rises, since the testbench moves each pin at a
+  // falling edge of its own clock. An output sampled at an edge is judged by
+  // the reset state of the edge before, with a margin of one edge. The ready
+  // outputs are the exception, as their flops are cleared one edge ahead of
+  // the reset.
   always @(posedge clk) begin : core_monitor
     bit was_maybe;
     bit was_sure;
@@ -432,6 +445,7 @@ module bfw_engine_tb;
     core_maybe = rst_n ? core_entered && core_high_edges <= 3 : core_low_edges >= 3;
     core_sure = rst_n ? core_entered && core_high_edges <= 2 : core_low_edges >= 4;
 
+    watch_report_cut();
     check_core_outputs(was_maybe, was_sure);
     if (core_started) begin
       take_srs_beat();
@@ -445,9 +459,18 @@ module bfw_engine_tb;
 
   function automatic void check_core_outputs(bit was_maybe, bit was_sure);
     // The core takes no word at its first edge out of reset, so srs_tready
-    // can rise at the sixth edge after rst_n at the earliest. Whether the
+    // can rise at the seventh edge after rst_n at the earliest. Whether the
     // word taken is the one that CONFIG reads is judged by the next UE.
-    bit fetching = rst_n && core_entered && core_high_edges <= 5;
+    bit fetching = rst_n && core_entered && core_high_edges <= 6;
+
+    // edge where the reset acts
+    if (core_started && core_entry_edge()) begin
+      entry_offered = srs_in_ue && srs_tvalid === 1'b1;
+      if (srs_tready !== 1'b0)
+        fail($sformatf("srs_tready is %b at the clk edge where the core reset acts, %s", srs_tready,
+                       srs_in_ue ? $sformatf("after %0d beats of %s", srs_beats, describe(loading)) : "with no UE open"));
+    end
+
     if (was_sure) begin
       core_started = 1'b1;
       if (rpt_tvalid !== 1'b0) fail("rpt_tvalid is not low during the core reset");
@@ -468,6 +491,31 @@ module bfw_engine_tb;
     check_idle_outputs();
   endfunction
 
+  function automatic bit core_entry_edge();
+    return !rst_n && core_low_edges == 4;
+  endfunction
+
+  // A core reset that cuts a report leaves rpt_tvalid low, so the first clk
+  // edge after which a held report is gone is where the reset acts, found
+  // at the ports whatever the synchronizer's latency.
+  function automatic void watch_report_cut();
+    if (cut_watch && !rst_n && cut_edge == 0 && edge_valid === 1'b1 && rpt_tvalid === 1'b0) begin
+      cut_edge = core_low_edges - 1;
+      if (!edge_offered)
+        fail($sformatf("testbench: the core reset cut the held report at clk edge %0d with no UE loading", cut_edge));
+      else if (edge_ready !== 1'b0)
+        fail($sformatf("srs_tready is %b at the clk edge where the core reset cut a held report, after %0d beats of %s",
+                       edge_ready, edge_beats, describe(loading)));
+      if (cut_edge != 4)
+        fail($sformatf("the core reset cut a held report at clk edge %0d after rst_n fell, not at the fourth",
+                       cut_edge));
+    end
+    edge_ready = srs_tready;
+    edge_valid = rpt_tvalid;
+    edge_offered = srs_in_ue && srs_tvalid === 1'b1;
+    edge_beats = srs_beats;
+  endfunction
+
   function automatic bit config_trusted();
     return core_config_known && cycle >= known_cycle + 2;
   endfunction
@@ -481,7 +529,7 @@ module bfw_engine_tb;
     if (rx_active && rpt_tvalid !== 1'b1)
       fail($sformatf("rpt_tvalid fell after beat %0d of the report of %s", rx_beat - 1, describe(receiving)));
 
-    if (srs_in_ue && srs_tready !== 1'b1)
+    if (srs_in_ue && srs_tready !== 1'b1 && !core_entry_edge())
       fail($sformatf("srs_tready fell after %0d beats of %s", srs_beats, describe(loading)));
     if (srs_closed && cycle - srs_close_cycle <= 2 && srs_tready !== 1'b0)
       fail($sformatf("srs_tready is high %0d cycles after a UE's last beat", cycle - srs_close_cycle));
@@ -649,6 +697,8 @@ module bfw_engine_tb;
       apb_started = 1'b1;
       if (apb_pready !== 1'b0) fail("apb_pready is not low during the APB reset");
     end
+    if (apb_started && !presetn && apb_low_edges == 4 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b at the pclk edge where the APB reset acts", apb_pready));
     if (apb_started && !was_maybe && $isunknown(apb_pready)) fail("apb_pready is unknown");
     check_wait_state();
     if (apb_started) check_apb_outputs();
@@ -719,6 +769,7 @@ module bfw_engine_tb;
   endfunction
 
   function automatic void check_wait_state();
+    if (apb_psel !== 1'b1 || apb_penable !== 1'b1) access_held = 1'b0;
     if (apb_psel !== 1'b1) return;
     if (apb_penable !== 1'b1) begin
       access_cycles = 0;
@@ -728,8 +779,23 @@ module bfw_engine_tb;
     access_cycles++;
     if (access_clean && access_cycles == 1 && apb_pready !== 1'b0)
       fail($sformatf("apb_pready is high in the first access cycle to %h, the wait state is missing", apb_paddr));
-    if (access_clean && access_cycles == 2 && apb_pready !== 1'b1)
+    if (access_clean && access_cycles == 2 && !apb_maybe && apb_pready !== 1'b1)
       fail($sformatf("apb_pready is low in the second access cycle to %h", apb_paddr));
+
+    // An access open at the edge where the APB reset acts waits through the
+    // reset and ends at the fifth edge after presetn rises.
+    if (access_held) begin
+      bit due = presetn && apb_entered && apb_high_edges == 5;
+      if (apb_pready !== due)
+        fail($sformatf("apb_pready is %b at pclk edge %0d after presetn %s in an access to %h open as the APB reset %s",
+                       apb_pready, presetn ? apb_high_edges : apb_low_edges, presetn ? "rose" : "fell", apb_paddr,
+                       "acted, which must end at the fifth edge after the rise"));
+      if (due || apb_pready === 1'b1) access_held = 1'b0;
+    end
+    if (apb_started && !presetn && apb_low_edges == 4) begin
+      access_held = 1'b1;
+      held_accesses++;
+    end
     if (!access_clean && apb_pready !== 1'b1 && presetn && apb_entered && apb_high_edges >= 8)
       fail($sformatf("an access to %h set up in the APB reset is not answered after it", apb_paddr));
     if (apb_maybe) access_clean = 1'b0;
@@ -1132,7 +1198,7 @@ module bfw_engine_tb;
   // simulator used by sign-off builds each process into one function, and
   // inside the main process they made it large enough to slow the build of
   // the testbench about fourfold.
-  typedef enum {TRIAL_IDLE, TRIAL_RESET_ERRORS, TRIAL_WAITING_ERROR, TRIAL_FIRST_SEND, TRIAL_LOST_WRITE,
+  typedef enum {TRIAL_IDLE, TRIAL_RESET_ERRORS, TRIAL_WAITING_ERROR, TRIAL_FIRST_SEND, TRIAL_HELD_WRITE,
                 TRIAL_HELD_ERROR} trial_t;
   trial_t trial = TRIAL_IDLE;
   int trial_ue_a = 0;
@@ -1152,7 +1218,7 @@ module bfw_engine_tb;
         TRIAL_RESET_ERRORS: reset_error_trials(trial_ue_a, trial_ue_b);
         TRIAL_WAITING_ERROR: waiting_error_trial();
         TRIAL_FIRST_SEND: first_send_trial(trial_ue_a);
-        TRIAL_LOST_WRITE: lost_write_trial(trial_ue_a);
+        TRIAL_HELD_WRITE: held_write_trial(trial_ue_a);
         TRIAL_HELD_ERROR: held_error_trial(trial_ue_a);
         default: ;
       endcase
@@ -1354,8 +1420,64 @@ module bfw_engine_tb;
   // each step of the normalization.
   localparam int RESET_POINTS [9] = '{-1, 450, 300, 150, 80, 40, 32, 24, 15};
 
+  // Beats of a UE of 32 groups after which rst_n falls. The reset then acts
+  // as beat n + 4 is offered, the UE's last one for 252.
+  localparam int ENTRY_BEATS [6] = '{1, 2, 3, 64, 190, 252};
+
+  // The UE is offered back to back with ENABLE = 1, so srs_tready stays high
+  // in it up to the reset. The next UE of the case follows the reset.
+  task automatic entry_trial(int beat, int ue);
+    int started;
+    wait_reports();
+    write_config(CONFIG_RESET | 32'h1);
+    wait_synced();
+    started = ue_started;
+    fork
+      send_misfit_ue(0, 8 * int'(config_model[13:8]), config_model);
+      begin
+        wait (ue_started > started && srs_beats >= beat);
+        pulse_core_reset(4);
+      end
+    join
+    if (!entry_offered) fail($sformatf("testbench: the core reset after beat %0d acted outside the UE", beat));
+    configure(ue);
+    send_ue(ue, 20);
+  endtask
+
+  // Beats of the UE loading behind a held report after which rst_n falls.
+  // The reset then acts as beat n + 4 is offered, the last one of 32 for 28.
+  localparam int CUT_BEATS [5] = '{1, 2, 3, 14, 28};
+
+  // The report of a UE is held at the port while the same UE is offered
+  // again back to back, so srs_tready stays high in it up to the reset.
+  task automatic held_cut_trial(int ue, int beat);
+    int started;
+    wait_reports();
+    ready_mode = READY_MANUAL;
+    rpt_tready <= 1'b0;
+    configure(ue);
+    send_ue(ue);
+    do @(negedge clk); while (rpt_tvalid !== 1'b1);
+    started = ue_started;
+    fork
+      send_ue(ue);
+      begin
+        wait (ue_started > started && srs_beats >= beat);
+        cut_edge = 0;
+        cut_watch = 1'b1;
+        pulse_core_reset(4);
+      end
+    join
+    cut_watch = 1'b0;
+    if (cut_edge == 0) fail($sformatf("the core reset after beat %0d did not cut the held report", beat));
+    ready_mode = READY_ON;
+    wait_ready();
+    send_ue(ue, 20);
+  endtask
+
   task automatic test_core_reset();
     int half;
+    int longest = 0;
     load_case("small");
     start_run();
     if (ue_count < 8 || ue_config(2) == ue_config(3)) bad_vectors("UEs 2 and 3 must differ in configuration");
@@ -1386,6 +1508,15 @@ module bfw_engine_tb;
     repeat (3) @(posedge clk);
     send_ue(3);
     wait_synced();
+
+    // reset at several beats of a loading UE
+    foreach (ENTRY_BEATS[i]) entry_trial(ENTRY_BEATS[i], i % ue_count);
+
+    // reset while a UE loads behind a held report
+    for (int ue = 1; ue < ue_count; ue++)
+      if (!ue_malformed(ue) && ue_beats(ue) > ue_beats(longest)) longest = ue;
+    if (ue_beats(longest) < CUT_BEATS[4] + 4) bad_vectors("a UE of 32 beats or more is needed");
+    foreach (CUT_BEATS[i]) held_cut_trial(longest, CUT_BEATS[i]);
 
     // reset while a report is sent, after its header and after two beats
     cut_report(4, 1);
@@ -1444,43 +1575,41 @@ module bfw_engine_tb;
     join
   endtask
 
-  // A CONFIG write set up as presetn falls ends at the third pclk edge,
-  // where the APB side enters reset, and is lost. CONFIG then reads its
-  // reset value and the core takes the reset word, so a UE offered with the
-  // written value waits until software writes CONFIG again.
-  task automatic lost_write_trial(int ue);
+  // A CONFIG write set up one pclk cycle after presetn falls is open at the
+  // fourth pclk edge, where the APB side enters reset, and ends after the
+  // reset with its value in CONFIG. The first send then carries that value,
+  // so a UE offered with it and waiting under ENABLE = 0 starts once the
+  // core takes the word.
+  task automatic held_write_trial(int ue);
     logic [31:0] value = ue_config(ue);
-    realtime fall;
+    int held = held_accesses;
     int started;
     wait_reports();
-    if (config_model == value) begin
-      write_config(decoy_config(value));
-      wait_synced();
-    end
-    @(negedge pclk);
-    fall = $realtime;
-    fork
-      begin
-        presetn <= 1'b0;
-        repeat (4) @(negedge pclk);
-        presetn <= 1'b1;
-      end
-      begin
-        write_config(value, 1'b1);
-        if ($realtime - fall > 3.0 * PCLK_PERIOD + 0.001)
-          fail("a CONFIG write set up as presetn fell did not end at the edge where the APB side enters reset");
-      end
-    join
-    wait_ready();
-    expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after a write that ended as the APB side entered reset");
-    wait_reset_word();
+    write_config(decoy_config(value));
+    wait_synced();
     started = ue_started;
     fork
       send_ue(ue);
       begin
-        repeat (100) @(posedge clk);
-        if (ue_started != started) fail("a UE started with a CONFIG write that ended as the APB side entered reset");
-        configure(ue);
+        @(negedge pclk);
+        fork
+          begin
+            presetn <= 1'b0;
+            repeat (4) @(negedge pclk);
+            presetn <= 1'b1;
+          end
+          begin
+            @(negedge pclk);
+            write_config(value, 1'b1);
+          end
+        join
+        if (held_accesses != held + 1)
+          fail("testbench: the CONFIG write set up as presetn fell was not open as the APB side entered reset");
+        wait_ready();
+        expect_read(ADDR_CONFIG, value, 1'b0, "CONFIG after a write that waited through an APB reset");
+        wait_reset_word();
+        if (ue_started == started) fail("a UE did not start with the CONFIG written through an APB reset");
+        wait_synced();
       end
     join
   endtask
@@ -1541,7 +1670,7 @@ module bfw_engine_tb;
     check_frame_error();
     expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after the APB reset");
     run_trial(TRIAL_FIRST_SEND, 4);
-    run_trial(TRIAL_LOST_WRITE, 5);
+    run_trial(TRIAL_HELD_WRITE, 5);
 
     for (int ue = 4; ue < ue_count; ue++) begin
       configure(ue);
@@ -1744,7 +1873,7 @@ module bfw_engine_tb;
   // A UE dropped just before rst_n falls, so that its error request may be
   // crossing, then a CONFIG write timed to complete at the first pclk edge
   // after the first clk edge after rst_n rises, so that the core can take
-  // the word at once and accept the next UE at the sixth clk edge. That UE
+  // the word at once and accept the next UE at the seventh clk edge. That UE
   // is dropped too, and a W1C of ERROR follows the write at once. Its error
   // must still set FRAME, and so must that of a third UE after another W1C.
   // Each trial places that pclk edge in another sixteenth of a pclk period
@@ -1982,7 +2111,7 @@ module bfw_engine_tb;
 
   // A UE is dropped with its error request 0.5 to 2.5 ns ahead of a pclk
   // edge, so FRAME is set at the third pclk edge, and an APB reset of the
-  // minimum length enters at the fifth. The core cannot drop its request
+  // minimum length enters at the sixth. The core cannot drop its request
   // before the third clk edge after the second pclk edge, which here comes
   // after the APB reset has ended, so FRAME must be set again after it.
   task automatic held_error_trial(int ue);

@@ -1,7 +1,7 @@
 diff -ru a/rtl/bfw_apb_regs.sv b/rtl/bfw_apb_regs.sv
 --- a/rtl/bfw_apb_regs.sv
 +++ b/rtl/bfw_apb_regs.sv
-@@ -28,7 +28,7 @@
+@@ -29,7 +29,7 @@
    output logic        err_ack
  );
  
@@ -13,7 +13,7 @@ diff -ru a/rtl/bfw_apb_regs.sv b/rtl/bfw_apb_regs.sv
 diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
 --- a/rtl/bfw_engine.sv
 +++ b/rtl/bfw_engine.sv
-@@ -175,6 +175,8 @@
+@@ -181,6 +181,8 @@
    logic        error_report;
    ue_desc_t    error_desc;
    logic        report_idle;
@@ -22,7 +22,7 @@ diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
    logic        lane_gate_en [LANES];
    logic        search_gate_en;
    logic        coeff_gate_en;
-@@ -217,6 +219,7 @@
+@@ -223,6 +225,7 @@
      .coeff_desc      (coeff_desc),
      .coeff_done      (coeff_done),
      .coeff_busy      (coeff_busy),
@@ -30,7 +30,7 @@ diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
      .error_report    (error_report),
      .error_desc      (error_desc),
      .report_idle     (report_idle),
-@@ -337,6 +340,7 @@
+@@ -343,6 +346,7 @@
      .search_beam  (search_beam),
      .search_q1    (search_q1),
      .search_q2    (search_q2),
@@ -38,7 +38,7 @@ diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
      .search_ren   (search_ren),
      .search_raddr (search_raddr),
      .search_rdata (search_rdata)
-@@ -344,7 +348,6 @@
+@@ -350,7 +354,6 @@
  
    // COEFFICIENTS AND REPORT
    logic        coeff_clk;
@@ -46,7 +46,7 @@ diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
    logic        report_wen;
    logic [4:0]  report_waddr;
    logic [63:0] report_wdata;
-@@ -393,6 +396,7 @@
+@@ -399,6 +402,7 @@
      .report_commit (report_commit),
      .report_beats  (report_beats),
      .report_idle   (report_idle),

@@ -1,7 +1,7 @@
 diff -ru a/rtl/bfw_apb_regs.sv b/rtl/bfw_apb_regs.sv
 --- a/rtl/bfw_apb_regs.sv
 +++ b/rtl/bfw_apb_regs.sv
-@@ -28,7 +28,7 @@
+@@ -29,7 +29,7 @@
    output logic        err_ack
  );
  
@@ -188,7 +188,7 @@ diff -ru a/rtl/bfw_energy.sv b/rtl/bfw_energy.sv
 diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
 --- a/rtl/bfw_engine.sv
 +++ b/rtl/bfw_engine.sv
-@@ -146,6 +146,7 @@
+@@ -152,6 +152,7 @@
    bfw_chbuf u_chbuf (
      .clk           (clk),
      .reset         (core_reset),
@@ -196,7 +196,7 @@ diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
      .wr_free       (wr_free),
      .wr_en         (wr_en),
      .wr_addr       (wr_addr),
-@@ -309,6 +310,7 @@
+@@ -315,6 +316,7 @@
    bfw_energy u_energy (
      .clk          (clk),
      .reset        (core_reset),
@@ -204,7 +204,7 @@ diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
      .word_valid   (word_valid),
      .word_addr    (word_addr),
      .word_first   (word_first),
-@@ -364,6 +366,7 @@
+@@ -370,6 +372,7 @@
    bfw_coeff u_coeff (
      .clk           (coeff_clk),
      .reset         (core_reset),
@@ -212,7 +212,7 @@ diff -ru a/rtl/bfw_engine.sv b/rtl/bfw_engine.sv
      .coeff_start   (coeff_start),
      .coeff_desc    (coeff_desc),
      .coeff_done    (coeff_done),
-@@ -389,6 +392,7 @@
+@@ -395,6 +398,7 @@
    bfw_report u_report (
      .clk           (clk),
      .reset         (core_reset),
