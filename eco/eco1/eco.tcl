@@ -77,10 +77,10 @@ proc patched_register {name} {
 }
 
 # CLOCK LEAVES
-# The tree builder made leaves of up to 64 sinks. A leaf of the report area takes at most two new flops, and
-# none goes over that count, so that no leaf's load or edge changes by much.
+# The tree builder made leaves of up to 64 sinks. The 33 new flops of the report area are spread evenly over its
+# leaves, two or three a leaf as their number allows, and none goes over that count, so that no leaf's load or
+# edge changes by much.
 set leaf_limit 64
-set leaf_quota 2
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_clk [$net getName]]} continue
@@ -97,6 +97,10 @@ foreach net [$block getNets] {
     dict set leaves [$net getName] [dict create net $net sinks $sinks added 0 at [centre $driver] \
         report [expr {2 * $report_sinks > $sinks}]]
 }
+
+set report_leaves [llength [lsearch -all [lmap {name leaf} $leaves { dict get $leaf report }] 1]]
+set leaf_quota [expr {max(2, (33 + $report_leaves - 1) / $report_leaves)}]
+puts "report area: $report_leaves clock leaves, at most $leaf_quota new flops a leaf"
 
 proc take_leaf {point report_only} {
     set best ""
@@ -229,15 +233,35 @@ foreach {index data} [list 0 $zero 1 $one] {
 # SEARCH INTERLOCK
 # search_start = !reset && (due || search_held) && sum_taken, and search_held = !reset && (due || search_held)
 # && !sum_taken, where the old next state of search_start is !reset && due, and sum_taken = !coeff_busy ||
-# report_open. The core reset leaves the synchronizer at an OAI21 whose output is high out of reset.
+# report_open. The core reset leaves the synchronizer at the gate that joins the scan bypass with the last
+# register, directly or through one gate, and whose output is high out of reset. Other gates that take both
+# are single registers' next states, so the gate with the largest fanout is the root of the reset tree.
 set start [register u_sequencer.search_start]
 set near [centre $start]
-set reset_gate ""
-foreach iterm [[inverted u_core_reset_sync.stage2] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match OAI21* [[$inst getMaster] getName]]} { set reset_gate $inst }
+set stage_readers {}
+foreach iterm [[inverted u_core_reset_sync.stage3] getITerms] {
+    if {[$iterm isInputSignal]} { lappend stage_readers [$iterm getInst] }
 }
-if {$reset_gate eq ""} { error "the core reset synchronizer ends in no OAI21" }
+set reset_gate ""
+set reset_fanout 0
+foreach iterm [[pin_net [$block findInst u_core_reset_sync.u_bypass] Y] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match {O[AR]*} [[$inst getMaster] getName]]} continue
+    set from_stage [expr {$inst in $stage_readers}]
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach source [[$input getNet] getITerms] {
+            if {[$source isOutputSignal] && [$source getInst] in $stage_readers} { set from_stage 1 }
+        }
+    }
+    set fanout [llength [[pin_net $inst Y] getITerms]]
+    if {$from_stage && $fanout > $reset_fanout} {
+        set reset_gate $inst
+        set reset_fanout $fanout
+    }
+}
+if {$reset_gate eq ""} { error "no gate joins the core reset synchronizer's bypass and last register" }
+puts "core reset leaves the synchronizer at [$reset_gate getName] ([[$reset_gate getMaster] getName], fanout $reset_fanout)"
 
 # Gates that tap a net of the base sit at its driver, where they add the least load. The core reset's net
 # feeds the whole reset tree.
