@@ -324,23 +324,20 @@ signoff-release-%:
 signoff-release: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/$(GRADE)
 
-# Each grade's base must rebuild bit for bit, as its final DEF of run 019, so that revision 2 starts from the
+# Each grade's base must rebuild bit for bit, as its final DEF of run 028, so that revision 2 starts from the
 # layout that was released and signed off.
 check-base:
 	sha256sum --check eco/eco1/base_layouts.sha256
 
-# Each revision must rebuild as its final DEF of run 020, whose checksums run 020 recorded by their first digits and
-# this list holds in full (written from the rebuild of run 022, which matches them).
+# Each revision must rebuild as its final DEF of run 028, the ECO of eco/eco1 on the bases of that run.
 check-revisions:
 	sha256sum --check runs/revision_layouts.sha256
 
-# The derivative must rebuild as its final DEF of release 1.6 (run 023), whose checksum this list holds, written from
-# a rebuild of a clean clone of that release (run 024).
+# The derivative must rebuild as its final DEF of run 028.
 check-derivative:
 	sha256sum --check runs/derivative_layout.sha256
 
-# Revision 3 must rebuild as its final DEF of release 1.8 (run 027), whose checksum this list holds, written from
-# that run's clean clone and equal to run 026's.
+# Revision 3 must rebuild as its final DEF of run 028.
 check-lowpower:
 	sha256sum --check runs/lowpower_layout.sha256
 

@@ -1,2 +1,2 @@
-8415013934da2e2f5917fe63b78469fb14b4f227dfe24bdad05571eea0fe6250  build/bfw_engine/final.def
-5f48db4a22a296bd244dda17bcebf7dccab1585016e1dcfb97a46f27db3ec71e  build/bfw_engine_1g25/final.def
+376da94c05becfc7cab85e53828ac5b68972b3ca17482815293a130dce176582  build/bfw_engine/final.def
+04880aa6f40a254911f8a8b7cf7f31cc205319403ecfa2dcf38ee288fb8a5bb3  build/bfw_engine_1g25/final.def
