@@ -271,8 +271,15 @@ state, both resets together and two APB resets within one echo round trip.
      - serious
      - A write whose last access cycle ends on the edge where the APB side
        enters reset completes on the bus and is then discarded.
-     - Stated in the specification. The reset takes precedence.
-     - ``apb_reset``, a CONFIG write set up as ``presetn`` falls.
+     - ``apb_pready`` and ``srs_tready`` are cleared one edge before their
+       domain enters reset, so the access waits through the reset, completes
+       after it and takes effect. An SRS beat at the core reset's entry edge
+       was accepted and discarded in the same way, and is now held back.
+     - ``apb_reset``, a CONFIG write whose last access cycle ends at the
+       fourth ``pclk`` edge after ``presetn`` falls, where the APB side enters
+       reset, with CONFIG checked after the reset. ``core_reset``, core resets
+       whose fourth ``clk`` edge, where the core enters reset, falls while a UE
+       loads, with ``srs_tready`` checked at that edge.
 
 Each of these trials was seen to fail once, C4 with the short reset and the
 others on copies of the RTL with one fault each (Verification, Fault runs).
@@ -471,9 +478,9 @@ limits, errors and mode changes and against its budgets.
        double its sinks, so every sink on it, the report port registers
        among them, would see a later and slower edge that a frozen tree
        cannot mend.
-     - The new flip-flops are spread over the report area's leaves, at most
-       two a leaf and never over the 64 sinks of the tree builder's largest
-       leaves. One added leaf buffer would be allowed, and none was needed.
+     - The new flip-flops are spread evenly over the report area's leaves,
+       two or three a leaf and never over the 64 sinks of the tree builder's
+       largest leaves. One added leaf buffer would be allowed, and none was needed.
      - Clock slew and arrival at the 73 ``rpt_*`` port registers before and
        after the ECO, in the ECO report, and sign-off timing of both
        revisions.
@@ -481,7 +488,7 @@ limits, errors and mode changes and against its budgets.
      - minor
      - One reference DEF was named for two grades, though run 019's final
        DEF matches only one.
-     - Each grade's base is compared with its own final DEF of run 019.
+     - Each grade's base is compared with its own recorded final DEF.
      - The base rebuild of both grades in ``make signoff`` and its checksum
        check.
    * - E5

@@ -327,10 +327,12 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and are synchronized into their own
-domain by two flip-flops. A domain is in reset from the third rising edge of
-its clock after the pin falls and leaves it at the same count after the pin
-rises. The behaviour of each reset alone is in the interface specification
-(Resets).
+domain by two flip-flops and one register behind them. A domain is in reset
+from the fourth rising edge of its clock after the pin falls and leaves it at
+the same count after the pin rises. ``srs_tready`` and ``apb_pready`` are
+already low at the edge where their domain enters reset, so no transfer is
+taken at that edge. The behaviour of each reset alone is in the interface
+specification (Resets).
 
 ===========  =======  ======================  =====================================
 reset        clock    minimum low time        in scan mode

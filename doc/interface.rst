@@ -41,7 +41,8 @@ port               dir    width   use
 Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``
 with valid and ready both high, and a valid beat is held unchanged until it
 transfers. ``srs_tready``, ``rpt_tvalid`` and ``apb_pready`` come from
-flip-flops that the synchronized reset clears.
+flip-flops, which the reset clears (``srs_tready`` and ``apb_pready`` one edge
+early, as stated under Resets).
 
 SRS stream
 ----------
@@ -68,6 +69,8 @@ complement Q1.15.
 - Two channel buffers hold UEs. While one UE is processed, the next one loads.
   A third waits at ``srs_tready`` low until re-projection of the first UE
   has made its last channel-buffer read, in the last slot of re-projection.
+  A dropped UE holds its buffer until its error report is issued, after the
+  previous report has left.
 
 Report stream
 -------------
@@ -135,14 +138,18 @@ Registers
 ---------
 
 The APB slave decodes ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` are ignored.
-Every access takes exactly one wait state: ``apb_pready`` is low in the first
-cycle of the access phase and high in the second. ``apb_pready`` also stays low
-while the APB side is in reset, so an access whose setup phase falls in reset
-waits and completes after it. Outside the last cycle of an access,
-``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is 0.
-``apb_prdata`` is also 0 in the last cycle of a write. A read returns the
-value that the register holds at the first rising edge of ``pclk`` in its
-access phase.
+Outside resets, every access takes exactly one wait state: ``apb_pready`` is
+low in the first cycle of the access phase and high in the second.
+``apb_pready`` is also low at the edge where the APB side enters reset and
+stays low while it is in reset, so an access that is under way at that edge,
+or whose setup phase falls in reset, waits and completes at the first ``pclk``
+edge after the one at which the APB side leaves reset. Outside the last cycle
+of an access, ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is
+0. ``apb_prdata`` is also 0 in the last cycle of a write. A read returns the
+value that the register holds just before the first rising edge of ``pclk`` in
+its access phase, so a change made at that edge shows only in a later read. A
+read that waits through a reset returns the value held just before the edge at
+which the APB side leaves reset.
 
 ==========  ========  ======  ==============================================================================
 address     name      access  fields
@@ -159,7 +166,8 @@ address     name      access  fields
 - STATUS.SYNCED is 1 when the core holds the value that CONFIG reads. It falls
   on the completion edge of a write that changes CONFIG, and rises at the end
   of the transfer that takes the value to the core. Around a core reset it
-  lags, as stated under Resets.
+  lags, as stated under Resets. An APB reset clears it until the first send
+  after the reset has ended.
 - ERROR.FRAME is set when the core drops a UE and stays set until software
   writes 1 to it. A set and a clear that meet in one cycle leave it set.
 - A read of an unmapped address returns 0 with ``apb_pslverr`` high. A write to
@@ -183,10 +191,12 @@ drops the request and the core drops the acknowledge. Each level passes a
 two-flop synchronizer, so each leg takes three rising edges of the receiving
 clock, or four where the sending edge meets the setup window of the first
 synchronizer flip-flop. The rules below hold at any ratio of ``clk`` to
-``pclk`` and count edges of each clock in turn. In this section "three clk
-edges" means the third rising edge of ``clk`` after the edge named before it,
-and likewise for ``pclk``. Each count can be one edge longer where an edge
-meets a setup window.
+``pclk``. Either clock may stop while the other runs, and a transfer or frame
+error then waits for it. ``pclk`` runs while ``rst_n`` is low, because the core
+reset's minimum counts ``pclk`` cycles. The rules count edges of each clock in
+turn. In this section "three clk edges" means the third rising edge of ``clk``
+after the edge named before it, and likewise for ``pclk``. Each count can be
+one edge longer where an edge meets a setup window.
 
 - A CONFIG write that changes the value, made while no transfer is under way,
   starts a send at the ``pclk`` edge that completes the write. The core takes
@@ -200,16 +210,21 @@ meets a setup window.
   unless the core has been reset since.
 - A write made during a transfer is sent when the transfer has ended, in the
   same way. Two or more writes within one transfer give one further send,
-  with the last value.
+  with the last value. A write that completes at the edge where a transfer
+  ends starts the next send at that edge, and SYNCED stays 0.
 
 Resets
 ------
 
-Each reset pin is synchronized into its own domain by two flip-flops. The
-domain is in reset from the third rising edge of its clock after the pin falls
-(the fourth where the fall meets the first flip-flop's setup window), and
+Each reset pin is synchronized into its own domain by two flip-flops and
+registered once more behind them. The domain is in reset from the fourth rising
+edge of its clock after the pin falls (the fifth where the fall meets the first
+flip-flop's setup window), and
 leaves reset at the same count after the pin rises. All rules below count from
-those edges. A shorter pulse than the minimum below may be missed, or may
+those edges. ``srs_tready`` and ``apb_pready`` are cleared one edge before
+their domain enters reset, from the synchronizer's second flip-flop, so both
+are low at the edge where it enters reset and no port accepts a transfer at
+that edge. A shorter pulse than the minimum below may be missed, or may
 leave a transfer between the clocks in an undefined state.
 
 - ``rst_n`` must stay low for at least 4 ``pclk`` cycles plus 5 ``clk``
@@ -225,13 +240,14 @@ leave a transfer between the clocks in an undefined state.
   reset before the other one leaves it.
 
 In ``scan_mode`` the synchronizers are bypassed, so the pins act directly as
-synchronous resets.
+synchronous resets, and the early clear of ``srs_tready`` and ``apb_pready``
+follows the pin as well.
 
 Core reset alone (``rst_n``):
 
 - Clears both channel buffers' ownership, the sequencer, the lanes, search,
-  coefficients and the report stage. The partial UE, including beats accepted
-  between the pin and the reset edge, is discarded.
+  coefficients and the report stage. The partial UE is discarded, including
+  beats accepted at the first three ``clk`` edges after ``rst_n`` falls.
 - A report in progress stops with ``rpt_tvalid`` low and no ``rpt_tlast``. The
   next report starts with bit 63 set, so the receiver discards the remains.
 - The configuration copy becomes invalid and ``srs_tready`` stays low until it
@@ -240,7 +256,7 @@ Core reset alone (``rst_n``):
   that send was under way follows only in the next send. It answers such a
   request without taking the word, and asks for a new one. A send that began
   during the reset carries the value that CONFIG read at its start and may be
-  taken. The earliest edge at which ``srs_tready`` can rise is the sixth rising
+  taken. The earliest edge at which ``srs_tready`` can rise is the seventh rising
   edge of ``clk`` after ``rst_n`` rises.
 - When the core leaves reset it asks for the word, and the ask reaches the APB
   side three pclk edges later. If ENABLE is 1, no transfer is under way and
@@ -268,7 +284,7 @@ APB reset alone (``presetn``):
   ENABLE = 1. The link level is set at the edge where the APB side enters
   reset. The echo is high three clk edges and three pclk edges later, but is
   acted on no earlier than the first edge at which the APB side is out of
-  reset (the third ``pclk`` edge after ``presetn`` rises). The echo is low
+  reset (the fourth ``pclk`` edge after ``presetn`` rises). The echo is low
   again three clk edges and three pclk edges after that edge, and the first
   send starts there at the latest. It can start earlier where a second APB
   reset comes before the echo of the first has fallen, because the APB side
@@ -282,8 +298,9 @@ APB reset alone (``presetn``):
   until the APB side acknowledges it, so ERROR.FRAME is set afterwards. So is
   an error whose request the core still holds when the APB reset ends, even
   if it had set ERROR.FRAME before the reset.
-- A write whose completing edge is the edge at which the APB side enters
-  reset is lost, because the reset takes precedence.
+- An access in its last cycle when the APB side enters reset waits through
+  the reset and completes after it, at the edge given under Registers. A
+  write then takes effect, so CONFIG holds the written value.
 - The core recovers from a transfer cut by the APB reset without losing or
   doubling a UE.
 
@@ -300,8 +317,8 @@ raised while the last one is still being acknowledged waits for the
 acknowledge to fall, and errors that arrive meanwhile are merged into it. A
 core reset drops every error that the APB side has not yet seen, including
 errors that wait behind an earlier request. An error whose request has risen
-is seen once two ``pclk`` edges have passed. These rules hold at any ratio of
-the two clocks.
+is seen once one ``pclk`` edge has sampled it, or two where its rise meets that
+edge's setup window. These rules hold at any ratio of the two clocks.
 
 Where requests meet
 -------------------

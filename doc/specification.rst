@@ -146,6 +146,9 @@ a[k]   rule
 0      otherwise
 =====  ==========================
 
+With P* = 0 every rule holds, so every pair gets index 7 and every subband bit
+is 1.
+
 Subband amplitude. One bit per subband and pair, 1 for amplitude 1 and 0 for
 amplitude √0.5. The bit is 1 when 4·S·Q[s][k] ≥ 3·P[k], that is when the
 subband power is at least three quarters of the pair's mean.
@@ -422,13 +425,19 @@ Clocks and resets
 
 ``clk`` (0.889 ns) drives all data path logic and the four SRAMs. ``pclk``
 (5 ns, asynchronous) drives only ``bfw_apb_regs``. Each reset pin is
-synchronized into its own domain by two flip-flops, and every other flip-flop
-uses a synchronous reset from that synchronizer, except the stages of the
-synchronizers between the clocks and the core's echo of the link level, which
-must keep passing the far side's value through a reset of their own side. The
-synchronized core reset
-is ORed into every clock gate enable, so a gated unit sees the reset edge
-whatever state it starts in.
+synchronized into its own domain by two flip-flops and registered once more
+behind them, and every other flip-flop uses a synchronous reset from that
+register, except the stages of the synchronizers between the clocks and the
+core's echo of the link level, which must keep passing the far side's value
+through a reset of their own side. The ``srs_tready`` and ``apb_pready``
+flip-flops are also cleared one edge before their domain enters reset, from
+the second stage through one gate, so that neither port accepts a transfer at
+the edge where the domain enters reset. The first stage feeds only the second,
+as a synchronizer must, and the reset always follows one cycle after the early
+clear. In ``scan_mode`` the reset and the early clear both follow the pin
+directly. The synchronized
+core reset is ORed into every clock gate enable, so a gated unit sees the
+reset edge whatever state it starts in.
 
 The configuration crosses from ``pclk`` to ``clk`` as a held word qualified by
 a four-phase request and acknowledge, each through a two-flop synchronizer.
@@ -670,8 +679,8 @@ and a few gates for the enables, the interlock and the ID bits.
 ========================  ===================  ===================================
 configuration             grade                base
 ========================  ===================  ===================================
-``bfw_engine_eco1``       1.125 GHz            ``bfw_engine``, run 019
-``bfw_engine_1g25_eco1``  1.25 GHz             ``bfw_engine_1g25``, run 019
+``bfw_engine_eco1``       1.125 GHz            ``bfw_engine``, run 028
+``bfw_engine_1g25_eco1``  1.25 GHz             ``bfw_engine_1g25``, run 028
 ========================  ===================  ===================================
 
 Each revision has its own sign-off configuration, design description, build
@@ -692,9 +701,9 @@ routed again. Every instance that the script or the repair makes is named
 ``eco1_*``, but for the new registers, which keep the names that synthesis of
 the patched RTL gives them, so that equivalence pairs them.
 
-The new flip-flops go on the clock leaves of the report area, at most two on a
-leaf and never more than the 64 sinks that the tree builder gave its largest
-leaves, and ``search_held`` on the leaf nearest the sequencer's
+The new flip-flops are spread evenly over the clock leaves of the report area,
+two or three on a leaf as their number allows and never more than the 64 sinks
+that the tree builder gave its largest leaves, and ``search_held`` on the leaf nearest the sequencer's
 ``search_start``. Each is stitched into the chain that passes the nearest flop
 on its leaf, so the chains grow by the new flops and stay eight.
 
