@@ -172,8 +172,8 @@ module bfw_apb_regs
       apb_prdata <= 32'd0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_prdata <= (access_first && !apb_pwrite) ? read_value : 32'd0;
-      apb_pslverr <= access_first && access_error;
+      apb_prdata <= (access_first && !apb_pwrite && !reset_next) ? read_value : 32'd0;
+      apb_pslverr <= access_first && access_error && !reset_next;
     end
   end
 

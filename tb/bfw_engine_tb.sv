@@ -1199,7 +1199,7 @@ module bfw_engine_tb;
   // inside the main process they made it large enough to slow the build of
   // the testbench about fourfold.
   typedef enum {TRIAL_IDLE, TRIAL_RESET_ERRORS, TRIAL_WAITING_ERROR, TRIAL_FIRST_SEND, TRIAL_HELD_WRITE,
-                TRIAL_HELD_ERROR} trial_t;
+                TRIAL_HELD_READ, TRIAL_HELD_ERROR} trial_t;
   trial_t trial = TRIAL_IDLE;
   int trial_ue_a = 0;
   int trial_ue_b = 0;
@@ -1219,6 +1219,7 @@ module bfw_engine_tb;
         TRIAL_WAITING_ERROR: waiting_error_trial();
         TRIAL_FIRST_SEND: first_send_trial(trial_ue_a);
         TRIAL_HELD_WRITE: held_write_trial(trial_ue_a);
+        TRIAL_HELD_READ: held_read_trial();
         TRIAL_HELD_ERROR: held_error_trial(trial_ue_a);
         default: ;
       endcase
@@ -1614,6 +1615,34 @@ module bfw_engine_tb;
     join
   endtask
 
+  // Reads set up the same way end after the reset with the reset value, or
+  // with the error for an unmapped address. Their data and error outputs
+  // stay low until then, as outside the last cycle of any access.
+  task automatic held_read_trial();
+    int held;
+    wait_reports();
+    for (int unmapped = 0; unmapped < 2; unmapped++) begin
+      held = held_accesses;
+      @(negedge pclk);
+      fork
+        begin
+          presetn <= 1'b0;
+          repeat (4) @(negedge pclk);
+          presetn <= 1'b1;
+        end
+        begin
+          @(negedge pclk);
+          if (unmapped) expect_read(12'h010, 32'h0, 1'b1, "unmapped read that waited through an APB reset", 1'b1);
+          else expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG read that waited through an APB reset", 1'b1);
+        end
+      join
+      if (held_accesses != held + 1)
+        fail("testbench: the read set up as presetn fell was not open as the APB side entered reset");
+      wait_ready();
+      wait_reset_word();
+    end
+  endtask
+
   task automatic test_apb_reset();
     load_case("small");
     start_run();
@@ -1670,6 +1699,7 @@ module bfw_engine_tb;
     check_frame_error();
     expect_read(ADDR_CONFIG, CONFIG_RESET, 1'b0, "CONFIG after the APB reset");
     run_trial(TRIAL_FIRST_SEND, 4);
+    run_trial(TRIAL_HELD_READ);
     run_trial(TRIAL_HELD_WRITE, 5);
 
     for (int ue = 4; ue < ue_count; ue++) begin

@@ -27,7 +27,7 @@ diff -ru a/tb/bfw_engine_tb.sv b/tb/bfw_engine_tb.sv
      int beat = 0;
      int entry = 1;
      if (expected.size() != 0 || rx_active) fail($sformatf("case %s loaded while reports are still due", name));
-@@ -1314,6 +1315,7 @@
+@@ -1315,6 +1316,7 @@
          end
        join
      end
@@ -35,7 +35,7 @@ diff -ru a/tb/bfw_engine_tb.sv b/tb/bfw_engine_tb.sv
      end_run();
    endtask
  
-@@ -2273,6 +2275,50 @@
+@@ -2303,6 +2305,50 @@
      end_run();
    endtask
  
@@ -86,7 +86,7 @@ diff -ru a/tb/bfw_engine_tb.sv b/tb/bfw_engine_tb.sv
    // CLOCK PHASES
    string phase_text = "";
  
-@@ -2311,6 +2357,7 @@
+@@ -2341,6 +2387,7 @@
      foreach (test_name[i]) seed = seed * 31 + test_name[i];
      void'($value$plusargs("seed=%d", seed));
      if (!$value$plusargs("period_ns=%f", base_period)) base_period = 0.889;
