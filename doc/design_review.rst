@@ -271,18 +271,22 @@ state, both resets together and two APB resets within one echo round trip.
      - serious
      - A write whose last access cycle ends on the edge where the APB side
        enters reset completes on the bus and is then discarded.
-     - ``apb_pready`` and ``srs_tready`` are cleared one edge before their
-       domain enters reset, so the access waits through the reset, completes
-       after it and takes effect. An SRS beat at the core reset's entry edge
-       was accepted and discarded in the same way, and is now held back.
-     - ``apb_reset``, a CONFIG write whose last access cycle ends at the
-       fourth ``pclk`` edge after ``presetn`` falls, where the APB side enters
-       reset, with CONFIG checked after the reset. ``core_reset``, core resets
-       whose fourth ``clk`` edge, where the core enters reset, falls while a UE
-       loads, with ``srs_tready`` checked at that edge.
+     - The reset is registered once more behind its synchronizer, and
+       ``srs_tready`` and the APB response are cleared from the second stage
+       one edge before the domain enters reset, so the access waits through
+       the reset, completes after it and takes effect. An SRS beat at the
+       core reset's entry edge was accepted and discarded in the same way,
+       and is now held back.
+     - ``apb_reset``, a CONFIG write and two reads whose last access cycle
+       ends at the fourth ``pclk`` edge after ``presetn`` falls, where the
+       APB side enters reset, with CONFIG checked after the reset.
+       ``core_reset``, core resets whose fourth ``clk`` edge, where the core
+       enters reset, falls while a UE loads, with ``srs_tready`` checked at
+       that edge and at the edge where a held report is cut.
 
-Each of these trials was seen to fail once, C4 with the short reset and the
-others on copies of the RTL with one fault each (Verification, Fault runs).
+Each of these trials was seen to fail once, C4 with the short reset, C11 on
+the RTL of release 1.8 and the others on copies of the RTL with one fault each
+(Verification, Fault runs).
 
 Re-projection review
 --------------------

@@ -219,12 +219,12 @@ Resets
 Each reset pin is synchronized into its own domain by two flip-flops and
 registered once more behind them. The domain is in reset from the fourth rising
 edge of its clock after the pin falls (the fifth where the fall meets the first
-flip-flop's setup window), and
-leaves reset at the same count after the pin rises. All rules below count from
-those edges. ``srs_tready`` and ``apb_pready`` are cleared one edge before
-their domain enters reset, from the synchronizer's second flip-flop, so both
-are low at the edge where it enters reset and no port accepts a transfer at
-that edge. A shorter pulse than the minimum below may be missed, or may
+flip-flop's setup window), and leaves reset at the same count after the pin
+rises. All rules below count from those edges. ``srs_tready`` and
+``apb_pready`` are cleared one edge before their domain enters reset, from the
+synchronizer's second flip-flop, so both are low at the edge where it enters
+reset and no port accepts a transfer at that edge. ``apb_pslverr`` and
+``apb_prdata`` are cleared at the same edge as ``apb_pready``. A shorter pulse than the minimum below may be missed, or may
 leave a transfer between the clocks in an undefined state.
 
 - ``rst_n`` must stay low for at least 4 ``pclk`` cycles plus 5 ``clk``

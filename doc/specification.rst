@@ -429,15 +429,15 @@ synchronized into its own domain by two flip-flops and registered once more
 behind them, and every other flip-flop uses a synchronous reset from that
 register, except the stages of the synchronizers between the clocks and the
 core's echo of the link level, which must keep passing the far side's value
-through a reset of their own side. The ``srs_tready`` and ``apb_pready``
-flip-flops are also cleared one edge before their domain enters reset, from
-the second stage through one gate, so that neither port accepts a transfer at
-the edge where the domain enters reset. The first stage feeds only the second,
-as a synchronizer must, and the reset always follows one cycle after the early
+through a reset of their own side. The ``srs_tready`` flip-flop and the APB
+response flip-flops (``apb_pready``, ``apb_pslverr``, ``apb_prdata``) are also
+cleared one edge before their domain enters reset, from the second stage
+through one gate, so that neither port accepts a transfer at the edge where
+the domain enters reset. The first stage feeds only the second, as a
+synchronizer must, and the reset always follows one cycle after the early
 clear. In ``scan_mode`` the reset and the early clear both follow the pin
-directly. The synchronized
-core reset is ORed into every clock gate enable, so a gated unit sees the
-reset edge whatever state it starts in.
+directly. The synchronized core reset is ORed into every clock gate enable, so
+a gated unit sees the reset edge whatever state it starts in.
 
 The configuration crosses from ``pclk`` to ``clk`` as a held word qualified by
 a four-phase request and acknowledge, each through a two-flop synchronizer.

@@ -208,8 +208,8 @@ reset word, ENABLE = 0, on ``srs_tready`` from the bound of the specification
 on, unless software writes CONFIG first. The exact edges are checked at every
 period: a UE whose first beat is accepted at the fourth ``clk`` edge after the
 completing ``pclk`` edge takes the old value and at the fifth the new one, and
-``srs_tready`` is low up to the fifth ``clk`` edge after ``rst_n`` rises, so
-that it can rise at the sixth at the earliest.
+``srs_tready`` is low up to the sixth ``clk`` edge after ``rst_n`` rises, so
+that it can rise at the seventh at the earliest.
 
 STATUS.SYNCED is judged at the first ``pclk`` edge of each read's access phase,
 where the register is sampled. The window of a core reset runs from the fall
@@ -252,8 +252,9 @@ timed one, so that a send carrying the decoy can be under way as the core
 enters reset while CONFIG already reads the timed value. The CONFIG writes
 made while the core asks after its reset cover Tp ``pclk`` edges. At
 period_ns, Tc is 40 and Tp is 8, the fixed counts of the earlier testbench.
-In ``short_resets`` some trials at each of the four periods see
-``srs_tready`` rise at exactly the sixth edge after ``rst_n``.
+In ``short_resets`` some trials see ``srs_tready`` rise at exactly the seventh
+edge after ``rst_n`` (seven resets at 0.889 ns and eight at 0.8 ns, counted by
+a copy of the testbench).
 
 Reset and error trials
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +280,7 @@ they do not give that timing.
        minimum length in whole ``clk`` cycles. A CONFIG write completes at
        the first ``pclk`` edge after the first ``clk`` edge after ``rst_n``
        rises, so that the core can take the word at once and accept the next
-       UE at the sixth ``clk`` edge. That UE is dropped too, and a W1C of
+       UE at the seventh ``clk`` edge. That UE is dropped too, and a W1C of
        ERROR follows the write at once. Sixteen trials put that ``pclk`` edge
        in each sixteenth of a ``pclk`` period.
      - ERROR.FRAME reads 1 after the second error, and again after a third
@@ -302,7 +303,7 @@ they do not give that timing.
      - ``crossing``, 16.3 ns
      - A UE is dropped with its error request 0.5 to 2.5 ns ahead of a
        ``pclk`` edge, so FRAME is set at the third ``pclk`` edge, and an APB
-       reset of four cycles enters at the fifth. The core cannot drop the
+       reset of four cycles enters at the sixth. The core cannot drop the
        request before the third ``clk`` edge after the second ``pclk`` edge,
        which comes after the reset has ended only where three ``clk``
        cycles outlast 9.5 ``pclk`` cycles.
@@ -315,12 +316,21 @@ they do not give that timing.
        request, before which the second request cannot rise.
      - ERROR.FRAME reads 0 after the reset.
    * - C11
-     - ``apb_reset``
-     - A CONFIG write is set up at the falling ``pclk`` edge where
-       ``presetn`` falls, so its last access cycle ends at the third rising
-       edge, where the APB side enters reset.
-     - The access ends at that edge, CONFIG reads its reset value, and a UE
-       offered with the written value waits until CONFIG is written again.
+     - ``apb_reset``, ``core_reset``
+     - A CONFIG write, a read of CONFIG and a read of an unmapped address
+       are each set up one ``pclk`` cycle after ``presetn`` falls, so that
+       the last access cycle falls on the fourth rising edge, where the APB
+       side enters reset. In ``core_reset``, ``rst_n`` falls after beat 1,
+       2, 3, 64, 190 or 252 of a UE offered back to back, and after beat 1,
+       2, 3, 14 or 28 of a UE loading while the report before it is held.
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low at that
+       edge and through the reset, and each access ends at the fifth
+       ``pclk`` edge after ``presetn`` rises. CONFIG then holds the written
+       value and a UE waiting with it starts, and the reads give the reset
+       value and the error. ``srs_tready`` is low at the fourth ``clk`` edge
+       after ``rst_n`` falls, and at the edge where the held report is cut,
+       which the testbench finds at the ports and which must also be the
+       fourth.
 
 C9 is run only where its timing holds. At the faster periods the core may
 have seen the acknowledge before the APB reset ends, and the specification
@@ -482,8 +492,9 @@ C9      the APB reset does not clear the frame-error          crossing
         acknowledge
 C10     the core reset does not clear an error that waits     framing
         behind a request
-C11     ``apb_pready`` is masked by the APB reset, so the     apb_reset
-        write waits and completes after it
+C11     the ready and response flip-flops cleared only by     core_reset,
+        the reset, at the edge where it acts (the RTL of      apb_reset
+        release 1.8)
 ======  ====================================================  ==============
 
 The first error of each trial, in the simulator of the Makefile::
@@ -493,17 +504,29 @@ The first error of each trial, in the simulator of the Makefile::
     [test=apb_reset, clk cycle 5726] a UE waiting through an APB reset did not start with the CONFIG written before the first send
     [test=crossing, clk cycle 242328] ERROR.FRAME after an APB reset that ended while the core held an error request: read of 008 gave 00000000 with apb_pslverr 0, expected 00000001 with 0
     [test=framing, clk cycle 36308] ERROR.FRAME after a core reset that drops an error waiting behind another: read of 008 gave 00000001 with apb_pslverr 0, expected 00000000 with 0
-    [test=apb_reset, clk cycle 7730] CONFIG after a write that ended as the APB side entered reset: read of 000 gave 00000421 with apb_pslverr 0, expected 00002042 with 0
+    [test=core_reset, clk cycle 18747] srs_tready is 1 at the clk edge where the core reset cut a held report, after 3 beats of UE 5 of case small (number 0)
+    [test=apb_reset, clk cycle 7649] apb_pready is 1 at pclk edge 4 after presetn rose in an access to 000 open as the APB reset acted, which must end at the fifth edge after the rise
 
 The C5 copy fails at 7.3 and 16.3 ns. At 0.889 ns the core takes its word
 within the margins of the window of the reset, so no read is judged there. The
-C11 copy also fails the wait state check first. The testbench before these
-trials passes the C7, C10 and C11 copies in all twelve runs and catches the C5
-copy only at 16.3 ns, through ``srs_tready``. A copy of the testbench whose
-bound for the end of the fetch's transfer stops at the ask fails the second
-check of C5::
+testbench before these trials passes the C7 and C10 copies in all twelve runs
+and catches the C5 copy only at 16.3 ns, through ``srs_tready``. A copy of the
+testbench whose bound for the end of the fetch's transfer stops at the ask
+fails the second check of C5::
 
     [test=short_resets, clk cycle 1162] STATUS.SYNCED read 0 26.894 ns after rst_n rose, after the transfer that fetches CONFIG has ended
+
+The C11 trials ran on the RTL of release 1.8, in which the reset cleared the
+ready and response flip-flops only at the edge where it acts, then the third.
+The core trials find that edge at the ports, where the held report is cut, so
+they fail on ``srs_tready`` whatever the reset's latency, in all five trials.
+The entry edge of an APB reset cannot be seen at the ports, so the APB trials
+count it from the pin. On that RTL the held access ends one edge early,
+because its reset also ends one edge sooner, and the check of the completing
+edge fails as above. The RTL of commit 4d4e49d, which cleared ``apb_pready``
+early but not the response, fails the held reads::
+
+    [test=apb_reset, clk cycle 7632] apb_prdata is 00000323 outside the last cycle of a read
 
 RTL assertions and random starts
 --------------------------------
