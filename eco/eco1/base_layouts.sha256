@@ -1,2 +1,2 @@
-376da94c05becfc7cab85e53828ac5b68972b3ca17482815293a130dce176582  build/bfw_engine/final.def
-04880aa6f40a254911f8a8b7cf7f31cc205319403ecfa2dcf38ee288fb8a5bb3  build/bfw_engine_1g25/final.def
+d234b63add328ae7f3cd6fa6b1545d1b9bc1650cbe2f729c5a157a81c71e3d2e  build/bfw_engine/final.def
+21c64dfb7e8ab943c25fb5b081c215a2c7a0bb36bdd07309a06b4849458aad3c  build/bfw_engine_1g25/final.def
