@@ -167,8 +167,8 @@ $(OUT)/layout.png: $(call stamp,$(OUT)/final.odb flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(OUT) openroad -threads 4 -no_splash -exit flow/picture.tcl \
 	  > $(OUT)/logs/picture.log 2>&1 || { tail -20 $(OUT)/logs/picture.log; exit 1; }
 
-# The 1.125 GHz grade's pin placer sets the block's pins, and the other grade takes them from flow/pin_table.tcl,
-# which this writes from that grade's placed pins.
+# flow/pin_table.tcl holds the pins that the 1.125 GHz grade's pin placer gave release 1.8, and every four-lane
+# configuration takes them. This target wrote it from that grade's placed pins.
 pin-table:
 	$(MAKE) --no-print-directory GRADE=bfw_engine build/bfw_engine/2_3_pins.odb
 	python3 scripts/pin_table.py build/bfw_engine/2_3_pins.def flow/pin_table.tcl
@@ -324,12 +324,12 @@ signoff-release-%:
 signoff-release: $(BENCH_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff_release/$(GRADE)
 
-# Each grade's base must rebuild bit for bit, as its final DEF of run 028, so that revision 2 starts from the
-# layout that was released and signed off.
+# Each grade's base must rebuild bit for bit, as its final DEF of run 028 (run 030 for the 1.125 GHz grade, whose
+# pins come from the pin table since), so that revision 2 starts from the layout that was signed off.
 check-base:
 	sha256sum --check eco/eco1/base_layouts.sha256
 
-# Each revision must rebuild as its final DEF of run 028, the ECO of eco/eco1 on the bases of that run.
+# Each revision must rebuild as its final DEF of run 028 (run 030 at 1.125 GHz), the ECO of eco/eco1 on its base.
 check-revisions:
 	sha256sum --check runs/revision_layouts.sha256
 

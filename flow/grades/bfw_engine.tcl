@@ -5,8 +5,9 @@ set grade_sdc constraints/grades/bfw_engine.sdc
 set synthesis_grade bfw_engine
 
 # PINS
-# This grade's pin placer sets the block's pins, and flow/pin_table.tcl records them for the other grade.
-set pin_table ""
+# The pins stand where release 1.8 put them, from flow/pin_table.tcl, so that a top keeps its routes to the block.
+# Run again on the netlist of commit c885a65, the pin placer moved 266 of the 303 pins, by up to 12.3 um.
+set pin_table flow/pin_table.tcl
 
 # REPAIR
 # Margins cover the difference between the flow's extraction and sign-off's, and the top's crosstalk on hold.
