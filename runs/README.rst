@@ -253,6 +253,33 @@ column.
      - as runs 023 and 026 (equal DEFs)
      - 0
      - 7,347 / 7,418 / 7,373 / 7,446 / 10,383 / 7,283
+   * - ``028_reset_entry``
+     - 4d4e49d to c885a65
+     - all six to GDS on the reset-entry RTL; crossings FAIL with the first-stage clear, PASS with the third register
+     - +36.3 (1.125 GHz) / +44.9 (revision 3), at 4d4e49d
+     - 0
+     - +10.6 / +10.4, at 4d4e49d
+     - 1 / 2 / 33 / 2 tracks (global route, grades, derivative, revision 3)
+     - 0
+     - as run 029
+   * - ``029_signoff``
+     - c885a65
+     - all six: GDS, clean clone beside the lock, sign-off OPEN (four, mutants), FAIL (1.25 GHz revision 2, own ECO goals), PASS (revision 3); abstracts of the 1.125 GHz grade differ
+     - +33.9 / +35.1 / +33.9 / +11.2 / +39.6 / +41.1
+     - 0
+     - +11.0 / +10.6 / +11.0 / +10.6 / +10.1 / +10.5
+     - as run 028 (equal DEFs)
+     - 0
+     - 7,373 / 7,498 / 7,401 / 7,527 / 10,375 / 7,326
+   * - ``030_pins``
+     - c68002c
+     - 1.125 GHz grade and its revision 2 on release 1.8's pins: GDS, clean clone beside the lock, sign-off OPEN (mutants), every abstract comparison PASS
+     - +34.2 / +34.2
+     - 0
+     - +10.2 / +10.0
+     - 2 tracks (global route)
+     - 0
+     - 7,356 / 7,383
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -277,7 +304,7 @@ run 022 by ``signoff run signoff/bfw_engine_lanes8.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals
 --record`` on the layout built with the settings of commit 07b733f, 16
 figures, and renewed the same way on the layout of commit 917d71f (attempt 9
-of run 022, the APB region).
+of run 022, the APB region). Runs 029 and 030 (``SIGNOFF_FLAGS=--record``) wrote every configuration's rows again for the reset-entry RTL: run 030 those of ``bfw_engine`` and ``bfw_engine_eco1``, run 029 the others, and the file joins the rows of the two runs.
 
 Status of earlier releases
 --------------------------

@@ -20,144 +20,151 @@ power. The design is not signed off.
 
 ![Layout of bfw_engine, 1.125 GHz grade](doc/layout.png)
 
-The picture shows the routed 1.125 GHz grade, 173.34 x 115.56 um, with the
+The picture shows the routed 1.125 GHz grade of run 030, 173.34 x 115.56 um, with the
 channel buffers in the west, the lanes in the middle, the energy store in the
 centre and the coefficient store in the south-east. The other pictures, each
 drawn by flow/picture.tcl, show [the 1.25 GHz grade](doc/layout_1g25.png),
 [revision 2 with its ECO cells highlighted](doc/layout_eco1.png),
 [the eight-lane derivative](doc/layout_lanes8.png),
 [its placement](doc/layout_lanes8_placed.png) and
-[revision 3](doc/layout_lowpower.png).
+[revision 3](doc/layout_lowpower.png), from runs 029 and 030.
 
 ## Targets and results
 
-Every figure of the first five configurations comes from run 025, `make
-signoff` of all five from a clean clone of commit d8b5ce2 (release 1.7,
-runs/025_release.rst) beside the lock, unless its cell names another run.
-Run 027, `make signoff` of all six from a clean clone of commit 0547311
-(release 1.8, runs/027_release.rst), repeats every one of those figures and
-gives the `bfw_engine_lowpower` column, whose layout equals run 026's
-(runs/026_lowpower.rst), where its other figures come from. The layouts there equal
-those of runs 019, 020 and 023 bit for bit (`make check-base`,
-`make check-revisions`, `make check-derivative`), so figures that run 025
-does not print, such as the ECO's counts, still hold from those runs
-(runs/019_release.rst, runs/020_functional_eco.rst, runs/022_lanes8.rst).
-Setup is timed at SS 0.63 V 100 C and hold at FF, with 5% OCV, and a dash
-marks a target that does not apply.
+The RTL changed after release 1.8: each reset synchronizer has a third
+register, so that `srs_tready` and the APB response are already low at the
+edge where their domain enters reset (runs/028_reset_entry.rst). Every
+configuration was therefore laid out again. The figures of `bfw_engine_1g25`,
+`bfw_engine_1g25_eco1`, `bfw_engine_lanes8` and `bfw_engine_lowpower` come
+from run 029, `make signoff` of all six from a clean clone of commit c885a65
+beside the lock (runs/029_signoff.rst). Those of `bfw_engine` and
+`bfw_engine_eco1` come from run 030 on a clean clone of commit c68002c, which
+gives the 1.125 GHz grade release 1.8's pins again and changes no other
+configuration (runs/030_pins.rst). A cell that names another run takes its
+figure from there. Setup is timed at SS 0.63 V 100 C and hold at FF, with 5%
+OCV, and a dash marks a target that does not apply.
 
 | target | requirement | `bfw_engine` | `bfw_engine_1g25` | `bfw_engine_eco1` | `bfw_engine_1g25_eco1` | `bfw_engine_lanes8` | `bfw_engine_lowpower` | state |
 |---|---|---|---|---|---|---|---|---|
-| setup, `clk` | 889 ps (800 ps at 1.25 GHz) | +34.1 ps | +21.9 ps | +34.1 ps | +21.8 ps | +35.3 ps | +21.2 ps | met |
-| hold, FF | 10 ps uncertainty | +10.9 ps | +10.0 ps | +10.9 ps | +10.0 ps | +10.8 ps | +10.8 ps | met |
+| setup, `clk` | 889 ps (800 ps at 1.25 GHz) | +34.2 ps | +35.1 ps | +34.2 ps | +11.2 ps | +39.6 ps | +41.1 ps | met |
+| hold, FF | 10 ps uncertainty | +10.2 ps | +10.6 ps | +10.0 ps | +10.6 ps | +10.1 ps | +10.5 ps | met |
 | `pclk`, scan shift | 200 MHz, 100 MHz | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met |
-| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | met |
+| SRS, report, APB budgets | 356 ps, 445 ps, 2.5 ns | within the slack above | within the slack above | within the slack above | within the slack above (the worst path is `rpt_tready` into beat 1's sum bits) | within the slack above | within the slack above | met |
 | per-UE cycles, built lanes | 18,500 at 4 lanes, 9,250 at 8 | 17,971, 16.0 us (`workload`) | 17,971, 14.4 us | 17,971 | 17,971 | 9,209, 8.19 us | 17,971 | met |
-| per-UE cycles, other lanes | 37,000 at 2 lanes, 9,250 at 8 | 35,504 and 9,209 (`make bench-lanes`, CI of commit 0ad4100) | same RTL | 35,504 and 9,209 | 35,504 and 9,209 | - | 35,504 and 9,209 | met |
+| per-UE cycles, other lanes | 37,000 at 2 lanes, 9,250 at 8 | 35,504 and 9,209 (`make bench-lanes`, CI of commit c885a65) | same RTL | 35,504 and 9,209 | 35,504 and 9,209 | - | 35,504 and 9,209 | met |
 | function | bit-exact against the model (patched model for revision 2 and the derivative) | 12 runs, also from three random starts and at LANES 2 and 8 | the same 12 runs at 800 ps | 12 runs, also from three random starts and at LANES 2, 4 and 8 (`make eco-bench`) | the same at 800 ps | 12 runs at 8 lanes, also from three random starts | 12 runs, also from three random starts and at LANES 2, 4 and 8 | met |
 | beat 1's sum, ID | bit-exact against the patched model | - | - | in the 12 runs | in the 12 runs | in the 12 runs | in the 12 runs (ID 0x4246_5703) | met |
 | order under back-pressure (review E2) | the sum of the report's own UE | - | - | held rounds of `random2` pass at LANES 2, 4 and 8 and fail on a copy without the interlock | the same | held rounds of `random2` pass at 8 lanes | held rounds of `random2` pass at LANES 2, 4 and 8 | met |
-| equivalence | netlist against synthesis (revision 2 and the derivative: the patched RTL's) | pass | pass | 7,998 registers and 101 outputs proved | 7,998 registers and 101 outputs proved | pass | pass | met |
-| layout equal to the RTL | sign-off check rtl, registers proved and the rest without a difference in 64 random runs | 6,904 of 7,964 registers and 101 of 101 outputs proved, 1,060 on random runs | 6,903 proved, 1,061 on random runs | 6,935 of 7,998 proved, the rest on random runs | 6,933 of 7,998 proved | pass | pass | met |
-| resets and crossings | each reset at its minimum, alone and together, in each cycle of a transfer | the crossing review's trials at `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011) | the same, and 400 of 400 runs over every `pclk` offset (`make crossing-phases`, run 018) | reset and crossing runs pass, crossings check passes | the same | the same | reset and crossing runs pass, crossings check passes | met |
-| insertion delay | at most 350 ps | 215.8 ps slow, 138.9 ps fast | 231.2 ps, 140.2 ps | 216.7 ps, 139.6 ps | 231.7 ps, 140.4 ps | 251.3 ps, 156.8 ps | 239.5 ps, 148.9 ps | met |
-| static IR drop (review D2) | under 3% per rail, the derivative fed at its own 108 points a rail | 2.09% (VDD), 1.98% (VSS) at 6 and 3 mW a macro | 2.32%, 2.20% at 6.67 and 3.34 mW | 2.09%, 1.98% | 2.32%, 2.20% | 2.23%, 2.06% | 1.36%, 1.29% | met |
-| SLVT share | at most 35% of cells | 11.6% | 21.6% | 11.6% | 21.5% | 16.6% | 9.8% | met |
+| equivalence | netlist against synthesis (revision 2 and the derivative: the patched RTL's) | 7,966 registers and 101 outputs proved | 7,966 registers and 101 outputs proved | 7,998 registers and 101 outputs proved | 7,998 registers and 101 outputs proved | 11,022 registers proved | 8,003 registers proved | met |
+| layout equal to the RTL | sign-off check rtl, registers proved and the rest without a difference in 64 random runs | 6,899 of 7,966 registers and 101 of 101 outputs proved, 1,067 on random runs | 6,897 of 7,966 registers proved, 101 of 101 outputs | 6,935 of 8,000 proved, the rest on random runs | 6,934 of 8,000 proved | 9,546 of 11,022 proved | 6,944 of 8,003 proved | met |
+| resets and crossings | each reset at its minimum, alone and together, in each cycle of a transfer; no transfer accepted at the edge where a domain enters reset | the crossing review's trials at `clk` of 0.889, 4.97, 7.3 and 16.3 ns (run 011), the reset-entry trials (run 028), crossings check passes | the same, and 400 of 400 runs over every `pclk` offset (`make crossing-phases`, CI of commit c885a65) | reset and crossing runs pass, crossings check passes | the same | the same | the same | met |
+| insertion delay | at most 350 ps | 222.1 ps slow, 142.0 ps fast | 246.8 ps, 150.2 ps | 222.1 ps, 142.0 ps | 247.9 ps, 150.8 ps | 242.9 ps, 156.7 ps | 241.6 ps, 149.2 ps | met |
+| static IR drop (review D2) | under 3% per rail, the derivative fed at its own 108 points a rail | 2.09% (VDD), 1.98% (VSS) at 6 and 3 mW a macro | 2.32% (VDD), 2.20% (VSS) at 6.67 and 3.34 mW | 2.09%, 1.98% | 2.32%, 2.20% | 2.22%, 2.06% | 1.35%, 1.29% | met |
+| SLVT share | at most 35% of cells | 10.8% | 20.8% | 10.8% | 20.7% | 13.6% | 9.5% | met |
 | slice registers | within 1 um of their sites | 2,548 of 2,548 at 0.000 um | 2,548 of 2,548 at 0.000 um | at 0.000 um | at 0.000 um | 5,216 of 5,216 at 0.000 um | 2,548 of 2,548 at 0.000 um | met |
-| scan | seven `clk` chains and one `pclk` chain, shift through each | all eight shift | all eight shift | chains 2, 5 and 6 longer by 1, 13 and 20, all shift | all shift | 1,558 to 1,568 and 73 flip-flops, all shift | 1,126 to 1,135 and 73 flip-flops, all shift | met |
+| scan | seven `clk` chains and one `pclk` chain, shift through each | 1,125 to 1,130 and 74 flip-flops, all shift | 1,125 to 1,130 and 74 flip-flops, all shift | 1,127 to 1,149 and 74, all shift | 1,127 to 1,149 and 74, all shift | 1,559 to 1,567 and 74, all shift | 1,127 to 1,136 and 74, all shift | met |
 | own checks | displacement, four-state reset, exception list, random starts, floorplan and scan check on the revisions and the derivative | pass | pass | pass | pass | pass | pass | met |
-| outline, pins | 3:2 at 54% start, fixed at RTL freeze (derivative: the locked 197.64 x 131.76 um) | 173.34 x 115.56 um (20,031 um2) | the same outline, pins and straps (`make compare-grades`) | as base (frozen) | as base (frozen) | 197.64 x 131.76 um, 53.9% of the core at synthesis | the 1.125 GHz grade's (`make compare-base`) | met |
+| outline, pins | 3:2 at 54% start, fixed at RTL freeze (derivative: the locked 197.64 x 131.76 um) | 173.34 x 115.56 um (20,031 um2), release 1.8's pins (run 030) | the same outline, pins and straps (`make compare-grades`, run 030) | as base (frozen) | as base (frozen) | 197.64 x 131.76 um | the 1.125 GHz grade's (`make compare-base`, run 030) | met |
 | frozen base | ports, pins, pin order, outline, placement, clock tree | - | - | 7 of 7, the 34 new registers listed as clock sinks | 7 of 7 | - | - | met |
-| ECO size (own goals) | at most 200 cells added, 0 removed, resized or moved, 400 nets rerouted | - | - | 182 added (152 of the script, 30 of repair), 0, 0, 0, 376 nets | 189 added (152, 37), 0, 0, 0, 390 nets | - | - | met |
-| clock at the `rpt_*` port registers (review E3) | reported before and after | - | - | worst slew 42.1 to 47.7 ps, arrivals 200.7-203.2 to 202.9-205.9 ps (SS) | 45.4 to 48.7 ps, 197.9-200.3 to 201.2-204.2 ps | - | - | - |
-| floorplan (review D1) | lanes in regions fitting their area, density over the lanes at most the four-lane block's | - | - | - | - | 93 to 95% of each lane's registers in its region, density over the middle 0.554 against 0.575 (run 022) | - | met |
-| chain hops (review D3) | setup at placement, hold at FF after the tree | - | - | - | - | 343 to 583 ps, 26.7 to 39.7 ps (run 022) | - | met |
-| routing layers | M1 to M7 | M2 to M7 used | M2 to M7 used | routing check passes | routing check passes | routing check passes | routing check passes | met |
-| cells (review D5) | about 50,000 at 4 lanes (estimate), at most 1.5 x 85,334 at 8 | 45,255 synthesized (63,644 at 8 lanes, synthesis only) | the same netlist | as base, and 182 added | as base, and 189 added | 62,780 synthesized, 69,208 placed | 43,923 synthesized, 48,692 placed | - at 4 lanes, met at 8 |
-| power at TT on the workload | none (revision 3: at most 41.9 mW) | 49.26 mW | 55.20 mW | 49.33 mW | 55.28 mW | 63.42 mW | 38.41 mW, 22.1% below revision 2 | met (revision 3) |
-| power by group: clock network, registers, logic, macros (leakage) | none | 2.70, 8.28, 7.37, 30.91 (0.58) mW | 2.82, 9.16, 8.92, 34.31 (0.63) mW | 2.73, 8.32, 7.37, 30.91 (0.58) mW | 2.85, 9.21, 8.92, 34.31 (0.63) mW | 4.06, 13.96, 14.44, 30.96 (0.65) mW | 2.17, 6.70, 7.37, 22.18 (0.58) mW | - |
+| ECO size (own goals) | at most 200 cells added, 0 removed, resized or moved, 400 nets rerouted | - | - | 189 added (152 of the script, 37 of repair), 0, 0, 0, 377 nets | 207 added (152 of the script, 55 of repair), 0, 0, 0, 404 nets | - | - | missed at 1.25 GHz |
+| clock at the `rpt_*` port registers (review E3) | reported before and after | - | - | worst slew 57.3 to 62.9 ps, arrivals 203.6-206.6 to 208.5-211.6 ps (SS) | worst slew 56.5 to 64.5 ps, arrivals 212.0-217.7 to 215.0-222.9 ps (SS) | - | - | - |
+| floorplan (review D1) | lanes in regions fitting their area, density over the lanes at most the four-lane block's | - | - | - | - | 93 to 98% of each lane's registers in its region, density over the middle 0.555 | - | met |
+| chain hops (review D3) | setup at placement, hold at FF after the tree | - | - | - | - | 470.6 to 583.1 ps, 29.3 to 38.3 ps | - | met |
+| routing layers | M1 to M7 | routing check passes | routing check passes | routing check passes | routing check passes | routing check passes | routing check passes | met |
+| cells (review D5) | about 50,000 at 4 lanes (estimate), at most 1.5 x 85,334 at 8 | 45,153 synthesized, 49,384 placed | the same netlist, 50,841 placed | as base, and 189 added | as base, and 207 added | 62,710 synthesized, 69,272 placed | 44,010 synthesized, 49,083 placed | - at 4 lanes, met at 8 |
+| power at TT on the workload | none (revision 3: at most 41.9 mW) | 49.30 mW | 55.45 mW | 49.36 mW | 55.52 mW | 63.36 mW | 38.63 mW, 21.7% below revision 2 | met (revision 3) |
+| power by group: clock network, registers, logic, macros (leakage) | none | 2.63, 8.35, 7.41, 30.91 (0.58) mW | 2.90, 9.22, 9.03, 34.31 (0.63) mW | 2.65, 8.39, 7.41, 30.91 (0.58) mW | 2.92, 9.26, 9.03, 34.31 (0.63) mW | 4.16, 13.98, 14.26, 30.96 (0.63) mW | 2.13, 6.74, 7.59, 22.18 (0.58) mW | - |
 | ports against revision 2 | every output in the same cycle in every bench run, the ID aside | - | - | - | - | - | 12 of 12 runs equal (`make compare-revisions`), a copy with a late gate enable fails | met |
-| clock gates after the tree (review L1) | setup of every path a new gate launches and of every enable, hold at FF | - | - | - | - | - | at least 264.3 ps and 239.0 ps of setup, 10.0 ps of hold | met |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS passes | 0 violations, LVS passes | pass | pass | pass | pass | met |
+| clock gates after the tree (review L1) | setup of every path a new gate launches and of every enable, hold at FF | - | - | - | - | - | at least 288.4 ps and 47.0 ps of setup, 10.0 ps of hold | met |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | met |
 | coverage | 90% lines and branches | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.4% | met |
-| hand-off read by a top | without change, in four orientations, views within 18 ps of flat timing (revision 2: LEF equal to the grade's) | 20 of 20 steps in R0, MY, MX and R180, flat within 2.5 ps (SS) and 1.3 ps (FF) of the views | 20 of 20, 2.6 and 1.4 ps, abstracts equal to the 1.125 GHz grade's | 20 of 20, 2.5 and 1.3 ps, `make compare-base` passes | 20 of 20, 2.6 and 1.4 ps, `make compare-base` passes | 20 of 20, 3.6 and 1.7 ps (19.6 ps at SS with release 1.6's views, run 024) | 20 of 20, 3.3 and 1.6 ps, `make compare-base` passes | met |
-| mutants | 85% all, 70% control | 25 of 30, 18 of 20 | the same draw and result | 25 of 30, 18 of 20, revision 1's survivors | the same | 25 of 30, 17 of 20, its own draw | 26 of 30, 16 of 20, its own draw, bars met | open |
-| sign-off (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF PASS (runs 026, 027) | open |
-| release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone, run 019) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF FAIL (mutants alone) | SIGNOFF PASS (run 027) | open |
+| hand-off read by a top | without change, in four orientations, views within 18 ps of flat timing (revision 2: LEF equal to the grade's) | 20 of 20 steps in R0, MY, MX and R180, flat within 2.7 ps (SS) and 1.4 ps (FF) of the views | 20 of 20, 3.8 and 1.9 ps | 20 of 20, 2.7 and 1.4 ps, `make compare-base` passes | 20 of 20, 3.8 and 1.9 ps, `make compare-base` passes | 20 of 20, 3.2 and 1.6 ps | 20 of 20, 3.4 and 1.7 ps, `make compare-base` passes (run 030) | met |
+| mutants | 85% all, 70% control | 25 of 30, 18 of 20 | 25 of 30, 18 of 20 | 25 of 30, 18 of 20, revision 1's survivors | 25 of 30, 18 of 20 | 25 of 30, 17 of 20, its own draw | 26 of 30, 16 of 20, its own draw, bars met | open |
+| sign-off (`make signoff`) | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (own ECO goals, listed since; mutants open) | SIGNOFF OPEN (mutants) | SIGNOFF PASS | open |
+| release run (`signoff run --release`) | SIGNOFF PASS | not run | not run | SIGNOFF FAIL (mutants alone, run 029) | killed by the out-of-memory killer (run 029) | SIGNOFF FAIL (mutants alone) | SIGNOFF PASS | open |
 
-## Status of release 1.8
+## Status
 
-Release 1.8 (commit 0547311) adds revision 3, `bfw_engine_lowpower`, and
-changes no layout of the other five. The design is not signed off as a
-whole. In run 027, `make signoff` from a clean clone beside the lock (lock
-PASS) built all six configurations in 184 minutes. Revision 3 ended SIGNOFF
-PASS (29 checks passed) and its `signoff run --release` SIGNOFF PASS as well,
-the first configuration to pass the release bars: 38.41 mW at TT on the
-workload against its goal of 41.9 mW (revision 2: 49.33 mW), with every
-output port moving in the same cycle as revision 2's in all twelve bench
-runs. The other five ended SIGNOFF OPEN with mutants open (28 checks passed
-for the grades and the derivative, 29 for the revisions), and their release
-runs SIGNOFF FAIL on mutants alone. `make signoff` exits 2 for those three
-release runs and for one Makefile fault, a comparison of revision 3's
-abstract that the parallel build started before the abstract existed and
-that passed when run again in the same `make signoff`; commit baab8f1 fixes
-the order. Earlier releases are covered in [runs/README.rst](runs/README.rst).
+No release has been made since release 1.8. The work after it mends the
+reset entry: `srs_tready` and the APB response were cleared only by the
+synchronized reset, at the edge where it acts, so a UE beat or an APB access
+completed at the edge where its domain entered reset, and a CONFIG write
+completing there was acknowledged and lost. Each reset synchronizer now has
+a third register. A domain is in reset from the fourth edge after its pin
+falls, and `srs_tready`, `apb_pready`, `apb_pslverr` and `apb_prdata` are
+cleared one edge earlier from the second stage. Clearing them from the first
+stage, which would have kept the third-edge entry, failed the sign-off
+crossing check, since a synchronizer's first stage may feed only its second.
+The testbench checks the rule in `core_reset` and `apb_reset`, and its core
+trials find the entry edge at the ports, where a held report is cut, so they
+fail on release 1.8's RTL. The interface specification, the verification
+notes and review row C11 say so. Revision 2's ECO runs on the new bases
+(runs/028_reset_entry.rst).
 
-Closed in all six: every sign-off check but mutants, and mutants too in revision 3 (timing in both modes at
-the slow, typical and fast corners, equivalence, rtl, crossings, DRC, LVS, IR
-drop and the record among them), and the own checks listed in the table. The
-read test passes 20 of 20 steps on every hand-off set. The derivative's views
-had come out 19.6 ps more pessimistic than flat timing on an APB input,
-because the place and route tool that writes them let gate inputs on one net
-switch together, which the sign-off timer does not. The views are now written
-with each input timed alone (run 024, tools/README.rst). All six layouts
-rebuild bit for bit, the derivative closes the cases D1 to D5 of its
-floorplan review, and revision 3 closes L1 and L2 of its review.
+The design is not signed off. Run 029 (`make signoff` at c885a65) gave
+revision 3 SIGNOFF PASS, also in its release run, the grades, the 1.125 GHz
+revision 2 and the derivative SIGNOFF OPEN on mutants, and the 1.25 GHz
+revision 2 SIGNOFF FAIL on two own ECO goals. It also showed that the
+1.125 GHz grade's pin placer had moved 266 of its 303 pins on the new
+netlist, so the abstracts of the grades no longer matched. Commit c68002c
+gives that grade release 1.8's pins from the pin table, and run 030 rebuilt
+and signed off it and its revision 2 on a clean clone: both SIGNOFF OPEN on mutants alone, their layouts as in `make check-base` and `make check-revisions`, and `make compare-grades` and every `compare-base` pass again. Revision 3's release run is the one configuration that passes every bar.
+
+Closed in every configuration: every sign-off check but mutants (and the
+1.25 GHz revision 2's ECO goals), timing in both modes at the slow, typical
+and fast corners, equivalence, rtl, crossings, DRC, LVS, IR drop and the
+record among them, and the own checks listed in the table. The read test
+passes 20 of 20 steps on every hand-off set. All six layouts rebuild bit for
+bit. No ECO script or patch was retired by the new layouts: revision 2 still
+comes from `eco/eco1/eco.tcl` on its grade's layout.
 
 Open:
 
 - Mutants, in the five configurations before revision 3, each under a row of
-  signoff/pending that starts with 'tool:'. The four-lane draw catches 25 of 30 against a bar of 26, with the
-  five survivors of release 1.1 (0, 1, 5, 27 and 29) and the same causes.
-  None can be caught by an input that the interface specification allows,
-  and two are held by the check itself, whose proofs stop undecided and
-  whose analysis of the clock gate's test pin is cut at 14 s of CPU time.
-  The derivative's own draw also catches 25 of 30. Its survivor 21 is hidden
-  by the check's all-ones start and caught by the bench from any other start.
-  The check was run again with signoff 1.6d in runs 024 and 027 and gave the
-  same figures and survivors.
-- The cause of release 1.2's rtl failure in run 015 was not found. The check
-  passed on a rebuild of the same RTL in run 016, and since commit 26c6f49
-  the registers pair by name.
+  signoff/pending that starts with 'tool:'. The four-lane draw catches 25 of
+  30 against a bar of 26, with the survivors 0, 1, 5, 27 and 29 of earlier
+  releases and the same causes. None can be caught by an input that the
+  interface specification allows, and two are held by the check itself,
+  whose proofs stop undecided and whose analysis of the clock gate's test pin
+  is cut at 14 s of CPU time. The derivative's own draw also catches 25 of
+  30. The check was run again in run 029 and gave the same figures and
+  survivors.
+- The 1.25 GHz revision 2 adds 207 cells and reroutes 404 nets against its
+  own goals of 200 and 400. The place and route tool's hold repair padded 72
+  endpoints with 53 buffers without a hold violation at its margin. Both
+  misses stand in signoff/pending with their cause.
+- The release run of the 1.25 GHz revision 2 in run 029 was killed by the
+  out-of-memory killer while development builds ran beside it, and was not
+  run again.
+- The cause of release 1.2's rtl failure in run 015 was not found.
 - The read test's case of a driving cell left in the views' constraints
-  cannot fail with this place and route tool, which writes the same view
-  either way (run 024).
+  cannot fail with this place and route tool (run 024).
 
-Known limitations: eight lanes meet their bound by 41 cycles (0.4%). The
-derivative's APB registers are held in a region under their pins, which
-leaves about 370 um2 there empty. The block is released in R0, MY, MX and
-R180 only, not rotated by 90 degrees. A core reset shorter than the specified
-minimum can lose a frame error (crossing review case C4). The 1.25 GHz grade
-has 21.9 ps of setup slack against 34.1 ps, and its scan chains differ in
-length by a register or two from the 1.125 GHz grade's. In revision 2 bits
-56:53 of beat 1 (the sum's bits 32:29) are never 1 for a legal input, since a
-group's beams are orthogonal, so no test covers them. `rpt_tvalid`'s
-clock-to-output grows by 10.7 ps (SS, 1.125 GHz), because its register also
-drives the beat-1 select, and chains 5 and 6 change parity. In revision 3 the worst
-setup path (+21.2 ps) is the configuration capture, which shift mode's hold
-repair lengthens, the report outputs' clock-to-output grows by up to 49.6 ps
-(SS) against revision 2, about 1,000 more hold buffers stand behind the
-gated leaves, and the gates behind another gate and the subband and read
-word gates have no RTL assertion of their own. Figures that rest on the
-SRAMs' typical-only views are estimates with a 10% derate.
+Known limitations: an APB reset's entry edge cannot be seen at the ports, so
+the APB trials count it from the pin; on release 1.8's RTL they fail only
+because its APB reset ends one edge sooner. Eight lanes meet their bound by
+41 cycles (0.4%). The derivative's APB registers are held in a region under
+their pins, which leaves about 370 um2 there empty. The block is released in
+R0, MY, MX and R180 only. A core reset shorter than the specified minimum
+can lose a frame error (crossing review case C4). The 1.25 GHz revision 2
+has 11.2 ps of setup slack, on `rpt_tready` into beat 1's sum bits, and its
+report port registers' worst clock slew grew from 56.5 to 64.5 ps with the
+ECO. In revision 2 bits 56:53 of beat 1 (the sum's bits 32:29) are never 1
+for a legal input, so no test covers them. In revision 3 one new gate's
+enable has only 47.0 ps of setup after the tree (an X word of lane 1), about
+1,000 more hold buffers stand behind the gated leaves, and the gates behind
+another gate and the subband and read word gates have no RTL assertion of
+their own. Figures that rest on the SRAMs' typical-only views are estimates
+with a 10% derate.
 
 RTL freeze is declared at commit a6803a5. Since then the RTL has changed in
 its assertions (commit d9ce928, netlist unchanged), in the crossing fix of
-commit afd42ff and in the two sample streams of commit cdb725a, each with a
-failing testbench run as its reason, and in the declarations of commit
-26c6f49, which the equivalence checker proves changes no function. Release
-1.4 changes no RTL. Releases 1.5 to 1.8 change no file of `rtl/` either.
-Revision 2's RTL is `rtl/` with the patch of `eco/eco1`, applied to a copy,
-and revision 3's adds the patches of `eco/lowpower`.
+commit afd42ff, in the two sample streams of commit cdb725a and in the reset
+entry of commits 4d4e49d and 795acaf, each with a failing testbench run as
+its reason, and in the declarations of commit 26c6f49, which the equivalence
+checker proves changes no function. Revision 2's RTL is `rtl/` with the
+patch of `eco/eco1`, applied to a copy, and revision 3's adds the patches of
+`eco/lowpower`.
 
 ## Releases
 
@@ -176,7 +183,7 @@ is built by `make handoff` into `build/GRADE/handoff` (doc/integration.rst).
 | 1.7 | d8b5ce2 | as 1.6, views in the sign-off timer's delay calculation | SIGNOFF OPEN (mutants), all five; every read test 20 of 20 | SIGNOFF FAIL (mutants), both revisions and the derivative | runs/025_release.rst |
 | 1.8 | 0547311 | as 1.7, and revision 3 (`bfw_engine_lowpower`) | SIGNOFF PASS for revision 3, SIGNOFF OPEN (mutants) for the other five | SIGNOFF PASS for revision 3, SIGNOFF FAIL (mutants) for both revisions and the derivative | runs/027_release.rst |
 
-None is a signed-off release as a whole; in release 1.8 revision 3 alone passes every bar.
+None is a signed-off release as a whole; in release 1.8 revision 3 alone passes every bar. Runs 029 and 030 after it are not a release (Status).
 
 ## Use
 
@@ -192,17 +199,18 @@ stitching, the equivalence proof of that netlist against the RTL, the early
 sign-off and the floorplan and scan check. It also runs the reset, APB and
 crossing runs at 800 ps over every `pclk` offset (`make crossing-phases`),
 `make check-grades`, each revision's `make eco-bench` and the derivative's
-lane report. From a clean clone with an empty HOME it passed in 17.7 minutes
-at commit d8b5ce2, release 1.7.
+lane report. From a clean clone with an empty HOME it passed in 25 minutes
+at commit c885a65, at the lowest priority beside a `make signoff` run.
 
 `make signoff` rebuilds both grades to GDS, their revisions 2 by the ECO
 script `eco/eco1/eco.tcl` on the grades' final layouts, and the derivative
-from its own synthesis. For each it runs the own checks, the testbench from
-random starts and the read test of its hand-off set. It then checks the bases
-and revisions against the final DEFs of runs 019 and 020 and the derivative
-against release 1.6's (`make check-base`, `make check-revisions`,
-`make check-derivative`), compares the abstracts, signs off all five and runs
-the release bars on the revisions and the derivative. `GRADE` set to a
+and revision 3 from their own synthesis. For each it runs the own checks, the
+testbench from random starts and the read test of its hand-off set. It then
+checks every layout against its final DEF of run 028 or 030 (`make
+check-base`, `make check-revisions`, `make check-derivative`, `make
+check-lowpower`), compares the abstracts and revisions 2 and 3 at the ports,
+signs off all six and runs the release bars on the revisions, the derivative
+and revision 3. `GRADE` set to a
 configuration's name (`GRADE=bfw_engine_lanes8`, for example) points any
 target at it, in `build/GRADE`. The revisions and the derivative build from
 `rtl/`, `tb/`, `model/` and `tests/cases` patched by `eco/eco1` in
