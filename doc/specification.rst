@@ -817,8 +817,8 @@ from the derivative's own grid and listed in its own sign-off configuration.
 The macro powers and the 3% limit are those of the 1.125 GHz grade.
 
 Scan keeps seven chains on ``clk`` and one on ``pclk``. The ``pclk`` chain
-keeps its 73 flip-flops, and each ``clk`` chain holds about
-(11,019 - 73) / 7 = 1,564, a load of 15.6 us at 100 MHz.
+holds 74 flip-flops, as at four lanes, and each ``clk`` chain about
+(11,021 - 74) / 7 = 1,564, a load of 15.6 us at 100 MHz.
 
 A UE takes 9,209 cycles at eight lanes with ``rpt_tready`` high, 8.19 us at
 889 ps, against the bound of 74,000 / 8 = 9,250 cycles (Cycle budget). Nothing
