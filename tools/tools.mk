@@ -28,6 +28,9 @@ define run_layout_script
 	FLOW_OUT=$(OUT) $(3) $(LAYPNR) -threads 4 -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+# The functional ECO's hold repair, which keeps to ends that miss the margin
+export ECO_HOLD_REPAIR := tools/eco_hold_repair.tcl
+
 # A constraint that names nothing is only a warning in the timer (STA-0349, STA-0354, STA-0361,
 # STA-0363, STA-0366 and the like), so the log is searched for it.
 define check_layout_log
