@@ -136,7 +136,7 @@ export ECO_PREFIX := eco1_
 $(BASE_OUT)/final.odb $(BASE_OUT)/final.spef: FORCE
 	$(MAKE) --no-print-directory GRADE=$(BASE_GRADE) $(BASE_OUT)/final.odb
 $(OUT)/final.odb: $(call stamp,$(BASE_OUT)/final.odb $(BASE_OUT)/final.spef $(OUT)/synth.v $(ECO_SCRIPT) \
-		flow/functional_eco.tcl $(FLOW_COMMON) constraints/shift.sdc)
+		flow/functional_eco.tcl $(ECO_HOLD_REPAIR) $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_layout,functional_eco)
 
 # The picture of a revision highlights the cells of the ECO. doc/layout_eco1.png is the 1.125 GHz revision's.
@@ -329,7 +329,7 @@ signoff-release: $(BENCH_SOURCES)
 check-base:
 	sha256sum --check eco/eco1/base_layouts.sha256
 
-# Each revision must rebuild as its final DEF of run 028 (run 030 at 1.125 GHz), the ECO of eco/eco1 on its base.
+# Each revision must rebuild as its final DEF of run 031, the ECO of eco/eco1 on its base.
 check-revisions:
 	sha256sum --check runs/revision_layouts.sha256
 

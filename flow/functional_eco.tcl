@@ -138,9 +138,11 @@ check_placement -verbose
 
 # REPAIR
 # The repair may only buffer and size what the patch or the repair itself made. Changes to the clock tree are off.
+# Hold is repaired only at ends that miss the margin, with the command in the tools' hook, because padding ends
+# that meet it would put buffers on nets of the base that the patch did not touch.
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
+source $::env(ECO_HOLD_REPAIR)
 detailed_placement
 check_placement -verbose
 
