@@ -470,10 +470,11 @@ A top swaps revision by these views alone:
   the resolved SDC of each mode. The constraints are the same, but the port
   delays refer to another register near the mean clock arrival, which the
   sign-off command's helper picks on each layout.
-- ``scan_chains.txt``: chains 2, 5 and 6 are longer by the 34 new flip-flops
-  (1,129, 1,140 and 1,144 at 1.125 GHz, 1,129, 1,140 and 1,144 at 1.25 GHz).
-  Chains 5 and 6 change parity, so they now deliver what entered them
-  inverted, and test patterns must be written for the revision's lengths.
+- ``scan_chains.txt``: the 34 new flip-flops make chains 2, 5 and 6 longer
+  by 1, 9 and 24 (1,129, 1,136 and 1,149 in both grades, run 031). Chains 2
+  and 5 change parity, so chain 2 now delivers what entered it inverted and
+  chain 5 no longer does, and test patterns must be written for the
+  revision's lengths.
 
 These stay as in revision 1:
 
@@ -484,23 +485,26 @@ These stay as in revision 1:
 - Ports, budgets, resets, scan ports and modes, the per-UE cycle count, and
   the 2,548 slice registers on their sites (``displacement.txt``, 0.000 um).
 - The clock tree. The new flip-flops hang on existing leaves, so the
-  insertion delay in the views moves by less than a picosecond at the
-  earliest sink and 0.9 ps at the latest (1.125 GHz, 160.6 to 192.8 ps at SS
-  against 160.5 to 191.9 ps).
+  insertion delay in the views moves by less than a picosecond (run 031: 166.6
+  to 195.1 ps at SS in both revisions at 1.125 GHz, and 170.9 to 222.0 ps
+  against 221.5 ps at 1.25 GHz).
 
 Software tells the revisions apart by the ID register: 0x4246_5701 for
 revision 1, 0x4246_5702 for revision 2. Revision 1 gives 0 in beat 1's bits
 56:24, so software that reads the sum must check the ID first.
 
 Port timing moves a little (``port_timing.txt``, 1.125 GHz, SS, against
-revision 1):
+revision 1, run 031):
 
-- ``rpt_tvalid``'s clock-to-output grows by 10.7 ps to 327.6 ps, because its
+- ``rpt_tvalid``'s clock-to-output grows by 18.0 ps to 343.5 ps, because its
   register now also drives the beat-1 select.
-- ``rpt_tdata`` grows by 1.9 to 6.7 ps and ``rpt_tlast`` by 4.0 ps, from the
-  later clock on the report area's leaves, and ``scan_out`` by up to 9.0 ps.
-- ``apb_paddr``'s hold time falls by 25.9 to 26.9 ps, since ID bits 1:0 now
-  pass one more gate. No setup time moves by more than 2.0 ps.
+- ``rpt_tready``'s setup time grows by 21.5 ps to 99.7 ps, because it now
+  also enters the next state of beat 1's sum bits.
+- ``rpt_tdata`` moves by -1.0 to +11.7 ps and ``rpt_tlast`` by +7.6 ps, from
+  the later clock on the report area's leaves, and ``scan_out`` grows by up
+  to 7.0 ps.
+- ``apb_paddr``'s hold time falls by 15.4 to 26.8 ps, since ID bits 1:0 now
+  pass one more gate. No other setup time moves by more than 2.4 ps.
 
 Revision 3
 ----------

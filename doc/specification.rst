@@ -679,7 +679,7 @@ and a few gates for the enables, the interlock and the ID bits.
 ========================  ===================  ===================================
 configuration             grade                base
 ========================  ===================  ===================================
-``bfw_engine_eco1``       1.125 GHz            ``bfw_engine``, run 028
+``bfw_engine_eco1``       1.125 GHz            ``bfw_engine``, run 030
 ``bfw_engine_1g25_eco1``  1.25 GHz             ``bfw_engine_1g25``, run 028
 ========================  ===================  ===================================
 
@@ -696,8 +696,10 @@ beside their loads and only they are legalized, into the gaps that the fill
 leaves; fill that a new cell covers is removed, the rest of the base's fill
 stays under its own name, and the gaps left over are filled anew. No cell of
 the base moves, changes size or is removed, and the repair that follows may
-only buffer and size what the ECO made. Only nets whose pins changed are
-routed again. Every instance that the script or the repair makes is named
+only buffer and size what the ECO made. Its hold repair acts only on ends that
+miss the 8 ps margin, because padding ends that meet it would buffer nets of
+the base that the ECO never touched. Only nets whose pins changed are routed
+again. Every instance that the script or the repair makes is named
 ``eco1_*``, but for the new registers, which keep the names that synthesis of
 the patched RTL gives them, so that equivalence pairs them.
 
