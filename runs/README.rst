@@ -280,6 +280,15 @@ column.
      - 2 tracks (global route)
      - 0
      - 7,356 / 7,383
+   * - ``031_signoff``
+     - 812b56a
+     - all six: GDS, clean clone beside the lock, revisions 2 with hold repair only at missed ends; sign-off OPEN (five, mutants), PASS (revision 3); release runs FAIL (mutants alone) and PASS (revision 3)
+     - +34.2 / +35.1 / +34.2 / +11.6 / +39.6 / +41.1
+     - 0
+     - +10.2 / +10.6 / +10.0 / +10.6 / +10.1 / +10.5
+     - as runs 028 and 030 (bases, derivative, revision 3)
+     - 0
+     - 7,356 / 7,498 / 7,381 / 7,523 / 10,375 / 7,326
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by the sign-off command's ``--record`` option, not by hand, and the
@@ -304,13 +313,13 @@ run 022 by ``signoff run signoff/bfw_engine_lanes8.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals
 --record`` on the layout built with the settings of commit 07b733f, 16
 figures, and renewed the same way on the layout of commit 917d71f (attempt 9
-of run 022, the APB region). Runs 029 and 030 (``SIGNOFF_FLAGS=--record``) wrote every configuration's rows again for the reset-entry RTL: run 030 those of ``bfw_engine`` and ``bfw_engine_eco1``, run 029 the others, and the file joins the rows of the two runs.
+of run 022, the APB region). Run 031 (``make signoff SIGNOFF_FLAGS=--record`` at commit 812b56a) wrote every configuration's rows again, and the release runs of that run pass record.
 
 Status of earlier releases
 --------------------------
 
 No release has been signed off. The README gives the status of the current
-release, 1.7 (run 025), and names the record of each release.
+release, 1.8 (run 027), and names the record of each release.
 
 Release 1.2 (commit cdb725a, run 015) failed the checks rtl and record. The
 record was renewed after the release run. The rtl check passed on a rebuild

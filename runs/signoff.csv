@@ -33,7 +33,7 @@ bfw_engine_1g25,ue_lane_cycles,71884
 bfw_engine_1g25,wire_length_um,260930
 bfw_engine_1g25_eco1,bench_lanes,4
 bfw_engine_1g25_eco1,bench_ue_cycles,17971
-bfw_engine_1g25_eco1,cell_area_um2,7526.91
+bfw_engine_1g25_eco1,cell_area_um2,7523.05
 bfw_engine_1g25_eco1,core_area_um2,18801.8
 bfw_engine_1g25_eco1,die_area_um2,20031.2
 bfw_engine_1g25_eco1,excepted_endpoints,40
@@ -41,28 +41,28 @@ bfw_engine_1g25_eco1,exceptions,11
 bfw_engine_1g25_eco1,hold_slack_ns,0.010567
 bfw_engine_1g25_eco1,max_delays_ns,5.8
 bfw_engine_1g25_eco1,period_ns,0.8
-bfw_engine_1g25_eco1,power_mw,55.5181
-bfw_engine_1g25_eco1,setup_slack_ns,0.011181
+bfw_engine_1g25_eco1,power_mw,55.5169
+bfw_engine_1g25_eco1,setup_slack_ns,0.011636
 bfw_engine_1g25_eco1,synth_cells,45549
 bfw_engine_1g25_eco1,timed_endpoints,40937
 bfw_engine_1g25_eco1,ue_lane_cycles,71884
-bfw_engine_1g25_eco1,wire_length_um,266158
+bfw_engine_1g25_eco1,wire_length_um,266100
 bfw_engine_eco1,bench_lanes,4
 bfw_engine_eco1,bench_ue_cycles,17971
-bfw_engine_eco1,cell_area_um2,7383.14
+bfw_engine_eco1,cell_area_um2,7380.59
 bfw_engine_eco1,core_area_um2,18801.8
 bfw_engine_eco1,die_area_um2,20031.2
 bfw_engine_eco1,excepted_endpoints,40
 bfw_engine_eco1,exceptions,11
-bfw_engine_eco1,hold_slack_ns,0.009972
+bfw_engine_eco1,hold_slack_ns,0.009965
 bfw_engine_eco1,max_delays_ns,5.889
 bfw_engine_eco1,period_ns,0.889
-bfw_engine_eco1,power_mw,49.3609
+bfw_engine_eco1,power_mw,49.3599
 bfw_engine_eco1,setup_slack_ns,0.034215
 bfw_engine_eco1,synth_cells,45549
 bfw_engine_eco1,timed_endpoints,40937
 bfw_engine_eco1,ue_lane_cycles,71884
-bfw_engine_eco1,wire_length_um,264264
+bfw_engine_eco1,wire_length_um,264217
 bfw_engine_lanes8,bench_lanes,8
 bfw_engine_lanes8,bench_ue_cycles,9209
 bfw_engine_lanes8,cell_area_um2,10375.4
