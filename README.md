@@ -165,9 +165,8 @@ stitching, the equivalence proof of that netlist against the RTL, the early
 sign-off and the floorplan and scan check. It also runs the reset, APB and
 crossing runs at 800 ps over every `pclk` offset (`make crossing-phases`),
 `make check-grades`, each revision's `make eco-bench` and the derivative's
-lane report. From a clean clone with an empty HOME it passed in 19.5 minutes
-at commit 0c6b3e0, and in 25 minutes at commit c885a65 at the lowest priority
-beside a `make signoff` run.
+lane report. From a clean clone with an empty HOME it passed in 19.4 minutes
+at commit 007226f.
 
 `make signoff` rebuilds both grades to GDS, their revisions 2 by the ECO
 script `eco/eco1/eco.tcl` on the grades' final layouts, and the derivative
